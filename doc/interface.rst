@@ -254,10 +254,17 @@ Errors
 ------
 
 An error stops the tile: no further item is issued, the items already issued
-finish (layer-2 results already issued are still sent), the remaining beats of
+finish and layer-2 results already issued are still sent, the remaining beats of
 the tile are accepted and dropped up to the next tile header (``tuser[0] = 1``),
 and ``STATUS.tile_error`` and ``ERROR.code`` are set. ``tile_done`` is set as
 well once the issued items have finished, and the load stream then opens again.
+
+Errors found in the descriptors themselves (codes 1, 5 and 6) take effect in
+stream order: every item before the faulty one is issued and completes. Errors
+found while running (codes 2, 3 and 4) take effect when they are found, and
+which later items were issued by then is free. Every result that is sent is
+correct, except the result of a layer-2 item that read a row that was not done,
+whose features are undefined. That item is still issued to its end and sent.
 
 .. list-table::
    :header-rows: 1
