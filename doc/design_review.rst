@@ -1,0 +1,203 @@
+Risnjak-AGG design review
+=========================
+
+Before design work started, the plan was reviewed by reviewers who had no part
+in it and read only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Findings O1 to O6
+concern ordinary operation, E1 to E5 limits, errors and mode changes, and B1 to
+B5 the budgets. R1 to R6 come from a second review. Every fix is now part of
+the plan or the interface specification.
+
+No covering test or run has been made yet, so every one below is marked
+planned. A row gets its result when the run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - O1
+     - At a mean degree of 64 the aggregator exactly fills the 64-cycle dense
+       period. With a four-node queue, a uniform spread from 32 to 96 ran at
+       64.7 cycles per node, an exponential one at 70.3, and one lost cycle per
+       node gave 65.
+     - serious
+     - The first beat loads the sums, and a write-back takes a macro only when
+       it is not read. The plan derives the excess that the queue absorbs
+       (``VQ_DEPTH`` P - 9 cycles). The sustained workload keeps within it, and
+       the loss under an unbounded spread is measured and stated.
+     - ``+test=sustained`` at 2048/L, ``+test=spread`` for the stated loss
+       (planned)
+   * - O2
+     - An operand-buffer credit taken at issue allowed only two nodes in
+       flight, and the dense array idled 13 cycles per node.
+     - serious
+     - Issue takes only a vector-queue credit. A gather starts when an
+       operand half is free and the packer has room.
+     - ``+test=sustained`` (planned)
+   * - O3
+     - A layer-2 item placed right after its last input waits for that input's
+       write, and the dense array idles as long. With every layer-2 item placed
+       so, a tile ran at about 80 cycles per node.
+     - serious
+     - The interface specification states the least spacing ``S_MIN`` (8 at
+       L = 32, derived in the plan). A closer item is legal and only slower.
+     - ``+test=spacing`` at ``S_MIN`` with the rate checked, and closer with the
+       results checked (planned)
+   * - O4
+     - Counted with the read-data register, the address path had seven
+       registers and the gather path five, so the two fixed latencies were
+       counted two ways.
+     - minor
+     - Both count edges after the source register, with every stage listed
+       (``ADDR_LATENCY`` = 6, ``GATHER_LATENCY`` = 5).
+     - RTL assertions on both latencies in every slice (planned)
+   * - O5
+     - 128 tile nodes and 384 halo nodes fill all 512 rows and leave none for
+       two-hop nodes.
+     - minor
+     - Tile, halo and two-hop nodes together are at most 512.
+     - ``+test=sustained`` on a largest tile within that bound (planned)
+   * - O6
+     - The stuck check could fire while the decrements of a written node were
+       still pending.
+     - minor
+     - A layer-1 node stays in flight until its last decrement is applied.
+     - ``+test=tracker`` with a node of 128 consumers, Murphi models
+       (``make model``) (planned)
+   * - E1
+     - A node of degree 0 sent nothing to the slices, so every later result
+       moved up one node. A list over 4,096 entries wrapped the 20-bit sums
+       without an error.
+     - serious
+     - A degree-0 node takes one beat marked last, with no read, and gives a
+       zero sum. A degree over 4,096 is a descriptor error.
+     - ``+test=degrees`` with nodes of degree 0 and 1 and an oversized list
+       (planned)
+   * - E2
+     - With every clock gate forced open, configuration, pointer and credit
+       registers loaded on every edge, and the virus run corrupted state.
+     - serious
+     - Clock gates only save power. Every gated register also keeps its enable
+       in its next-state logic.
+     - ``+test=virus``, checked bit for bit against the model (planned)
+   * - E3
+     - A core reset alone dropped an access already passed on and left the
+       AXI4-Lite master waiting. A lite reset alone left the request toggle out
+       of step and caused a phantom write.
+     - serious
+     - ``axil_front`` holds its readies low during a core reset and answers an
+       access it had passed on with SLVERR (see R5 for how it sees the reset).
+       The lite reset also clears the request and response flip-flops of
+       ``ctrl_regs``.
+     - ``+test=core_reset`` and ``+test=lite_reset``, each in mid-access, with
+       an access in the first cycle after the reset (planned)
+   * - E4
+     - Ports kept handshaking for up to three edges after the reset pin fell.
+     - serious
+     - Each pin drives a synchronizer that asserts at once and releases on an
+       edge, and every handshake output is gated by it. Reset entry is the
+       pin's falling edge.
+     - ``+test=core_reset`` and ``+test=lite_reset``, checked from the pin's
+       edge (planned)
+   * - E5
+     - A long stall of the result stream made the stuck check stop a legal
+       tile.
+     - serious
+     - A tile stops only when the waiting layer-2 item has a nonzero count and
+       no layer-1 node is in flight. Waiting for packer room is not stuck.
+     - ``+test=stall``, a long ``m_axis_emb`` stall that ends without error
+       (planned)
+   * - B1
+     - A 25 um spine had 910 tracks on M4 and M6, fewer than the all-gather's
+       1,024 wires alone.
+     - serious
+     - Stream data is mapped by column, so loads and results run north and
+       south. The spine is sized from its bus count to 60 um, the slice becomes
+       161 x 140 um and the die 680 x 340 um.
+     - global route of the top with no overflow, and its congestion map
+       (planned)
+   * - B2
+     - The top's flip-flops were clocked 300 ps ahead of the slices', so every
+       path between the levels carried 300 ps of skew and the slice inputs
+       needed hold buffers by the thousand.
+     - serious
+     - The top's sinks are clocked inside the slices' window at 550 to 600 ps,
+       and the slice pins are reached at about 300 ps.
+     - insertion and skew report of the flat timing script over both levels
+       (planned)
+   * - B3
+     - About 1,161 stream pins did not fit the 36 um of edge at the three
+       channel mouths at one pin per two tracks.
+     - serious
+     - The stream pins are spread along the south edge under their columns on
+       M7, one per four tracks, and run north over the lower slices.
+     - pin-side check of the placed top, and its port paths within the budgets
+       (planned)
+   * - B4
+     - With checkerboard bumps, one M9 strap under a bump column would join VDD
+       and VSS.
+     - minor
+     - A VDD and a VSS strap run side by side under every bump column, and each
+       bump feeds its own net's strap.
+     - IR run of the top with one source per bump (planned)
+   * - B5
+     - The top's flip-flops alone come to about 11,000, so its estimate of
+       28,000 cells looked low.
+     - minor
+     - None to the target, because the figure is an estimate. The count at
+       first synthesis replaces it.
+     - first synthesis counts of both levels (planned)
+   * - R1
+     - The tracker could mark a layer-1 row done, and decrement its consumers,
+       while the row still waited in the write-back buffer. A released layer-2
+       item then read the old row with no error.
+     - serious
+     - The done bit and the decrements come only from the write-back command
+       itself.
+     - ``+test=tracker``, ``+test=wb_full``, Murphi models (planned)
+   * - R2
+     - A tile header could be taken before the features were loaded. The tile
+       then started, closed the load stream and ran on old rows.
+     - serious
+     - The load beat with ``tlast`` ends a tile's load, and a header is taken
+       only once that load is written (``load_done``).
+     - ``+test=load_order`` (planned)
+   * - R3
+     - A full write-back buffer could take a macro cycle from a read of the
+       address stream, which cannot stall.
+     - serious
+     - ``node_sched`` models the write-back buffer, and a forced write takes a
+       one-cycle bubble at issue.
+     - ``+test=wb_full``, Murphi models (planned)
+   * - R4
+     - The load and descriptor streams stayed open while memory BIST owned the
+       macros, so a load write could land in the middle of the march test.
+     - serious
+     - Load and descriptor ``tready`` stay low during BIST, and BIST starts only
+       after the load writes already accepted have drained.
+     - ``+test=bist``, with and without an injected fault (planned)
+   * - R5
+     - A reset that asserts asynchronously was sampled by a single flip-flop in
+       the other domain while that domain's clock ran, so the sample could go
+       metastable.
+     - serious
+     - Each reset passes into the other domain through a two-stage
+       synchronizer, and the pin must be held low for at least four
+       ``s_axil_aclk`` cycles. An access accepted before a core reset is
+       answered with SLVERR.
+     - ``+test=core_reset``, ``+test=lite_reset``, and the clock-domain
+       crossing check of sign-off (planned)
+   * - R6
+     - After a tile stopped on an error, the rest of its descriptors had no
+       defined fate, and the next tile could be parsed from the middle of the
+       failed one.
+     - serious
+     - ``tuser[0]`` marks each tile header. After an error or a core reset,
+       beats are dropped up to the next header.
+     - ``+test=tracker`` and ``+test=degrees`` for errors in mid-tile,
+       ``+test=core_reset`` for the reset (planned)

@@ -1,0 +1,918 @@
+Risnjak-AGG design plan
+=======================
+
+Risnjak-AGG runs two fused GNN layers on one graph tile at a time, in ASAP7 at
+1.41 GHz (``clk`` period 0.709 ns). A tile has up to 128 tile nodes. They share
+one space of 512 rows with their one-hop halo and with the two-hop nodes that
+the halo reads. Each embedding has 128 INT8 features, split by feature over
+eight identical slices of 16 features each. All eight slices work on the same
+node in the same cycle. The top therefore issues one stream of commands, and
+every latency between the top and a slice is a fixed number of cycles.
+
+The design is hardened at two levels. The slice ``agg_slice`` is placed eight
+times and holds six SRAM macros, 48 in all. The top ``risnjak_agg`` holds the
+control path, the buses between the slices and the ports. Everything that is
+seen at the ports and registers is defined in the interface specification. The
+slice's command ports and their timing are defined in *Slice ports and timing*.
+
+How a tile flows through
+------------------------
+
+Software first loads the tile. ``load_dist`` writes each feature row into the
+feature macros of all eight slices, 16 features to each, and each weight word
+into all eight slices at once. The load beat with ``tlast`` ends the load, and
+``load_done`` is set once that beat is written.
+
+The descriptors come next. ``desc_ingest`` takes the tile header and its count
+beats, hands the pending-input counts to ``dep_tracker`` and turns the rest into
+work items with their neighbor and consumer lists. ``node_sched`` issues the
+items in stream order. For a node of degree d it sends d row addresses, one per
+cycle, through ``addr_bcast``. Each slice reads that row from its feature
+macros and adds it into sixteen 20-bit sums. After the last neighbor the sums
+are requantized to INT8 and the vector waits in the slice's vector queue. A
+gather command then moves it onto the all-gather, which returns the full
+1,024-bit vector to all eight slices. Each slice multiplies it by its 16 weight
+columns and requantizes the result.
+
+A layer-1 result is written back into the slice's embedding macros as its row.
+When the write-back command goes out, ``dep_tracker`` sets the row's done bit
+and decrements the pending count of each consumer. A layer-2 item waits at the
+head of the queue until its count reaches zero. It then aggregates rows of the
+embedding macros and applies the layer-2 weights, and ``result_packer`` sends
+its 128 outputs as two 512-bit beats.
+
+The top makes all decisions. The slices are datapaths that carry out commands
+with fixed latencies and report nothing back except data and BIST status, so
+``node_sched`` keeps an exact model of the queues in the slices.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle of about 680 x 340 um. The slices stand in two
+rows of four on either side of a horizontal spine that holds the top's logic.
+The upper row is mirrored about the horizontal axis, and each slice faces the
+spine with its full 161 um edge. Column k holds slices k and k+4, and plain
+channels of 12 um lie between the columns.
+
+.. code-block:: text
+
+   y = 340  +---------+--+---------+--+---------+--+---------+
+            | slice 4 |  | slice 5 |  | slice 6 |  | slice 7 |   mirrored (MX)
+   y = 200  +---------+--+---------+--+---------+--+---------+
+    west    |                     spine, 60 um                |
+    pins    +---------+--+---------+--+---------+--+---------+
+   y = 140  | slice 0 |  | slice 1 |  | slice 2 |  | slice 3 |   R0
+   y = 0    +---------+--+---------+--+---------+--+---------+
+             column 0     column 1     column 2     column 3
+                     stream pins along the south edge, on M7
+
+.. list-table:: Slice placement (lower left corner, um)
+   :header-rows: 1
+
+   * - Column k
+     - x
+     - Lower slice (y = 0, R0)
+     - Upper slice (y = 200, MX)
+   * - 0
+     - 0
+     - slice 0
+     - slice 4
+   * - 1
+     - 173
+     - slice 1
+     - slice 5
+   * - 2
+     - 346
+     - slice 2
+     - slice 6
+   * - 3
+     - 519
+     - slice 3
+     - slice 7
+
+Slice size
+~~~~~~~~~~
+
+The slice's core area follows from its cell and macro area at 63% utilization:
+
+``A_slice = (A_cells + A_macros) / 0.63``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Area (um2)
+   * - four ``fakeram_256x128``, 16.72 x 84.0 um each
+     - 5,617.9
+   * - two ``fakeram7_64x256``, 33.25 x 46.8 um each
+     - 3,112.2
+   * - standard cells (estimate until the first synthesis)
+     - 5,500
+   * - total
+     - 14,230
+   * - slice core at 63%
+     - 22,590
+
+The shape comes from the outline. With slice width W, height H, channel C and
+spine S, the die is 4W + 3C wide and 2H + S tall. A 2:1 outline then needs
+``W - H = (2S - 3C) / 4``, which is 21 um for S = 60 um and C = 12 um. Solving
+``W (W - 21) = A_slice`` gives ``W = (21 + sqrt(441 + 4 A_slice)) / 2``, or
+161.2 um, and H = 140.2 um. We take 161 x 140 um (22,540 um2, 63.1%). The die is
+then 4 x 161 + 3 x 12 = 680 um wide and 2 x 140 + 60 = 340 um tall, and its
+231,200 um2 split into 180,320 um2 of slices, 40,800 um2 of spine and
+10,080 um2 of channels.
+
+Utilization is cell and macro area over the slice's core area on the routed
+slice, with fill and decap left out, and it must lie within 2 points of 63%.
+At 161 x 140 um that allows 5,020 to 5,920 um2 of cells. When the first
+synthesis of ``agg_slice`` gives its cell area, that figure replaces the
+estimate in the formula above, and the outline is recomputed only if it falls
+outside this window. The project's utilization script measures the routed
+figure.
+
+The macros stand along the far edge and the sides with their pin edges (M4)
+facing the logic. One arrangement that fits is the two feature macros as a
+pair at one far corner and the two embedding macros at the other. Each pair is
+about 45 um wide with its pin channel, which leaves 70 um of the far edge
+between the pairs for the aggregator. Each weight macro stands on a side above
+one pair, beside the half of the MAC array that uses its columns. The tallest
+stack is 84.0 + 46.8 = 130.8 um of the 140 um height. The floorplan script
+places the macros by query, and the floorplan check holds their halos and
+orientation.
+
+The slice has 1,525 signal pins, all on its spine edge, about 9.5 per um. On
+M5 at one pin per two tracks (0.096 um) the 161 um edge has 1,677 slots, so
+that edge is about 91% full. The pins follow the order of the spine's buses,
+with the 1,024 ``gather_in_data`` pins spread along the whole edge.
+
+Spine height
+~~~~~~~~~~~~
+
+Over the slices the top has only M7, which runs north and south. Every
+east-west wire of the top therefore runs in the spine, on M2, M4 and M6. The
+stream data is mapped by column (load bits of column k enter under column k
+and serve slices k and k+4, and their results leave there), so no stream bus
+runs along the spine. What crosses the worst cut between two columns is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - all-gather vector
+     - 1,024
+   * - slice commands (``bcast_*``)
+     - 28
+   * - configuration (``cfg_*``)
+     - 59
+   * - BIST start, and done and six fail bits of the six slices beyond the cut
+     - 43
+   * - scan chains of six slices, in and out, and ``scan_en``
+     - 25
+   * - load address, target and valid
+     - 12
+   * - gather valid and half, core reset, clock trunk
+     - about 6
+   * - buses in all
+     - about 1,200
+   * - with the wiring between the top's units
+     - about 1,350
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks per um together. About
+22 of them are usable once the supply straps, the clock tree's double-width
+wires and the pin access of the spine's cells are taken out. 1,350 wires at 22
+per um need 61 um, and we plan 60 um because the M2 tracks, which the count
+leaves out, cover the difference. Any strap added to the spine later comes out
+of the same M4 and M6 tracks, so it is checked against this count.
+
+The top's cells take little of the spine. At the slice estimate's mean of
+0.145 um2 per cell, 28,000 to 35,000 cells come to 4,100 to 5,100 um2 of the
+spine's 40,800 um2. The spine is sized by its wires.
+
+Channels
+~~~~~~~~
+
+The channels carry only wires, repeaters and supply. Below M7 they are the top's
+only north-south routing between the spine and the outer rows, and a 12 um
+channel has about 580 tracks on M3 and M5. We use the full 12 um that the
+specification allows. A narrower channel would save at most 16 um of die width
+and make the slices wider and flatter (W - H grows by 0.75 um for each um taken
+from C).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge and layer
+     - Place
+   * - ``clk``, ``s_axil_aclk``
+     - 2
+     - west, M4
+     - side by side at the middle of the spine's west end
+   * - ``rst_n``, ``s_axil_aresetn``, ``s_axil_*``, ``irq``
+     - 101
+     - west, M4
+     - west end of the spine
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - west, M4
+     - west end of the spine
+   * - ``s_axis_load_tdata[128k+127:128k]``
+     - 128 a column
+     - south, M7
+     - under column k
+   * - ``m_axis_emb_tdata[128k+127:128k]``
+     - 128 a column
+     - south, M7
+     - under column k
+   * - ``s_axis_desc_*`` and the valid, ready, last and user bits of the other
+       two streams
+     - 145
+     - south, M7
+     - under columns 1 and 2, nearest the top's control units
+
+South pins are placed one per four M7 tracks (0.256 um). The 1,169 stream pins
+take 299 um of the 680 um edge, and the busiest column (256 data pins and about
+half of the 145 control pins) takes about 84 of its 161 um. Each pin's wire
+runs straight north on M7 over the lower slice to the spine. The 136 west pins
+at one per four M4 tracks (0.192 um) take 26 um of the spine's 60 um end.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 0.709 ns
+     - west pin
+   * - ``s_axil_aclk``
+     - 1.418 ns, rising with every other ``clk`` rising edge
+     - west pin
+   * - shift clock
+     - 10 ns, on both clock pins
+     - tester
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The specification allows 640 ps of insertion delay from the ``clk`` pin to
+every core-clock flip-flop and macro pin, and 120 ps of skew. We split it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Arrival from the ``clk`` pin
+   * - slice clock pins (eight)
+     - 280 to 300 ps
+   * - inside a slice, from its clock pin
+     - 250 to 300 ps (at most 300 ps, skew at most 50 ps)
+   * - slice flip-flops and macros
+     - 530 to 600 ps
+   * - the top's own flip-flops
+     - 550 to 600 ps
+   * - reserve against 640 ps and 120 ps
+     - 40 ps of insertion, 50 ps of skew
+
+The top's flip-flops are clocked inside the window of the slices' sinks and not
+at the slice pins' 300 ps. Otherwise each path between the top and a slice
+would carry about 300 ps of skew, and the slice inputs would need hold buffers
+by the thousand. Because each level's window is at most 50 ps wide, each port
+register also lies within about 25 ps of its level's mean arrival, inside the 30
+ps that the sign-off clock check allows for ASAP7.
+
+The top tree starts at the ``clk`` pin, runs east along the spine to its middle
+and from there forms a balanced H-tree to the eight slice pins, on M6 and M7 at
+double width and spacing. Each column's branch ends at the pins of its two
+slices on either spine edge. The branch to the top's own sinks leaves the same
+tree and is delayed so that those sinks land at 550 to 600 ps. The flat timing
+script reports the insertion and skew over both levels.
+
+The two functional clocks are synchronous, and the paths between ``axil_front``
+and ``ctrl_regs`` are timed at the ``clk`` period. The ``s_axil_aclk`` tree is
+small, so it gets delay at its root to bring its sinks into the same 550 to
+600 ps window. The two clock pins sit side by side and the fabric delivers
+their edges aligned, so a crossing between the domains sees no more skew than a
+path inside the top.
+
+In the shift mode both pins carry the 10 ns shift clock and the two trees stay
+balanced, so a scan chain can pass between domains without a lockup latch.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Each slice input is registered in ``slice_io`` and each slice output leaves a
+register. On the top's side the last spine stage of the broadcast and of the
+all-gather sits at its column, next to the slice pins it drives. Each slice
+output is captured by a register at its column (the gather register, the
+packer's input register and the BIST collection register). So each port path
+is one cycle that crosses at most the spine's half width and a run along the
+slice edge.
+
+Port delays count from the mean clock arrival at the block's registers, which is
+how the sign-off timing reads them. We take the slice's mean at the middle of
+its window (275 ps after its pin) and the slice pin at 280 to 300 ps. The top's
+registers then clock between 25 ps before and 45 ps after the slice's mean.
+
+For a path from the top into a slice, the worst setup case is a top register at
+600 ps launching into a slice register at 530 ps. That leaves
+709 - 25 - 70 = 614 ps of data time, which we split into 314 ps for the top
+(clock-to-output and wire to the slice pin) and 300 ps for the slice (pin to
+register, setup included). The worst hold case is a top register at 550 ps and
+a slice register at 600 ps, which needs 50 + 10 = 60 ps of least data time,
+40 ps on the top's side and 20 ps in the slice.
+
+For a path out of a slice, the worst setup case is a slice register at 600 ps
+launching into a top register at 550 ps, leaving 709 - 25 - 50 = 634 ps. The
+slice gets 300 ps (clock-to-output and wire to its pin) and the top 334 ps. The
+worst hold case is a slice register at 530 ps and a top register at 600 ps,
+which needs 70 + 10 = 80 ps, 40 ps on each side.
+
+Converted to the slice's frame, with the delays counted from the mean clock
+arrival at the slice's registers, these give the delays in its constraints.
+
+.. list-table:: Slice port delays in the ``func`` mode
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay, max (ps)
+     - Delay, min (ps)
+     - Derivation
+   * - ``rst_n``, ``bcast_*``, ``gather_in_*``, ``load_*``, ``cfg_*``,
+       ``mbist_start``
+     - input
+     - 359
+     - 15
+     - max 45 + 314, min -25 + 40
+   * - ``gather_out_*``, ``result_*``, ``mbist_done``, ``mbist_fail``
+     - output
+     - 359
+     - -5
+     - max 334 + 25, min 40 - 45
+
+As a check of the input row, a slice path of 300 ps meets setup with
+359 + 300 = 659 ps against 709 - 25 - 25 = 659 ps for a capture register 25 ps
+early, and a path of 20 ps meets hold with 15 + 20 = 35 ps against
+25 + 10 = 35 ps for one 25 ps late.
+
+In the ``shift`` mode all slice ports, ``scan_in`` and ``scan_out`` included,
+get half the 10 ns shift period, as at the top. ``scan_en`` is 0 in the
+``func`` mode.
+
+Units
+-----
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``axil_front``
+     - ``s_axil_aclk``
+     - AXI4-Lite slave, protocol state only, passes each access to
+       ``ctrl_regs`` by a request toggle
+   * - ``ctrl_regs``
+     - ``clk``
+     - control, status, error and configuration registers, counters, BIST
+       access
+   * - ``desc_ingest``
+     - ``clk``
+     - parses the descriptor stream into work items with neighbor and consumer
+       lists, and finds the degree, format and header errors
+   * - ``dep_tracker``
+     - ``clk``
+     - pending-input counts of 128 tile nodes, done map of 512 rows, release
+       of layer-2 items, the not-done, stuck and underflow errors
+   * - ``node_sched``
+     - ``clk``
+     - issues work items and all slice commands, holds the vector queue,
+       operand buffer, write-back buffer and packer credits
+   * - ``addr_bcast``
+     - ``clk``
+     - two spine stages carrying the slice commands to all eight slices
+   * - ``all_gather``
+     - ``clk``
+     - gather register at each column and two spine stages returning the
+       1,024-bit vector to all slices
+   * - ``load_dist``
+     - ``clk``
+     - checks load packets and writes feature rows and weight words into the
+       slices
+   * - ``result_packer``
+     - ``clk``
+     - packs the eight 128-bit parts of a layer-2 result into two 512-bit beats
+   * - ``mbist_ctrl``
+     - ``clk``
+     - starts the march test in all slices and collects the 48 fail bits
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``slice_io``
+     - registers on all slice ports
+   * - ``nbr_agg``
+     - reads a neighbor row per cycle and adds it into sixteen 20-bit sums
+   * - ``agg_requant``
+     - turns the 20-bit sums into INT8
+   * - ``vec_queue``
+     - holds up to ``VQ_DEPTH`` requantized vectors for the all-gather
+   * - ``operand_buf``
+     - double-buffered 1,024-bit gathered vector
+   * - ``mac_array``
+     - L INT8 lanes into sixteen INT32 accumulators
+   * - ``dense_requant``
+     - INT32 to INT8 with optional ReLU
+   * - ``sram_256x128``, ``sram_64x256``
+     - wrappers of ``fakeram_256x128`` and ``fakeram7_64x256`` with the BIST port
+       and registered read data
+   * - ``slice_mbist``
+     - march test of the slice's six macros
+
+Both levels use the common wrappers ``clock_gate`` (an ICG cell with its test
+enable on ``scan_en``), ``rst_sync`` and ``sync_2ff``. Each gated register also
+keeps its enable in its next-state logic, so forcing the gates open changes
+no result.
+
+Pipeline
+--------
+
+The pipeline's cycle counts are parameters of ``agg_pkg``. A count is the
+number of rising edges after the source register takes the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value at L = 32
+     - Meaning
+   * - ``LANES`` (L)
+     - 32
+     - MAC lanes per slice, 8, 16 or 32
+   * - ``DENSE_CYCLES`` (P)
+     - 64
+     - dense period, 2048 / L
+   * - ``BCAST_TO_PORT``
+     - 3
+     - issue register to slice port register (``SPINE_STAGES`` = 2, plus the
+       port)
+   * - ``ADDR_LATENCY``
+     - 6
+     - issue register to the accumulators of all slices
+   * - ``GATHER_LATENCY``
+     - 5
+     - ``gather_out`` register to the operand buffer of all slices
+   * - ``AGG_LAT``
+     - 8
+     - last beat at the slice port to a vector ready for a gather command
+   * - ``DENSE_LAT``
+     - 76
+     - dense command at the slice port to a ready result, P + 12
+   * - ``VQ_DEPTH``, ``WB_DEPTH``, ``PACKER_DEPTH``
+     - 4, 2, 2
+     - vector queue nodes, write-back results, packer nodes
+   * - ``S_MIN``
+     - 8
+     - least layer-2 spacing at full rate, in layer-1 items
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+.. list-table:: Neighbor address, ``ADDR_LATENCY`` = 6
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - issue register in ``node_sched``
+   * - 1
+     - spine stage 1
+   * - 2
+     - spine stage 2, at the column
+   * - 3
+     - slice port register (``slice_io``)
+   * - 4
+     - macro address latch
+   * - 5
+     - read data register
+   * - 6
+     - accumulators
+
+.. list-table:: Aggregated vector, ``GATHER_LATENCY`` = 5
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - ``gather_out`` register of the slice
+   * - 1
+     - gather register at the column
+   * - 2
+     - spine stage 1
+   * - 3
+     - spine stage 2, at the column
+   * - 4
+     - slice port register
+   * - 5
+     - operand buffer
+
+Both counts are the same for all slices, however far a slice is from the source.
+The RTL asserts both latencies in each slice.
+
+Slice latencies
+~~~~~~~~~~~~~~~
+
+These count from the edge ``E`` at which a command enters the slice port
+register, which is 3 edges after the top's issue register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command at ``E``
+     - Timing
+   * - aggregation beat
+     - address latched at E+1, read data at E+2, sums at E+3, and after a last
+       beat the vector is ready for a gather at E + ``AGG_LAT`` = E+8.
+       Requantization and the queue write take edges E+4 to E+8.
+   * - gather
+     - ``gather_out`` at E+1, operand half written at E+6
+   * - dense
+     - operand half read during E+1 to E+P, result ready at E + P + 12 (on
+       ``result_valid`` for layer 2, in the write-back buffer for layer 1), next
+       dense command allowed at E+P
+   * - write-back
+     - embedding row written at E+1
+   * - load
+     - row or weight word written at E+1
+
+As an example, take a layer-1 node of degree 3 issued into an empty
+pipeline, its first beat at cycle 0 of the issue register. The beats reach
+the slice port at cycles 3, 4 and 5, and the last sum is taken at 8. The vector
+is ready at 13, so a gather command can be issued at 10 and reaches the port
+at 13. The operand half is written at 19, and a dense command issued at 16
+reaches the port at 19. The result is ready at 19 + 76 = 95, a write-back
+command issued at 92 reaches the port at 95, and the row is written at 96.
+In general the write lands d + P + 29 cycles after the first beat when nothing
+waits.
+
+Throughput
+~~~~~~~~~~
+
+Each slice does 128 x 16 = 2,048 multiply-accumulates per node, which takes
+P = 2048 / L cycles. The aggregator takes one cycle per neighbor (one for a
+node of degree 0), and the first beat loads the sums, so it needs no extra
+cycle per node. At a mean degree of P the aggregator is exactly as fast as the
+dense array, and the vector queue alone absorbs the spread of degrees.
+
+Degree spread
+~~~~~~~~~~~~~
+
+Take the steady state with the vector queue full. ``node_sched`` holds
+``VQ_DEPTH`` credits, each taken by a node at its first beat and returned at its
+gather. A gather may be issued as soon as an operand half will be free when
+its data lands, which is 5 cycles before the dense array moves on to its next
+node. The credit then returns, and the next node is issued one cycle later.
+At that moment five nodes are still to start before it: one in an operand half,
+one being gathered and three holding credits. Its dense command therefore comes
+5P + 4 cycles after its first beat.
+
+For a node to start on time, its last beat must be issued at least 14 cycles
+before its dense command (3 to the port, ``AGG_LAT`` = 8 and the gather's 6,
+less the 3 that the dense command also takes to reach the port). For a run of n
+nodes issued back to back from a full queue, the last one is on time when
+
+``sum of d_i <= (n + VQ_DEPTH) P - 9``
+
+that is, ``sum of (d_i - P) <= VQ_DEPTH P - 9``.
+
+The queue therefore absorbs W = ``VQ_DEPTH`` P - 9 cycles of excess aggregation,
+247 cycles at L = 32, or 3.9 nodes. Short nodes refill that slack, but only up
+to a full queue. The rule that verification can apply is a running excess
+``e`` over the nodes in issue order:
+
+``e_0 = 0``, ``e_k = max(0, e_(k-1) + d_k - P)``
+
+where a node of degree 0 counts as d = 1. No cycle is lost while ``e`` stays at
+or below W. When it passes W, the dense array idles for the overshoot and ``e``
+is then taken as W. A bubble at issue (see below) adds one to the degree of
+the node it delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Degrees at L = 32
+     - Largest e
+     - Result
+   * - alternating 32 and 96
+     - 32
+     - full rate
+   * - a steady run of 64, then four nodes of 128
+     - 256
+     - 9 cycles lost on the fourth
+   * - exponential, mean 64
+     - unbounded
+     - cycles lost, rate measured by ``+test=spread``
+
+An exponential spread with mean P makes ``e`` a random walk with no drift, which
+passes any bound in a long enough tile, so the loss under it is measured and
+stated as a limit of the design. The sustained workload keeps ``e`` within W and
+must run at exactly P cycles per node in steady state. The queue is empty at the
+start of a tile, so the fill and drain at tile boundaries are reported beside
+the steady-state figure.
+
+Layer-2 spacing
+~~~~~~~~~~~~~~~
+
+Work is issued in stream order. A layer-2 item at the head of the queue
+waits until the last of its inputs has been written and decremented, and the
+whole stream waits with it. We count the spacing S as the number of layer-1
+items that lie between a layer-2 item and its last input in the stream. With
+every item taking P cycles at full rate, the layer-2 item is due (S + 1) P
+cycles after its last input's first beat.
+
+The latency it must cover is largest with the vector queue full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At L = 32
+   * - first beat to dense command, queue full
+     - 5P + 4
+     - 324
+   * - dense command to write-back command (``DENSE_LAT``)
+     - P + 12
+     - 76
+   * - write-back command to the last consumer decrement, one per cycle from
+       the next cycle, up to 128 consumers
+     - up to 128
+     - 128
+   * - last decrement to the released item's first beat
+     - 1
+     - 1
+   * - total
+     - 6P + 145
+     - 529
+
+No cycle is lost when ``(S + 1) P >= 6P + 145``, so
+``S_MIN = ceil((6P + 145) / P) - 1``, which is ceil(529 / 64) - 1 = 8 at
+L = 32. For example, if the last input is layer-1 item 10 of the stream, the
+layer-2 item should come after layer-1 item 18. The formula gives 7 at L = 16
+and 6 at L = 8, so a value of 8 is safe over the whole range. A closer item is
+legal and only slower.
+
+The released item's first read reaches the macro 4 cycles after its issue,
+later than the write, which lands 4 cycles after the write-back command. The
+derivation assumes that the write-back goes out as soon as its result is
+ready. That holds while layer-1 items aggregate. A write-back held up by
+layer-2 reads of its macro delays the release by as long as it waits.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+A layer-1 result waits in the slice's write-back buffer (``WB_DEPTH`` = 2) until
+``node_sched`` sends its write-back command in a cycle in which its embedding
+macro is not read. Rows 0 to 255 are in one embedding macro and rows 256 to 511
+in the other. Layer-1 aggregation reads only the feature macros, so during it a
+write-back goes out at once. During layer-2 aggregation it waits only for beats
+that read its macro.
+
+Results arrive at most one per P cycles. If in every P consecutive cycles each
+embedding macro has at least one cycle without a layer-2 read, each result is
+written within P cycles of its arrival and before the next one comes. The buffer
+then never holds more than one result, and its second entry is spare. The
+sustained workload is built so that no P consecutive layer-2 beats read the same
+embedding macro, which keeps this rule.
+
+The buffer can still fill, for example when a long run of layer-2 beats reads
+one macro while layer-1 results for that macro arrive. The address stream cannot
+stall in the slices, so ``node_sched`` keeps a model of the buffer. When the
+buffer is full and another result is due, it holds the next aggregation beat for
+one cycle and issues the forced write-back in that cycle. All slices see the
+same gap, the slices stay in step, and the cost is one cycle per forced write,
+at most one per P cycles.
+
+Resets
+------
+
+Each domain has its own reset pin and synchronizer. The visible behavior is in
+the interface specification, section Resets. Here we describe how it is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Its domain
+     - Copy in the other domain
+     - Clears
+     - Leaves running
+   * - ``rst_n`` (core)
+     - ``rst_sync`` on ``clk`` gives ``core_rst_n``
+     - ``sync_2ff`` on ``s_axil_aclk`` gives ``core_rst_seen_n`` in
+       ``axil_front``
+     - the whole engine, the slices' control registers, queues, status,
+       counters, configuration and ``load_done``
+     - ``axil_front``, which holds its address and write readies low and
+       answers an access it had accepted with SLVERR
+   * - ``s_axil_aresetn`` (lite)
+     - ``rst_sync`` on ``s_axil_aclk`` gives ``lite_rst_n``
+     - ``sync_2ff`` on ``clk`` gives ``lite_rst_seen_n`` in ``ctrl_regs``
+     - ``axil_front`` and the request and response flip-flops of
+       ``ctrl_regs``
+     - the engine, the configuration, the status and the streams
+
+Reset entry is the falling edge of the pin. ``rst_sync`` clears both of its
+non-scan flip-flops asynchronously, so its output falls with the pin, and it
+releases on the second rising edge of its clock after the pin rises. That output
+is used as a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous reset. It also gates the handshake outputs of its ports directly
+(``s_axis_load_tready``, ``s_axis_desc_tready`` and ``m_axis_emb_tvalid`` for
+the core reset, all AXI4-Lite readies and valids for the lite reset, and
+``awready``, ``wready`` and ``arready`` for the core reset as well). No transfer
+can therefore complete from the pin's edge until the logic behind the port has
+left reset.
+
+The core reset reaches each slice as ``rst_n`` through the same number of
+registers for all eight, and the slice registers it once more, so all slices
+leave reset on the same edge.
+
+A reset asserts at an arbitrary time, so the other domain must not sample it
+with a single flip-flop. Each reset passes into the other domain through a
+two-stage synchronizer (``sync_2ff``), which takes two edges of that domain's
+clock. The pin must therefore be held low for at least four ``s_axil_aclk``
+cycles (eight ``clk`` cycles), so that the copy in the other domain is low for
+at least two of its clock edges. ``axil_front`` learns of a core reset from
+``core_rst_seen_n`` and answers any access that it had accepted before it with
+SLVERR and read data 0, within the eight ``s_axil_aclk`` cycles that the
+interface specification allows. After a core reset ``desc_ingest`` drops
+descriptor beats until the next tile header (``tuser[0] = 1``).
+
+Power grid and IR drop
+----------------------
+
+The slices route on M1 to M6 and carry their grid on M1, M2, M5 and M6. M5
+straps over the macros reach the macros' M4 supply pins, and the slice's supply
+pins are on M6. The top routes up to M7, and its M7 straps cross the slices to
+reach their M6 pins. M8 and M9 carry supply only.
+
+IR budget
+~~~~~~~~~
+
+Static IR drop is linear in the load current. The limit of 3% per rail at 1.25
+times the virus power is therefore 3 / 1.25 = 2.4% at the virus power itself.
+The drops of the two levels add, and we split them as below, both at the virus
+power and the SS corner (0.63 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - At 0.63 V
+   * - ``risnjak_agg``
+     - bumps through M9, M8 and M7 to the slice pins, and the top's cells
+     - 1.4%
+     - 8.8 mV
+   * - ``agg_slice``
+     - slice pins to the cell rails
+     - 1.0%
+     - 6.3 mV
+   * - both
+     -
+     - 2.4%
+     - 15.1 mV
+
+The top gets the larger share because it carries the current of all eight slices
+down through its straps, while each slice only spreads its current from pins
+that lie over its whole area. The macros are taken at 3.0 mW for each 256 x 128
+and 3.5 mW for each 64 x 256, 19 mW a slice and 152 mW in all.
+The cell power comes from the virus run's activity.
+
+The hot spots are expected where the MAC array meets the macros, which block M1
+to M4. They are cleared with added straps and vias and by spreading clock
+buffers, and each added M5 or M6 strap is checked against the tracks of the
+gather and broadcast buses.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
+block. On the 680 x 340 um die that is 14 columns (x = 15 to 665 um) and 7 rows
+(y = 20 to 320 um), 98 bumps, 49 of each net. A checkerboard column holds both
+nets, so a single strap under it would join them. A VDD and a VSS strap on M9
+therefore run side by side under every bump column, and each bump is a feed
+point on its own net's strap. Along one strap the feeds of its net lie 100 um
+apart, and the nearest feed of the same net in the next column lies
+70.7 um away on the diagonal. A slice lies under about nine bumps, four or five
+of each net. The IR run places one source at each bump.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop except those of ``rst_sync`` and of the two
+reset crossings. Clock gates take ``scan_en`` as their test enable, so gated
+registers shift. Each slice has two chains, stitched by location after placement
+(``scan_out`` is 0 in the RTL). The top has 16 chains. Chain 2s + c starts at
+``scan_in[2s+c]``, passes through a sixteenth of the top's flip-flops placed
+near slice s, then through chain c of slice s, and ends at ``scan_out[2s+c]``.
+Each chain is half a slice's flip-flops plus a sixteenth of the top's. The
+lengths, and the shift time at 10 ns per bit, come from the first synthesis. The
+modes are ``func`` and ``shift``, and capture runs at the functional clocks. The
+scan shift simulation runs all chains on the final netlists.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist_ctrl`` starts a march test in all eight slices at once and collects the
+six fail bits of each into ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A start is
+taken only while the engine is idle, and the load and descriptor streams keep
+``tready`` low while BIST runs. The test also waits until the load writes
+already accepted by ``load_dist`` have reached the slices, so no write can meet
+BIST in a macro.
+
+Each ``slice_mbist`` runs March C- (10 operations per word) with a solid and a
+checkerboard background on its six macros in parallel. The 256-word macros set
+the length, 2 x 10 x 256 = 5,120 cycles, and with the read pipeline and the
+collection the test takes about 5,200 cycles. ``BIST_INJECT`` inverts bit 0 of
+every word written into one macro, which the test must report. BIST must pass
+in simulation on the final netlist.
+
+Power virus
+~~~~~~~~~~~
+
+Setting ``CTRL.virus`` drives ``cfg_virus`` into all slices. It holds all
+clock gates open and enables each macro in each cycle, reading the address
+already on its port. No result changes. The virus workload (``+test=virus``)
+runs dense updates in all slices with random weights and features at degree P,
+so the aggregator reads in each cycle, and its results are checked like any
+other run. It must draw at least 1.2 times the standard-cell power of the
+sustained workload (``+test=sustained``), and its activity drives the IR runs.
+
+Figures and where they come from
+--------------------------------
+
+The design has not been synthesized yet. The figures above that rest on
+estimates are replaced by those of the runs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate or target
+     - Run that gives it
+   * - cells of ``agg_slice``
+     - about 38,000 (5,500 um2)
+     - first synthesis of the slice
+   * - cells of ``risnjak_agg``'s own logic
+     - about 28,000, possibly nearer 35,000 (11,000 flip-flops, spine
+       repeaters)
+     - first synthesis of the top
+   * - slice utilization
+     - 63% within 2 points
+     - utilization script on the routed slice
+   * - spine routing
+     - no overflow at 60 um
+     - global route and congestion map of the top
+   * - insertion and skew
+     - at most 600 ps and 70 ps
+     - flat timing script over both levels
+   * - IR drop at virus power
+     - 1.4% top, 1.0% slice
+     - IR runs with one source per bump
+   * - virus to sustained cell power
+     - at least 1.2
+     - power of ``+test=virus`` and ``+test=sustained``
+   * - cycles per node x lanes
+     - at most 2,048
+     - ``+test=sustained`` (``FIGURE sustained_node_cycles``,
+       ``FIGURE mac_lanes``)
+   * - loss under an exponential spread
+     - measured, stated as a limit
+     - ``+test=spread``
+   * - memory BIST and scan shift
+     - pass
+     - ``+test=bist`` and the scan shift simulation on the final netlists
