@@ -109,15 +109,19 @@ macros keep their contents, but a tile must be loaded again before it runs
 
 - ``s_axis_load_tready``, ``s_axis_desc_tready`` and ``m_axis_emb_tvalid`` are
   low. A result beat that was offered and not taken is lost.
-- The AXI4-Lite port holds ``awready``, ``wready`` and ``arready`` low. An
-  access that the port had already accepted is answered with SLVERR (``2'b10``)
-  and read data 0, and it has no effect or an unknown one on the registers,
-  which are reset anyway. The port answers such an access at the latest eight
-  ``s_axil_aclk`` cycles after the pin falls.
-- After the core reset ends, an access in the first ``s_axil_aclk`` cycle in
-  which ``awready`` or ``arready`` is high again completes normally.
-- After a core reset, the descriptor stream is resynchronized: beats are
-  accepted and dropped until a beat with ``tuser[0] = 1`` (a tile header).
+- The AXI4-Lite port holds ``awready``, ``wready`` and ``arready`` low from the
+  pin's falling edge. An access that the port had already accepted is answered
+  with SLVERR (``2'b10``) and read data 0, and it has no effect or an unknown
+  one on the registers, which are reset anyway. The port answers such an access
+  at the latest eight ``s_axil_aclk`` cycles after the pin falls. A response
+  that is already on the bus when the pin falls keeps its value.
+- An access offered at any time after the pin rises, the first
+  ``s_axil_aclk`` cycle included, completes normally. The port takes it once the
+  engine has left reset, at most four ``s_axil_aclk`` cycles after the pin
+  rises.
+- After a core reset, the descriptor stream is resynchronized. It accepts beats
+  again once a header could be accepted (Tile protocol, step 2), and drops them
+  up to the next beat with ``tuser[0] = 1`` (a tile header).
 
 A lite reset alone (``s_axil_aresetn``) drops the access in flight, which gets
 no response. A write in flight may or may not have taken effect. The lite reset
@@ -137,10 +141,14 @@ A tile runs in three steps:
    slice, ``STATUS.load_done`` is set.
 2. **Descriptors.** The descriptor stream accepts a tile header only while
    ``load_done`` is set, no tile is running and no BIST is running. Accepting a
-   header clears ``load_done``, starts the tile and closes the load stream.
+   header clears ``load_done``, starts the tile and closes the load stream. A
+   load packet that has begun is finished first: the header waits until the load
+   stream is between packets.
 3. **Run.** The engine parses the descriptors, computes and sends results. The
-   tile ends when the beat with ``tlast`` has been parsed and every work item has
-   finished. ``STATUS.tile_done`` is then set, and the load stream opens again.
+   tile ends when the beat with ``tlast`` has been parsed, the last result beat
+   has been taken, every layer-1 result has been written and every consumer
+   decrement has been applied. ``STATUS.tile_done`` is then set, and the load
+   stream opens again.
 
 A tile that needs no new features or weights still needs a load: a single load
 header with count 0 and ``tlast = 1``.
@@ -245,19 +253,26 @@ Ordering rules:
 - A layer-2 item must follow every layer-1 item that lists its node as a
   consumer. It is released once all of those items have been written in every
   slice. A row may appear in a neighbor list any number of times.
-- A layer-2 item placed at least ``S_MIN`` layer-1 items after its last input
-  loses no cycle (see the plan for the derivation; ``S_MIN`` = 8 at ``L`` = 32).
-  A closer item is legal and only slower.
+- The spacing of a layer-2 item is the number of layer-1 items between its
+  last input and itself, so an item right after its last input has spacing 0.
+  A layer-2 item of degree at most ``P`` with a spacing of at least ``S_MIN``
+  loses no cycle, whatever the length of its inputs' consumer lists
+  (``S_MIN = 1 + ceil((34 + 128) / P)``, which is 4 at ``L`` = 32; the plan
+  derives it). A closer item is legal and only slower.
 - A node of degree 0 takes one cycle and gives a zero sum.
 
 Errors
 ------
 
 An error stops the tile: no further item is issued, the items already issued
-finish and layer-2 results already issued are still sent, the remaining beats of
-the tile are accepted and dropped up to the next tile header (``tuser[0] = 1``),
-and ``STATUS.tile_error`` and ``ERROR.code`` are set. ``tile_done`` is set as
-well once the issued items have finished, and the load stream then opens again.
+finish and layer-2 results already issued are still sent, and
+``STATUS.tile_error`` and ``ERROR.code`` are set. ``tile_done`` is set as well
+once the issued items have finished, and the load stream then opens again. The
+remaining beats of the tile are dropped up to the next tile header
+(``tuser[0] = 1``). They are accepted only while a header could be accepted
+(Tile protocol, step 2), so the next tile's load comes first. An item whose
+neighbor list is cut short by a descriptor error is abandoned without a last
+beat, and its consumers are not decremented.
 
 Errors found in the descriptors themselves (codes 1, 5 and 6) take effect in
 stream order: every item before the faulty one is issued and completes. Errors
@@ -295,9 +310,22 @@ whose features are undefined. That item is still issued to its end and sent.
 
 A layer-1 item is in flight from the issue of its first neighbor until the last
 decrement of its consumers. An item that waits only for room in the result
-packer is not stuck. ``ERROR.item`` gives the index of the failing item in the
-tile, counted from 0 over all items. For ``header_in_tile``, the new header beat
-is not dropped: it starts the next tile as soon as the current one has drained.
+packer is not stuck.
+
+Only the first error of a tile is reported. When errors are found in the same
+cycle, ``not_done`` wins over ``underflow``, ``underflow`` over ``stuck``, and
+``stuck`` over the descriptor errors. Within one beat the descriptor checks are
+made in the order ``header_in_tile``, then the beat type, then ``degree``, then
+the other ``format`` checks.
+
+``ERROR.item`` gives the index of the failing item in the tile, counted from 0
+over all items and wrapping at 1024. A fault in the header or count beats gives
+item 0. Another descriptor fault gives the item being parsed, or the next item
+if the fault lies between items. ``not_done`` and ``stuck`` give the layer-2
+item, and ``underflow`` the layer-1 item whose decrement found the zero count.
+For ``header_in_tile``, the new header beat is not dropped. It starts the next
+tile once the current one has ended and the conditions of step 2 of the tile
+protocol hold.
 
 Arithmetic
 ----------
@@ -327,10 +355,11 @@ beat 1 features 64 to 127, feature ``f`` of the beat in ``tdata[8f+7:8f]``.
 Registers
 ---------
 
-Addresses are byte offsets. Accesses are 32 bits wide, and ``wstrb`` selects the
-bytes written. An address that is not in the table reads 0 and writes nothing,
+Addresses are byte offsets, and address bits 1:0 are ignored. Accesses are 32
+bits wide, and ``wstrb`` selects the bytes written. An address that is not in the table reads 0 and writes nothing,
 with response OKAY. A write to a read-only field has no effect. When a read and
-a write are both waiting, the read is taken first.
+a write are both waiting, the read is taken first. A status bit that is set in
+the same cycle as a write of 1 to clear it stays set.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +390,7 @@ a write are both waiting, the read is taken first.
      - ``ERROR``
      - RO
      - ``[3:0]`` code of the first error since the last clear of ``tile_error``,
-       ``[25:16]`` item
+       ``[25:16]`` item; reads 0 while ``tile_error`` is clear
    * - 0x10, 0x14
      - ``AGG_Q1``, ``AGG_Q2``
      - RW

@@ -27,7 +27,7 @@ package agg_pkg;
   localparam int DENSE_LAT = DENSE_CYCLES + 12;
 
   // Least layer-2 spacing for full rate, in layer-1 items
-  localparam int S_MIN = 8;
+  localparam int S_MIN = 1 + (34 + TILE_NODES + DENSE_CYCLES - 1) / DENSE_CYCLES;
 
   // Error codes
   localparam logic [3:0] ERR_DEGREE = 4'd1;
