@@ -1,0 +1,768 @@
+// Descriptor parser. Beats pass a four-entry input buffer and are parsed one
+// per cycle into neighbor beats for node_sched and into counts and consumer
+// lists for dep_tracker. Between tiles we hold the load stream closed, check
+// that it is idle and only then raise tready for the header beat. A fault puts
+// an error marker into the beat queue in stream order and drops the rest of
+// the tile up to the next tuser beat.
+module desc_ingest
+  import agg_pkg::DESC_CONS;
+  import agg_pkg::DESC_COUNTS;
+  import agg_pkg::DESC_HEADER;
+  import agg_pkg::DESC_L1;
+  import agg_pkg::DESC_L2;
+  import agg_pkg::DESC_NBR;
+  import agg_pkg::ERR_DEGREE;
+  import agg_pkg::ERR_FORMAT;
+  import agg_pkg::ERR_HEADER;
+  import agg_pkg::MAX_DEGREE;
+  import agg_pkg::ROWS;
+  import agg_pkg::TILE_NODES;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          s_axis_desc_tvalid,
+  output logic          s_axis_desc_tready,
+  input  logic [127:0]  s_axis_desc_tdata,
+  input  logic          s_axis_desc_tuser,
+  input  logic          s_axis_desc_tlast,
+
+  input  logic          load_done,
+  input  logic          load_busy,
+  input  logic          bist_running,
+
+  output logic          tile_running,
+  output logic          tile_start,
+  output logic          load_hold,
+  input  logic          tile_end,
+  input  logic          tile_abort,
+
+  output logic          beat_valid,
+  output logic [1:0]    beat_kind,
+  output logic [71:0]   beat_rows,
+  output logic [2:0]    beat_count,
+  output logic          beat_first,
+  output logic          beat_last,
+  output logic          beat_zero,
+  output logic          beat_layer,
+  output logic [8:0]    beat_node,
+  output logic [9:0]    beat_index,
+  output logic [3:0]    beat_code,
+  input  logic          beat_pop,
+
+  output logic          count_valid,
+  output logic [3:0]    count_beat,
+  output logic [79:0]   count_data,
+
+  output logic          cons_valid,
+  output logic [55:0]   cons_nodes,
+  output logic [3:0]    cons_count,
+  output logic          cons_end,
+  output logic [9:0]    cons_index,
+  input  logic          cons_ready
+);
+
+  localparam int BEAT_DEPTH = 16;
+  localparam int BEAT_POINTER = $clog2(BEAT_DEPTH);
+
+  localparam logic [1:0] KIND_NBR = 2'd0;
+  localparam logic [1:0] KIND_ERROR = 2'd1;
+  localparam logic [1:0] KIND_END = 2'd2;
+
+  typedef enum logic [2:0] {
+    SEEK,
+    WAIT,
+    COUNTS,
+    ITEM,
+    CHECK,
+    NBR,
+    CONS,
+    FINISH
+  } parse_t;
+
+  typedef enum logic [2:0] {
+    CLAIM_FREE,
+    CLAIM_CLOSE,
+    CLAIM_GRANT,
+    CLAIM_HELD,
+    CLAIM_START
+  } claim_t;
+
+  // Input buffer
+  localparam int SLOTS = 4;
+
+  logic [127:0]     slot_data [SLOTS];
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_user;
+  logic [SLOTS-1:0] slot_last;
+  logic [SLOTS-1:0] slot_granted;
+  logic [1:0]       slot_write;
+  logic [1:0]       slot_read;
+  logic [2:0]       in_count;
+  logic [2:0]       in_count_next;
+  logic             in_ready;
+  logic             expect_header;
+  logic             expect_next;
+  logic             take;
+  logic             pop;
+  logic             granted_popped;
+
+  logic [127:0] head_data;
+  logic         head_valid;
+  logic         head_user;
+  logic         head_last;
+  logic         head_granted;
+  logic [3:0]   head_type;
+  logic         held_header;
+
+  // Header claim
+  claim_t       claim;
+  claim_t       claim_next;
+  logic         start_ok;
+  logic         port_request;
+  logic         parse_request;
+
+  // Parser
+  parse_t       state;
+  parse_t       state_next;
+  logic [7:0]   n_tile;
+  logic [4:0]   count_beats;
+  logic [3:0]   count_position;
+  logic [9:0]   item_total;
+  logic [9:0]   item_index;
+  logic         item_layer;
+  logic [8:0]   item_node;
+  logic [12:0]  item_degree;
+  logic [7:0]   item_consumers;
+  logic         item_tlast;
+  logic [7:0]   claimed_group;
+  logic [12:0]  nbr_left;
+  logic [7:0]   cons_left;
+  logic         nbr_first;
+  logic [ROWS-1:0] row_claimed;
+
+  logic         start_now;
+  logic         header_error;
+  logic         check_error;
+  logic [3:0]   check_code;
+  logic         nbr_final;
+  logic         cons_final;
+  logic         cons_range_error;
+  logic         item_has_cons;
+  logic [7:0]   beat_nodes_end;
+  logic         count_push;
+  logic         cons_push;
+  logic [3:0]   cons_count_next;
+  logic         cons_end_next;
+
+  // Beat queue
+  logic [1:0]   queue_kind [BEAT_DEPTH];
+  logic [71:0]  queue_rows [BEAT_DEPTH];
+  logic [2:0]   queue_count [BEAT_DEPTH];
+  logic         queue_first [BEAT_DEPTH];
+  logic         queue_last [BEAT_DEPTH];
+  logic         queue_zero [BEAT_DEPTH];
+  logic         queue_layer [BEAT_DEPTH];
+  logic [8:0]   queue_node [BEAT_DEPTH];
+  logic [9:0]   queue_index [BEAT_DEPTH];
+  logic [3:0]   queue_code [BEAT_DEPTH];
+  logic [BEAT_POINTER-1:0] queue_write;
+  logic [BEAT_POINTER-1:0] queue_read;
+  logic [BEAT_POINTER:0]   queue_used;
+  logic         queue_room;
+
+  logic         stage_valid;
+  logic [1:0]   stage_kind;
+  logic [71:0]  stage_rows;
+  logic [2:0]   stage_count;
+  logic         stage_first;
+  logic         stage_last;
+  logic         stage_zero;
+  logic         stage_layer;
+  logic [8:0]   stage_node;
+  logic [9:0]   stage_index;
+  logic [3:0]   stage_code;
+
+  logic         push;
+  logic [1:0]   push_kind;
+  logic [71:0]  push_rows;
+  logic [2:0]   push_count;
+  logic         push_first;
+  logic         push_last;
+  logic         push_zero;
+  logic         push_layer;
+  logic [8:0]   push_node;
+  logic [9:0]   push_index;
+  logic [3:0]   push_code;
+
+  logic [71:0]  head_rows;
+
+  // Port
+  assign take = s_axis_desc_tvalid && s_axis_desc_tready;
+  assign s_axis_desc_tready = in_ready && rst_n && !bist_running;
+
+  assign in_count_next = in_count + 3'(take) - 3'(pop);
+  assign expect_next = take ? (s_axis_desc_tlast || (expect_header && !s_axis_desc_tuser))
+                            : expect_header;
+
+  // Ready ignores the parser's pop, so that it does not wait for the parse,
+  // and the slot under the write pointer takes the port's data whenever
+  // ready is high, so that tvalid only moves the pointer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_header <= 1'b1;
+      in_ready <= 1'b0;
+    end else begin
+      expect_header <= expect_next;
+      in_ready <= (in_count + 3'(take) < 3'(SLOTS))
+                  && (!expect_next || claim_next == CLAIM_GRANT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_write <= '0;
+      slot_read <= '0;
+      in_count <= '0;
+      granted_popped <= 1'b0;
+    end else begin
+      if (take) begin
+        slot_write <= slot_write + 2'd1;
+      end
+      if (pop) begin
+        slot_read <= slot_read + 2'd1;
+      end
+      in_count <= in_count_next;
+      granted_popped <= pop && head_granted;
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    assign slot_valid[i] = (3'(2'(i) - slot_read) < in_count);
+
+    always_ff @(posedge clk) begin
+      if (in_ready && slot_write == 2'(i)) begin
+        slot_data[i] <= s_axis_desc_tdata;
+        slot_user[i] <= s_axis_desc_tuser;
+        slot_last[i] <= s_axis_desc_tlast;
+        slot_granted[i] <= expect_header;
+      end
+    end
+  end
+
+  assign head_valid = (in_count != '0);
+  assign head_data = slot_data[slot_read];
+  assign head_user = slot_user[slot_read];
+  assign head_last = slot_last[slot_read];
+  assign head_granted = slot_granted[slot_read];
+  assign head_type = head_data[127:124];
+
+  for (genvar k = 0; k < 8; k++) begin : g_head_rows
+    assign head_rows[9*k +: 9] = head_data[16*k +: 9];
+  end
+
+  // A tuser beat taken inside a tile waits in the buffer for its own start
+  assign held_header = |(slot_valid & slot_user & ~slot_granted);
+
+  // Header claim
+  assign start_ok = load_done && !tile_running && !bist_running && !load_busy;
+  assign port_request = expect_header && s_axis_desc_tvalid && (in_count != 3'(SLOTS))
+                        && !held_header && state != WAIT;
+  assign parse_request = (state == WAIT);
+
+  always_comb begin
+    claim_next = claim;
+    case (claim)
+      CLAIM_FREE: begin
+        if ((port_request || parse_request) && start_ok) begin
+          claim_next = CLAIM_CLOSE;
+        end
+      end
+      CLAIM_CLOSE: begin
+        if (!start_ok) begin
+          claim_next = CLAIM_FREE;
+        end else if (parse_request) begin
+          claim_next = CLAIM_START;
+        end else begin
+          claim_next = CLAIM_GRANT;
+        end
+      end
+      CLAIM_GRANT: begin
+        claim_next = take ? CLAIM_HELD : CLAIM_FREE;
+      end
+      CLAIM_HELD: begin
+        if (granted_popped) begin
+          claim_next = CLAIM_FREE;
+        end
+      end
+      default: begin
+        if (start_now) begin
+          claim_next = CLAIM_FREE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim <= CLAIM_FREE;
+      load_hold <= 1'b0;
+    end else begin
+      claim <= claim_next;
+      load_hold <= (claim_next != CLAIM_FREE);
+    end
+  end
+
+  // Tile state
+  assign start_now = (!header_error || queue_room)
+                     && ((state == SEEK && head_valid && head_user && head_granted)
+                         || (state == WAIT && claim == CLAIM_START));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_running <= 1'b0;
+      tile_start <= 1'b0;
+    end else begin
+      tile_start <= start_now;
+      if (start_now) begin
+        tile_running <= 1'b1;
+      end else if (tile_end) begin
+        tile_running <= 1'b0;
+      end
+    end
+  end
+
+  // Field checks
+  assign header_error = head_type != DESC_HEADER || head_data[7:0] == 8'd0
+                        || head_data[7:0] > 8'(TILE_NODES) || head_last;
+
+  assign item_has_cons = !item_layer && item_consumers != 8'd0;
+
+  always_comb begin
+    check_error = 1'b1;
+    check_code = ERR_FORMAT;
+    if (item_degree > 13'(MAX_DEGREE)) begin
+      check_code = ERR_DEGREE;
+    end else if (!item_layer && item_consumers > 8'(TILE_NODES)) begin
+      check_code = ERR_FORMAT;
+    end else if (!item_layer && claimed_group[item_node[2:0]]) begin
+      check_code = ERR_FORMAT;
+    end else if (item_layer && {1'b0, item_node[6:0]} >= n_tile) begin
+      check_code = ERR_FORMAT;
+    end else if (item_tlast && (item_degree != 13'd0 || item_has_cons)) begin
+      check_code = ERR_FORMAT;
+    end else begin
+      check_error = 1'b0;
+    end
+  end
+
+  assign nbr_final = (nbr_left <= 13'd8);
+  assign cons_final = (cons_left <= 8'd8);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      beat_nodes_end[k] = (cons_left > 8'(k)) && ({1'b0, head_data[16*k +: 7]} >= n_tile);
+    end
+    cons_range_error = |beat_nodes_end;
+  end
+
+  // Parser
+  always_comb begin
+    state_next = state;
+    pop = 1'b0;
+    push = 1'b0;
+    push_kind = KIND_NBR;
+    push_rows = head_rows;
+    push_count = nbr_final ? 3'(nbr_left - 13'd1) : 3'd7;
+    push_first = nbr_first;
+    push_last = nbr_final;
+    push_zero = 1'b0;
+    push_layer = item_layer;
+    push_node = item_node;
+    push_index = item_index;
+    push_code = ERR_FORMAT;
+    count_push = 1'b0;
+    cons_push = 1'b0;
+    cons_count_next = cons_final ? cons_left[3:0] : 4'd8;
+    cons_end_next = cons_final;
+
+    case (state)
+      SEEK: begin
+        if (head_valid) begin
+          if (head_user && head_granted) begin
+            if (!header_error) begin
+              pop = 1'b1;
+              state_next = COUNTS;
+            end else if (queue_room) begin
+              pop = 1'b1;
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              push_index = '0;
+            end
+          end else if (head_user) begin
+            state_next = WAIT;
+          end else begin
+            pop = 1'b1;
+          end
+        end
+      end
+
+      WAIT: begin
+        if (claim == CLAIM_START) begin
+          if (!header_error) begin
+            pop = 1'b1;
+            state_next = COUNTS;
+          end else if (queue_room) begin
+            pop = 1'b1;
+            push = 1'b1;
+            push_kind = KIND_ERROR;
+            push_index = '0;
+            state_next = SEEK;
+          end
+        end
+      end
+
+      COUNTS: begin
+        if (head_valid) begin
+          if (head_user) begin
+            if (queue_room) begin
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              push_code = ERR_HEADER;
+              push_index = '0;
+              state_next = WAIT;
+            end
+          end else if (head_type != DESC_COUNTS
+                       || (head_last && {1'b0, count_position} != count_beats - 5'd1)) begin
+            if (queue_room) begin
+              pop = 1'b1;
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              push_index = '0;
+              state_next = SEEK;
+            end
+          end else begin
+            pop = 1'b1;
+            count_push = 1'b1;
+            if ({1'b0, count_position} == count_beats - 5'd1) begin
+              state_next = head_last ? FINISH : ITEM;
+            end
+          end
+        end
+      end
+
+      ITEM: begin
+        if (head_valid) begin
+          if (head_user) begin
+            if (queue_room) begin
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              push_code = ERR_HEADER;
+              push_index = item_total;
+              state_next = WAIT;
+            end
+          end else if (head_type == DESC_L1 || head_type == DESC_L2) begin
+            pop = 1'b1;
+            state_next = CHECK;
+          end else if (queue_room) begin
+            pop = 1'b1;
+            push = 1'b1;
+            push_kind = KIND_ERROR;
+            push_index = item_total;
+            state_next = SEEK;
+          end
+        end
+      end
+
+      CHECK: begin
+        push_rows = '0;
+        push_count = 3'd0;
+        push_first = 1'b1;
+        push_last = 1'b1;
+        push_zero = 1'b1;
+        if (check_error) begin
+          if (queue_room) begin
+            push = 1'b1;
+            push_kind = KIND_ERROR;
+            push_code = check_code;
+            state_next = SEEK;
+          end
+        end else if (item_degree != 13'd0) begin
+          state_next = NBR;
+        end else if (queue_room && (item_has_cons || item_layer || cons_ready)) begin
+          // A degree-0 node is one zero beat
+          push = 1'b1;
+          cons_push = !item_layer && !item_has_cons;
+          cons_count_next = 4'd0;
+          cons_end_next = 1'b1;
+          if (item_has_cons) begin
+            state_next = CONS;
+          end else begin
+            state_next = item_tlast ? FINISH : ITEM;
+          end
+        end
+      end
+
+      NBR: begin
+        if (head_valid) begin
+          if (head_user) begin
+            if (queue_room) begin
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              push_code = ERR_HEADER;
+              state_next = WAIT;
+            end
+          end else if (head_type != DESC_NBR
+                       || (head_last && !(nbr_final && !item_has_cons))) begin
+            if (queue_room) begin
+              pop = 1'b1;
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              state_next = SEEK;
+            end
+          end else if (queue_room && (!nbr_final || item_layer || item_has_cons || cons_ready)) begin
+            pop = 1'b1;
+            push = 1'b1;
+            if (nbr_final) begin
+              cons_push = !item_layer && !item_has_cons;
+              cons_count_next = 4'd0;
+              cons_end_next = 1'b1;
+              if (item_has_cons) begin
+                state_next = CONS;
+              end else begin
+                state_next = head_last ? FINISH : ITEM;
+              end
+            end
+          end
+        end
+      end
+
+      CONS: begin
+        if (head_valid) begin
+          if (head_user) begin
+            if (queue_room) begin
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              push_code = ERR_HEADER;
+              state_next = WAIT;
+            end
+          end else if (head_type != DESC_CONS || cons_range_error
+                       || (head_last && !cons_final)) begin
+            if (queue_room) begin
+              pop = 1'b1;
+              push = 1'b1;
+              push_kind = KIND_ERROR;
+              state_next = SEEK;
+            end
+          end else if (cons_ready) begin
+            pop = 1'b1;
+            cons_push = 1'b1;
+            if (cons_final) begin
+              state_next = head_last ? FINISH : ITEM;
+            end
+          end
+        end
+      end
+
+      default: begin
+        if (queue_room) begin
+          push = 1'b1;
+          push_kind = KIND_END;
+          state_next = SEEK;
+        end
+      end
+    endcase
+
+  end
+
+  // Parser registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SEEK;
+    end else if (tile_abort && state != SEEK && state != WAIT) begin
+      state <= SEEK;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      n_tile <= '0;
+      count_beats <= '0;
+      count_position <= '0;
+      item_total <= '0;
+      item_index <= '0;
+      item_layer <= 1'b0;
+      item_node <= '0;
+      item_degree <= '0;
+      item_consumers <= '0;
+      item_tlast <= 1'b0;
+      nbr_left <= '0;
+      cons_left <= '0;
+      nbr_first <= 1'b0;
+    end else begin
+      if (start_now) begin
+        n_tile <= head_data[7:0];
+        count_beats <= 5'((head_data[7:0] + 8'd7) >> 3);
+        count_position <= '0;
+        item_total <= '0;
+      end
+
+      if (count_push) begin
+        count_position <= count_position + 4'd1;
+      end
+
+      if (state == ITEM && pop) begin
+        item_index <= item_total;
+        item_layer <= (head_type == DESC_L2);
+        item_node <= (head_type == DESC_L2) ? {2'b00, head_data[6:0]} : head_data[8:0];
+        item_degree <= head_data[21:9];
+        item_consumers <= (head_type == DESC_L2) ? 8'd0 : head_data[29:22];
+        item_tlast <= head_last;
+      end
+
+      if (state == CHECK && state_next != CHECK && !check_error) begin
+        item_total <= item_total + 10'd1;
+        nbr_left <= item_degree;
+        cons_left <= item_consumers;
+        nbr_first <= 1'b1;
+      end
+
+      if (state == NBR && pop) begin
+        nbr_left <= nbr_left - 13'd8;
+        nbr_first <= 1'b0;
+      end
+
+      if (state == CONS && pop) begin
+        cons_left <= cons_left - 8'd8;
+      end
+    end
+  end
+
+  // Rows claimed by layer-1 items of this tile. The lookup is split over
+  // ITEM and CHECK, eight rows taken in ITEM and one picked in CHECK.
+  always_ff @(posedge clk) begin
+    if (state == ITEM) begin
+      claimed_group <= row_claimed[8*head_data[8:3] +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_now) begin
+      row_claimed <= '0;
+    end else if (state == CHECK && state_next != CHECK && !check_error && !item_layer) begin
+      row_claimed[item_node] <= 1'b1;
+    end
+  end
+
+  // Count beats, entries past n_tile as zero, and consumer entries leave
+  // through registers
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_abort) begin
+      count_valid <= 1'b0;
+      cons_valid <= 1'b0;
+    end else begin
+      count_valid <= count_push;
+      cons_valid <= cons_push;
+    end
+  end
+
+  // Data registers load in their states, so the valid alone waits for the
+  // parser's decision
+  always_ff @(posedge clk) begin
+    if (state == COUNTS) begin
+      count_beat <= count_position;
+      for (int k = 0; k < 8; k++) begin
+        count_data[10*k +: 10] <= ({1'b0, count_position, 3'(k)} < n_tile) ? head_data[16*k +: 10] : 10'd0;
+      end
+    end
+    if (state == CHECK || state == NBR || state == CONS) begin
+      for (int k = 0; k < 8; k++) begin
+        cons_nodes[7*k +: 7] <= head_data[16*k +: 7];
+      end
+      cons_count <= cons_count_next;
+      cons_end <= cons_end_next;
+      cons_index <= item_index;
+    end
+  end
+
+  // Beat queue, written from a stage register
+  assign queue_room = ({1'b0, queue_used} + (BEAT_POINTER + 2)'(stage_valid)) < (BEAT_POINTER + 2)'(BEAT_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_abort) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= push;
+    end
+  end
+
+  // The stage loads every cycle, and stage_valid says whether it holds a push
+  always_ff @(posedge clk) begin
+    stage_kind <= push_kind;
+    stage_rows <= push_rows;
+    stage_count <= push_count;
+    stage_first <= push_first;
+    stage_last <= push_last;
+    stage_zero <= push_zero;
+    stage_layer <= push_layer;
+    stage_node <= push_node;
+    stage_index <= push_index;
+    stage_code <= push_code;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_abort) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_used <= '0;
+    end else begin
+      if (stage_valid) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (beat_pop) begin
+        queue_read <= queue_read + 1'b1;
+      end
+      queue_used <= queue_used + (BEAT_POINTER + 1)'(stage_valid) - (BEAT_POINTER + 1)'(beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      queue_kind[queue_write] <= stage_kind;
+      queue_rows[queue_write] <= stage_rows;
+      queue_count[queue_write] <= stage_count;
+      queue_first[queue_write] <= stage_first;
+      queue_last[queue_write] <= stage_last;
+      queue_zero[queue_write] <= stage_zero;
+      queue_layer[queue_write] <= stage_layer;
+      queue_node[queue_write] <= stage_node;
+      queue_index[queue_write] <= stage_index;
+      queue_code[queue_write] <= stage_code;
+    end
+  end
+
+  assign beat_valid = (queue_used != '0);
+  assign beat_kind = queue_kind[queue_read];
+  assign beat_rows = queue_rows[queue_read];
+  assign beat_count = queue_count[queue_read];
+  assign beat_first = queue_first[queue_read];
+  assign beat_last = queue_last[queue_read];
+  assign beat_zero = queue_zero[queue_read];
+  assign beat_layer = queue_layer[queue_read];
+  assign beat_node = queue_node[queue_read];
+  assign beat_index = queue_index[queue_read];
+  assign beat_code = queue_code[queue_read];
+
+  queue_pop_when_valid: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    beat_pop |-> beat_valid
+  );
+
+  queue_write_with_room: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    stage_valid |-> (queue_used != (BEAT_POINTER + 1)'(BEAT_DEPTH) || beat_pop)
+  );
+
+endmodule

@@ -1,0 +1,153 @@
+// Layer-2 results from the eight slices, sent as two 512-bit beats per node.
+// A result is written whole into the next free entry, and its tile node comes
+// from node_sched into the same entry before or with it. The output register
+// takes beat 0 (slices 0 to 3) and then beat 1 (slices 4 to 7), so slice k and
+// slice k+4 both leave at column k.
+module result_packer (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          core_rst_n,
+
+  input  logic [7:0]    result_valid,
+  input  logic [1023:0] result_data,
+  input  logic          tag_valid,
+  input  logic [6:0]    tag_node,
+
+  output logic          m_axis_emb_tvalid,
+  input  logic          m_axis_emb_tready,
+  output logic [511:0]  m_axis_emb_tdata,
+  output logic [6:0]    m_axis_emb_tuser,
+  output logic          m_axis_emb_tlast,
+  output logic          node_sent
+);
+
+  localparam int DEPTH = agg_pkg::PACKER_DEPTH;
+  localparam int POINTER_BITS = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
+  localparam int BEAT_WIDTH = 512;
+
+  logic [2*BEAT_WIDTH-1:0]   entry_data [DEPTH];
+  logic [6:0]                entry_node [DEPTH];
+  logic [DEPTH-1:0]          entry_full;
+  logic [DEPTH-1:0]          entry_tagged;
+  logic [POINTER_BITS-1:0]   tag_pointer;
+  logic [POINTER_BITS-1:0]   fill_pointer;
+  logic [POINTER_BITS-1:0]   head_pointer;
+  logic                      beat;
+
+  logic                      out_valid;
+  logic                      out_last;
+  logic [6:0]                out_user;
+  logic [BEAT_WIDTH-1:0]     out_data;
+
+  logic                      result_in;
+  logic                      taken;
+  logic                      advance;
+  logic                      send;
+  logic [DEPTH-1:0]          fill_select;
+  logic [DEPTH-1:0]          tag_select;
+  logic [DEPTH-1:0]          free_select;
+
+  function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
+    next_pointer = (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // Stream outputs
+  assign m_axis_emb_tvalid = out_valid && rst_n && core_rst_n;
+  assign m_axis_emb_tdata = out_data;
+  assign m_axis_emb_tuser = out_user;
+  assign m_axis_emb_tlast = out_last;
+
+  assign result_in = result_valid[0];
+  assign taken = m_axis_emb_tvalid && m_axis_emb_tready;
+  assign advance = !out_valid || taken;
+  assign send = advance && entry_full[head_pointer];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign fill_select[i] = result_in && (fill_pointer == POINTER_BITS'(i));
+    assign tag_select[i] = tag_valid && (tag_pointer == POINTER_BITS'(i));
+    assign free_select[i] = send && beat && (head_pointer == POINTER_BITS'(i));
+
+    always_ff @(posedge clk) begin
+      if (fill_select[i]) begin
+        entry_data[i] <= result_data;
+      end
+      if (tag_select[i]) begin
+        entry_node[i] <= tag_node;
+      end
+    end
+  end
+
+  // Entry flags and pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_full <= '0;
+      entry_tagged <= '0;
+      tag_pointer <= '0;
+      fill_pointer <= '0;
+      head_pointer <= '0;
+      beat <= 1'b0;
+    end else begin
+      entry_full <= (entry_full & ~free_select) | fill_select;
+      entry_tagged <= (entry_tagged & ~free_select) | tag_select;
+      if (tag_valid) begin
+        tag_pointer <= next_pointer(tag_pointer);
+      end
+      if (result_in) begin
+        fill_pointer <= next_pointer(fill_pointer);
+      end
+      if (send) begin
+        beat <= !beat;
+        if (beat) begin
+          head_pointer <= next_pointer(head_pointer);
+        end
+      end
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_user <= '0;
+      node_sent <= 1'b0;
+    end else begin
+      node_sent <= taken && out_last;
+      if (advance) begin
+        out_valid <= entry_full[head_pointer];
+      end
+      if (send) begin
+        out_last <= beat;
+        out_user <= entry_node[head_pointer];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      out_data <= entry_data[head_pointer][BEAT_WIDTH*beat +: BEAT_WIDTH];
+    end
+  end
+
+  // Credits in node_sched keep every entry free until it is written
+  result_into_free_entry: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    result_in |-> !entry_full[fill_pointer]
+  );
+
+  tag_into_free_entry: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    tag_valid |-> !entry_tagged[tag_pointer]
+  );
+
+  result_has_tag: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    result_in |-> (entry_tagged[fill_pointer] || (tag_valid && tag_pointer == fill_pointer))
+  );
+
+  slices_in_step: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    result_valid == '0 || result_valid == '1
+  );
+
+endmodule

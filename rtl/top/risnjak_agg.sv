@@ -1,0 +1,593 @@
+// Top of the aggregation engine: control path, spine buses and the eight slices
+module risnjak_agg (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          s_axil_aclk,
+  input  logic          s_axil_aresetn,
+  input  logic          s_axil_awvalid,
+  output logic          s_axil_awready,
+  input  logic [7:0]    s_axil_awaddr,
+  input  logic          s_axil_wvalid,
+  output logic          s_axil_wready,
+  input  logic [31:0]   s_axil_wdata,
+  input  logic [3:0]    s_axil_wstrb,
+  output logic          s_axil_bvalid,
+  input  logic          s_axil_bready,
+  output logic [1:0]    s_axil_bresp,
+  input  logic          s_axil_arvalid,
+  output logic          s_axil_arready,
+  input  logic [7:0]    s_axil_araddr,
+  output logic          s_axil_rvalid,
+  input  logic          s_axil_rready,
+  output logic [31:0]   s_axil_rdata,
+  output logic [1:0]    s_axil_rresp,
+  output logic          irq,
+
+  input  logic          s_axis_load_tvalid,
+  output logic          s_axis_load_tready,
+  input  logic [511:0]  s_axis_load_tdata,
+  input  logic          s_axis_load_tlast,
+
+  input  logic          s_axis_desc_tvalid,
+  output logic          s_axis_desc_tready,
+  input  logic [127:0]  s_axis_desc_tdata,
+  input  logic [0:0]    s_axis_desc_tuser,
+  input  logic          s_axis_desc_tlast,
+
+  output logic          m_axis_emb_tvalid,
+  input  logic          m_axis_emb_tready,
+  output logic [511:0]  m_axis_emb_tdata,
+  output logic [6:0]    m_axis_emb_tuser,
+  output logic          m_axis_emb_tlast,
+
+  input  logic          scan_en,
+  input  logic [15:0]   scan_in,
+  output logic [15:0]   scan_out
+);
+
+  localparam int SLICES = agg_pkg::SLICES;
+
+  // Resets
+  logic core_rst_n;
+  logic lite_rst_n;
+  logic core_rst_seen_n;
+  logic lite_rst_seen_n;
+
+  // Register access
+  logic        req_toggle;
+  logic        req_write;
+  logic [7:0]  req_addr;
+  logic [31:0] req_wdata;
+  logic [3:0]  req_wstrb;
+  logic        resp_toggle;
+  logic [31:0] resp_rdata;
+  logic        irq_core;
+
+  // Configuration
+  logic        cfg_virus;
+  logic [7:0]  cfg_agg_scale1;
+  logic [4:0]  cfg_agg_shift1;
+  logic [7:0]  cfg_agg_scale2;
+  logic [4:0]  cfg_agg_shift2;
+  logic [7:0]  cfg_dense_scale1;
+  logic [4:0]  cfg_dense_shift1;
+  logic        cfg_dense_relu1;
+  logic [7:0]  cfg_dense_scale2;
+  logic [4:0]  cfg_dense_shift2;
+  logic        cfg_dense_relu2;
+  logic        cfg_bist_inject_en;
+  logic [5:0]  cfg_bist_inject_macro;
+
+  logic              spine_virus;
+  logic [7:0]        spine_agg_scale1;
+  logic [4:0]        spine_agg_shift1;
+  logic [7:0]        spine_agg_scale2;
+  logic [4:0]        spine_agg_shift2;
+  logic [7:0]        spine_dense_scale1;
+  logic [4:0]        spine_dense_shift1;
+  logic              spine_dense_relu1;
+  logic [7:0]        spine_dense_scale2;
+  logic [4:0]        spine_dense_shift2;
+  logic              spine_dense_relu2;
+  logic [SLICES-1:0] spine_inject_en;
+  logic [2:0]        spine_inject_macro;
+
+  // Engine state
+  logic        bist_start;
+  logic        bist_running;
+  logic        bist_done_set;
+  logic [47:0] bist_fail;
+  logic        engine_idle;
+  logic        load_done;
+  logic        load_error_set;
+  logic        load_busy;
+  logic        load_drained;
+  logic        load_hold;
+  logic        tile_running;
+  logic        tile_start;
+  logic        tile_end;
+  logic        tile_abort;
+  logic        tile_error_set;
+  logic [3:0]  error_code;
+  logic [9:0]  error_item;
+  logic        node_sent;
+
+  // Descriptor beats
+  logic        beat_valid;
+  logic [1:0]  beat_kind;
+  logic [71:0] beat_rows;
+  logic [2:0]  beat_count;
+  logic        beat_first;
+  logic        beat_last;
+  logic        beat_zero;
+  logic        beat_layer;
+  logic [8:0]  beat_node;
+  logic [9:0]  beat_index;
+  logic [3:0]  beat_code;
+  logic        beat_pop;
+  logic        count_valid;
+  logic [3:0]  count_beat;
+  logic [79:0] count_data;
+  logic        cons_valid;
+  logic [55:0] cons_nodes;
+  logic [3:0]  cons_count;
+  logic        cons_end;
+  logic [9:0]  cons_index;
+  logic        cons_ready;
+
+  // Tracker
+  logic                            l1_start;
+  logic                            written_valid;
+  logic [8:0]                      written_row;
+  logic [agg_pkg::TILE_NODES-1:0]  zero_flags;
+  logic [agg_pkg::ROWS-1:0]        done_map;
+  logic                            in_flight_zero;
+  logic                            tracker_idle;
+  logic                            underflow_valid;
+  logic [9:0]                      underflow_index;
+
+  // Issue register
+  logic        issue_agg_valid;
+  logic        issue_agg_first;
+  logic        issue_agg_last;
+  logic        issue_agg_zero;
+  logic        issue_agg_layer;
+  logic [8:0]  issue_agg_row;
+  logic        issue_gather;
+  logic        issue_gather_half;
+  logic        issue_dense_valid;
+  logic        issue_dense_layer;
+  logic        issue_dense_half;
+  logic        issue_wb_valid;
+  logic [8:0]  issue_wb_row;
+  logic        tag_valid;
+  logic [6:0]  tag_node;
+
+  // Slice buses
+  logic [7:0]    bcast_agg_valid;
+  logic [7:0]    bcast_agg_first;
+  logic [7:0]    bcast_agg_last;
+  logic [7:0]    bcast_agg_zero;
+  logic [7:0]    bcast_agg_layer;
+  logic [71:0]   bcast_agg_row;
+  logic [7:0]    bcast_gather;
+  logic [7:0]    bcast_dense_valid;
+  logic [7:0]    bcast_dense_layer;
+  logic [7:0]    bcast_dense_half;
+  logic [7:0]    bcast_wb_valid;
+  logic [71:0]   bcast_wb_row;
+  logic [7:0]    gather_out_valid;
+  logic [1023:0] gather_out_data;
+  logic [7:0]    gather_in_valid;
+  logic [7:0]    gather_in_half;
+  logic [8191:0] gather_in_data;
+  logic [7:0]    load_valid;
+  logic [15:0]   load_target;
+  logic [71:0]   load_addr;
+  logic [1023:0] load_data;
+  logic [7:0]    result_valid;
+  logic [1023:0] result_data;
+  logic [7:0]    mbist_start;
+  logic [7:0]    mbist_done;
+  logic [47:0]   mbist_fail;
+
+  // Resets and their views in the other domain
+  rst_sync u_core_rst (
+    .clk    (clk),
+    .arst_n (rst_n),
+    .rst_n  (core_rst_n)
+  );
+
+  rst_sync u_lite_rst (
+    .clk    (s_axil_aclk),
+    .arst_n (s_axil_aresetn),
+    .rst_n  (lite_rst_n)
+  );
+
+  // Neither view is cleared by its own domain's reset, so a lite reset does
+  // not look like a core reset to the front and a core reset keeps the toggles.
+  sync_2ff #(.RESET_VALUE(1'b0)) u_core_rst_seen (
+    .clk   (s_axil_aclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_rst_seen_n)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_lite_rst_seen (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (lite_rst_n),
+    .q     (lite_rst_seen_n)
+  );
+
+  // Control port and registers
+  axil_front u_axil_front (
+    .s_axil_aclk     (s_axil_aclk),
+    .lite_rst_n      (lite_rst_n),
+    .core_rst_n      (core_rst_n),
+    .core_rst_seen_n (core_rst_seen_n),
+    .s_axil_awvalid  (s_axil_awvalid),
+    .s_axil_awready  (s_axil_awready),
+    .s_axil_awaddr   (s_axil_awaddr),
+    .s_axil_wvalid   (s_axil_wvalid),
+    .s_axil_wready   (s_axil_wready),
+    .s_axil_wdata    (s_axil_wdata),
+    .s_axil_wstrb    (s_axil_wstrb),
+    .s_axil_bvalid   (s_axil_bvalid),
+    .s_axil_bready   (s_axil_bready),
+    .s_axil_bresp    (s_axil_bresp),
+    .s_axil_arvalid  (s_axil_arvalid),
+    .s_axil_arready  (s_axil_arready),
+    .s_axil_araddr   (s_axil_araddr),
+    .s_axil_rvalid   (s_axil_rvalid),
+    .s_axil_rready   (s_axil_rready),
+    .s_axil_rdata    (s_axil_rdata),
+    .s_axil_rresp    (s_axil_rresp),
+    .req_toggle      (req_toggle),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .req_wstrb       (req_wstrb),
+    .resp_toggle     (resp_toggle),
+    .resp_rdata      (resp_rdata),
+    .irq_core        (irq_core),
+    .irq             (irq)
+  );
+
+  // A header claim keeps BIST from starting beside a tile
+  assign engine_idle = !tile_running && !bist_running && !load_busy && !load_hold;
+
+  ctrl_regs u_ctrl_regs (
+    .clk                   (clk),
+    .core_rst_n            (core_rst_n),
+    .lite_rst_seen_n       (lite_rst_seen_n),
+    .req_toggle            (req_toggle),
+    .req_write             (req_write),
+    .req_addr              (req_addr),
+    .req_wdata             (req_wdata),
+    .req_wstrb             (req_wstrb),
+    .resp_toggle           (resp_toggle),
+    .resp_rdata            (resp_rdata),
+    .irq_core              (irq_core),
+    .cfg_virus             (cfg_virus),
+    .cfg_agg_scale1        (cfg_agg_scale1),
+    .cfg_agg_shift1        (cfg_agg_shift1),
+    .cfg_agg_scale2        (cfg_agg_scale2),
+    .cfg_agg_shift2        (cfg_agg_shift2),
+    .cfg_dense_scale1      (cfg_dense_scale1),
+    .cfg_dense_shift1      (cfg_dense_shift1),
+    .cfg_dense_relu1       (cfg_dense_relu1),
+    .cfg_dense_scale2      (cfg_dense_scale2),
+    .cfg_dense_shift2      (cfg_dense_shift2),
+    .cfg_dense_relu2       (cfg_dense_relu2),
+    .cfg_bist_inject_en    (cfg_bist_inject_en),
+    .cfg_bist_inject_macro (cfg_bist_inject_macro),
+    .bist_start            (bist_start),
+    .engine_idle           (engine_idle),
+    .tile_running          (tile_running),
+    .load_done             (load_done),
+    .bist_running          (bist_running),
+    .tile_done_set         (tile_end),
+    .tile_error_set        (tile_error_set),
+    .error_code            (error_code),
+    .error_item            (error_item),
+    .bist_done_set         (bist_done_set),
+    .bist_fail             (bist_fail),
+    .load_error_set        (load_error_set),
+    .tile_ended            (tile_end),
+    .result_sent           (node_sent)
+  );
+
+  // Configuration spine register
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      spine_virus <= 1'b0;
+      spine_agg_scale1 <= '0;
+      spine_agg_shift1 <= '0;
+      spine_agg_scale2 <= '0;
+      spine_agg_shift2 <= '0;
+      spine_dense_scale1 <= '0;
+      spine_dense_shift1 <= '0;
+      spine_dense_relu1 <= 1'b0;
+      spine_dense_scale2 <= '0;
+      spine_dense_shift2 <= '0;
+      spine_dense_relu2 <= 1'b0;
+      spine_inject_en <= '0;
+      spine_inject_macro <= '0;
+    end else begin
+      spine_virus <= cfg_virus;
+      spine_agg_scale1 <= cfg_agg_scale1;
+      spine_agg_shift1 <= cfg_agg_shift1;
+      spine_agg_scale2 <= cfg_agg_scale2;
+      spine_agg_shift2 <= cfg_agg_shift2;
+      spine_dense_scale1 <= cfg_dense_scale1;
+      spine_dense_shift1 <= cfg_dense_shift1;
+      spine_dense_relu1 <= cfg_dense_relu1;
+      spine_dense_scale2 <= cfg_dense_scale2;
+      spine_dense_shift2 <= cfg_dense_shift2;
+      spine_dense_relu2 <= cfg_dense_relu2;
+      for (int s = 0; s < SLICES; s++) begin
+        spine_inject_en[s] <= cfg_bist_inject_en && (cfg_bist_inject_macro[5:3] == 3'(s));
+      end
+      spine_inject_macro <= cfg_bist_inject_macro[2:0];
+    end
+  end
+
+  // Memory BIST
+  mbist_ctrl u_mbist_ctrl (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .start        (bist_start),
+    .load_drained (load_drained),
+    .running      (bist_running),
+    .done_set     (bist_done_set),
+    .fail         (bist_fail),
+    .mbist_start  (mbist_start),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
+  );
+
+  // Load stream
+  load_dist u_load_dist (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .core_rst_n         (core_rst_n),
+    .s_axis_load_tvalid (s_axis_load_tvalid),
+    .s_axis_load_tready (s_axis_load_tready),
+    .s_axis_load_tdata  (s_axis_load_tdata),
+    .s_axis_load_tlast  (s_axis_load_tlast),
+    .open               (!tile_running && !bist_running && !load_hold),
+    .clear_load_done    (tile_start || bist_start),
+    .load_done          (load_done),
+    .load_error_set     (load_error_set),
+    .busy               (load_busy),
+    .drained            (load_drained),
+    .load_valid         (load_valid),
+    .load_target        (load_target),
+    .load_addr          (load_addr),
+    .load_data          (load_data)
+  );
+
+  // Descriptors, tracker and scheduler
+  desc_ingest u_desc_ingest (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .s_axis_desc_tvalid (s_axis_desc_tvalid),
+    .s_axis_desc_tready (s_axis_desc_tready),
+    .s_axis_desc_tdata  (s_axis_desc_tdata),
+    .s_axis_desc_tuser  (s_axis_desc_tuser[0]),
+    .s_axis_desc_tlast  (s_axis_desc_tlast),
+    .load_done          (load_done),
+    .load_busy          (load_busy),
+    .bist_running       (bist_running),
+    .tile_running       (tile_running),
+    .tile_start         (tile_start),
+    .load_hold          (load_hold),
+    .tile_end           (tile_end),
+    .tile_abort         (tile_abort),
+    .beat_valid         (beat_valid),
+    .beat_kind          (beat_kind),
+    .beat_rows          (beat_rows),
+    .beat_count         (beat_count),
+    .beat_first         (beat_first),
+    .beat_last          (beat_last),
+    .beat_zero          (beat_zero),
+    .beat_layer         (beat_layer),
+    .beat_node          (beat_node),
+    .beat_index         (beat_index),
+    .beat_code          (beat_code),
+    .beat_pop           (beat_pop),
+    .count_valid        (count_valid),
+    .count_beat         (count_beat),
+    .count_data         (count_data),
+    .cons_valid         (cons_valid),
+    .cons_nodes         (cons_nodes),
+    .cons_count         (cons_count),
+    .cons_end           (cons_end),
+    .cons_index         (cons_index),
+    .cons_ready         (cons_ready)
+  );
+
+  dep_tracker u_dep_tracker (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .tile_start      (tile_start),
+    .tile_abort      (tile_abort),
+    .count_valid     (count_valid),
+    .count_beat      (count_beat),
+    .count_data      (count_data),
+    .cons_valid      (cons_valid),
+    .cons_nodes      (cons_nodes),
+    .cons_count      (cons_count),
+    .cons_end        (cons_end),
+    .cons_index      (cons_index),
+    .cons_ready      (cons_ready),
+    .l1_start        (l1_start),
+    .written_valid   (written_valid),
+    .written_row     (written_row),
+    .zero_flags      (zero_flags),
+    .done_map        (done_map),
+    .in_flight_zero  (in_flight_zero),
+    .idle            (tracker_idle),
+    .underflow_valid (underflow_valid),
+    .underflow_index (underflow_index)
+  );
+
+  node_sched u_node_sched (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .tile_start        (tile_start),
+    .tile_end          (tile_end),
+    .tile_abort        (tile_abort),
+    .beat_valid        (beat_valid),
+    .beat_kind         (beat_kind),
+    .beat_rows         (beat_rows),
+    .beat_count        (beat_count),
+    .beat_first        (beat_first),
+    .beat_last         (beat_last),
+    .beat_zero         (beat_zero),
+    .beat_layer        (beat_layer),
+    .beat_node         (beat_node),
+    .beat_index        (beat_index),
+    .beat_code         (beat_code),
+    .beat_pop          (beat_pop),
+    .l1_start          (l1_start),
+    .written_valid     (written_valid),
+    .written_row       (written_row),
+    .zero_flags        (zero_flags),
+    .done_map          (done_map),
+    .in_flight_zero    (in_flight_zero),
+    .tracker_idle      (tracker_idle),
+    .underflow_valid   (underflow_valid),
+    .underflow_index   (underflow_index),
+    .tag_valid         (tag_valid),
+    .tag_node          (tag_node),
+    .node_sent         (node_sent),
+    .issue_agg_valid   (issue_agg_valid),
+    .issue_agg_first   (issue_agg_first),
+    .issue_agg_last    (issue_agg_last),
+    .issue_agg_zero    (issue_agg_zero),
+    .issue_agg_layer   (issue_agg_layer),
+    .issue_agg_row     (issue_agg_row),
+    .issue_gather      (issue_gather),
+    .issue_gather_half (issue_gather_half),
+    .issue_dense_valid (issue_dense_valid),
+    .issue_dense_layer (issue_dense_layer),
+    .issue_dense_half  (issue_dense_half),
+    .issue_wb_valid    (issue_wb_valid),
+    .issue_wb_row      (issue_wb_row),
+    .tile_error_set    (tile_error_set),
+    .error_code        (error_code),
+    .error_item        (error_item)
+  );
+
+  // Spine buses
+  addr_bcast u_addr_bcast (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .issue_agg_valid   (issue_agg_valid),
+    .issue_agg_first   (issue_agg_first),
+    .issue_agg_last    (issue_agg_last),
+    .issue_agg_zero    (issue_agg_zero),
+    .issue_agg_layer   (issue_agg_layer),
+    .issue_agg_row     (issue_agg_row),
+    .issue_gather      (issue_gather),
+    .issue_dense_valid (issue_dense_valid),
+    .issue_dense_layer (issue_dense_layer),
+    .issue_dense_half  (issue_dense_half),
+    .issue_wb_valid    (issue_wb_valid),
+    .issue_wb_row      (issue_wb_row),
+    .bcast_agg_valid   (bcast_agg_valid),
+    .bcast_agg_first   (bcast_agg_first),
+    .bcast_agg_last    (bcast_agg_last),
+    .bcast_agg_zero    (bcast_agg_zero),
+    .bcast_agg_layer   (bcast_agg_layer),
+    .bcast_agg_row     (bcast_agg_row),
+    .bcast_gather      (bcast_gather),
+    .bcast_dense_valid (bcast_dense_valid),
+    .bcast_dense_layer (bcast_dense_layer),
+    .bcast_dense_half  (bcast_dense_half),
+    .bcast_wb_valid    (bcast_wb_valid),
+    .bcast_wb_row      (bcast_wb_row)
+  );
+
+  all_gather u_all_gather (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .gather_out_valid  (gather_out_valid),
+    .gather_out_data   (gather_out_data),
+    .issue_gather      (issue_gather),
+    .issue_gather_half (issue_gather_half),
+    .gather_in_valid   (gather_in_valid),
+    .gather_in_half    (gather_in_half),
+    .gather_in_data    (gather_in_data)
+  );
+
+  result_packer u_result_packer (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .core_rst_n        (core_rst_n),
+    .result_valid      (result_valid),
+    .result_data       (result_data),
+    .tag_valid         (tag_valid),
+    .tag_node          (tag_node),
+    .m_axis_emb_tvalid (m_axis_emb_tvalid),
+    .m_axis_emb_tready (m_axis_emb_tready),
+    .m_axis_emb_tdata  (m_axis_emb_tdata),
+    .m_axis_emb_tuser  (m_axis_emb_tuser),
+    .m_axis_emb_tlast  (m_axis_emb_tlast),
+    .node_sent         (node_sent)
+  );
+
+  // Slices
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    agg_slice u_slice (
+      .clk                   (clk),
+      .rst_n                 (core_rst_n),
+      .bcast_agg_valid       (bcast_agg_valid[s]),
+      .bcast_agg_first       (bcast_agg_first[s]),
+      .bcast_agg_last        (bcast_agg_last[s]),
+      .bcast_agg_zero        (bcast_agg_zero[s]),
+      .bcast_agg_layer       (bcast_agg_layer[s]),
+      .bcast_agg_row         (bcast_agg_row[9*s +: 9]),
+      .bcast_gather          (bcast_gather[s]),
+      .bcast_dense_valid     (bcast_dense_valid[s]),
+      .bcast_dense_layer     (bcast_dense_layer[s]),
+      .bcast_dense_half      (bcast_dense_half[s]),
+      .bcast_wb_valid        (bcast_wb_valid[s]),
+      .bcast_wb_row          (bcast_wb_row[9*s +: 9]),
+      .gather_out_valid      (gather_out_valid[s]),
+      .gather_out_data       (gather_out_data[128*s +: 128]),
+      .gather_in_valid       (gather_in_valid[s]),
+      .gather_in_half        (gather_in_half[s]),
+      .gather_in_data        (gather_in_data[1024*s +: 1024]),
+      .load_valid            (load_valid[s]),
+      .load_target           (load_target[2*s +: 2]),
+      .load_addr             (load_addr[9*s +: 9]),
+      .load_data             (load_data[128*s +: 128]),
+      .result_valid          (result_valid[s]),
+      .result_data           (result_data[128*s +: 128]),
+      .cfg_virus             (spine_virus),
+      .cfg_agg_scale1        (spine_agg_scale1),
+      .cfg_agg_shift1        (spine_agg_shift1),
+      .cfg_agg_scale2        (spine_agg_scale2),
+      .cfg_agg_shift2        (spine_agg_shift2),
+      .cfg_dense_scale1      (spine_dense_scale1),
+      .cfg_dense_shift1      (spine_dense_shift1),
+      .cfg_dense_relu1       (spine_dense_relu1),
+      .cfg_dense_scale2      (spine_dense_scale2),
+      .cfg_dense_shift2      (spine_dense_shift2),
+      .cfg_dense_relu2       (spine_dense_relu2),
+      .cfg_bist_inject_en    (spine_inject_en[s]),
+      .cfg_bist_inject_macro (spine_inject_macro),
+      .mbist_start           (mbist_start[s]),
+      .mbist_done            (mbist_done[s]),
+      .mbist_fail            (mbist_fail[6*s +: 6]),
+      .scan_en               (scan_en),
+      .scan_in               (scan_in[2*s +: 2]),
+      .scan_out              (scan_out[2*s +: 2])
+    );
+  end
+
+endmodule
