@@ -44,7 +44,7 @@ planned. A row gets its result when the run has been made.
        write, and the dense array idles as long. With every layer-2 item placed
        so, a tile ran at about 80 cycles per node.
      - serious
-     - The interface specification states the least spacing ``S_MIN`` (8 at
+     - The interface specification states the least spacing ``S_MIN`` (4 at
        L = 32, derived in the plan). A closer item is legal and only slower.
      - ``+test=spacing`` at ``S_MIN`` with the rate checked, and closer with the
        results checked (planned)

@@ -491,7 +491,7 @@ number of rising edges after the source register takes the value.
      - 4, 2, 2
      - vector queue nodes, write-back results, packer nodes
    * - ``S_MIN``
-     - 8
+     - 4
      - least layer-2 spacing at full rate, in layer-1 items
 
 Fixed latencies
@@ -645,11 +645,13 @@ Layer-2 spacing
 Work is issued in stream order. A layer-2 item at the head of the queue
 waits until the last of its inputs has been written and decremented, and the
 whole stream waits with it. We count the spacing S as the number of layer-1
-items that lie between a layer-2 item and its last input in the stream. With
-every item taking P cycles at full rate, the layer-2 item is due (S + 1) P
-cycles after its last input's first beat.
+items that lie between a layer-2 item and its last input X in the stream, so an
+item right after its last input has S = 0.
 
-The latency it must cover is largest with the vector queue full.
+What matters is whether the dense array idles, so we count from X's dense
+command. At full rate the dense array starts one node every P cycles, and the
+layer-2 item's dense command is due (S + 1) P cycles after X's. The chain from
+X's dense command to the layer-2 item's, in issue-register cycles, is:
 
 .. list-table::
    :header-rows: 1
@@ -657,35 +659,40 @@ The latency it must cover is largest with the vector queue full.
    * - Step
      - Cycles
      - At L = 32
-   * - first beat to dense command, queue full
-     - 5P + 4
-     - 324
-   * - dense command to write-back command (``DENSE_LAT``)
+   * - X's dense command to its write-back command (``DENSE_LAT``)
      - P + 12
      - 76
-   * - write-back command to the last consumer decrement, one per cycle from
-       the next cycle, up to 128 consumers
-     - up to 128
-     - 128
-   * - last decrement to the released item's first beat
-     - 1
-     - 1
+   * - write-back command to the decrement of the consumer at position c
+       (one decrement per cycle) and the release of the layer-2 item
+     - 7 + c
+     - 8 to 135
+   * - first to last beat of the layer-2 item of degree d
+     - d - 1
+     - 63
+   * - last beat to gather command (``AGG_LAT``)
+     - 8
+     - 8
+   * - gather command to dense command
+     - 6
+     - 6
    * - total
-     - 6P + 145
-     - 529
+     - P + 32 + c + d
+     - 161 to 288
 
-No cycle is lost when ``(S + 1) P >= 6P + 145``, so
-``S_MIN = ceil((6P + 145) / P) - 1``, which is ceil(529 / 64) - 1 = 8 at
-L = 32. For example, if the last input is layer-1 item 10 of the stream, the
-layer-2 item should come after layer-1 item 18. The formula gives 7 at L = 16
-and 6 at L = 8, so a value of 8 is safe over the whole range. A closer item is
-legal and only slower.
+No cycle is lost when ``(S + 1) P >= P + 32 + c + d``. For a layer-2 item of
+degree at most P and any consumer position up to 128 this gives
+``S_MIN = 1 + ceil((34 + 128) / P)``, which is 4 at L = 32, 3 at L = 16 and
+2 at L = 8 (the 34 keeps two cycles in hand). With short consumer lists less
+is enough: at L = 32 a spacing of 2 serves positions up to 30 and 3 up to 94.
+A closer item is legal and only slower. At S = 1 and L = 32 it costs about 33
+cycles, and at S = 0 about 97. These figures were measured on the RTL of
+``node_sched`` in a unit run at degree 64, and the bench's ``+test=spacing``
+checks full rate at ``S_MIN``.
 
-The released item's first read reaches the macro 4 cycles after its issue,
-later than the write, which lands 4 cycles after the write-back command. The
-derivation assumes that the write-back goes out as soon as its result is
-ready. That holds while layer-1 items aggregate. A write-back held up by
-layer-2 reads of its macro delays the release by as long as it waits.
+The derivation assumes that the write-back goes out as soon as its result is
+ready. That holds while layer-1 items aggregate, because they read only the
+feature macros. A write-back held up by layer-2 reads of its macro delays the
+release by as long as it waits.
 
 Write-back buffer
 ~~~~~~~~~~~~~~~~~
@@ -707,8 +714,10 @@ embedding macro, which keeps this rule.
 The buffer can still fill, for example when a long run of layer-2 beats reads
 one macro while layer-1 results for that macro arrive. The address stream cannot
 stall in the slices, so ``node_sched`` keeps a model of the buffer. When the
-buffer is full and another result is due, it holds the next aggregation beat for
-one cycle and issues the forced write-back in that cycle. All slices see the
+oldest result has waited 2P cycles, it holds the next aggregation beat for one
+cycle and issues the forced write-back in that cycle. The third result cannot
+arrive earlier than 3P + 4 cycles after the first one's dense command, so the
+buffer never holds more than two. All slices see the
 same gap, the slices stay in step, and the cost is one cycle per forced write,
 at most one per P cycles.
 
