@@ -257,7 +257,7 @@ Ordering rules:
   last input and itself, so an item right after its last input has spacing 0.
   A layer-2 item of degree at most ``P`` with a spacing of at least ``S_MIN``
   loses no cycle, whatever the length of its inputs' consumer lists
-  (``S_MIN = 1 + ceil((34 + 128) / P)``, which is 4 at ``L`` = 32; the plan
+  (``S_MIN = 1 + ceil((40 + 127) / P)``, which is 4 at ``L`` = 32; the plan
   derives it). A closer item is legal and only slower.
 - A node of degree 0 takes one cycle and gives a zero sum.
 
@@ -270,7 +270,8 @@ finish and layer-2 results already issued are still sent, and
 once the issued items have finished, and the load stream then opens again. The
 remaining beats of the tile are dropped up to the next tile header
 (``tuser[0] = 1``). They are accepted only while a header could be accepted
-(Tile protocol, step 2), so the next tile's load comes first. An item whose
+(Tile protocol, step 2), so the next tile's load comes first. Beats that were
+accepted before the fault was found, up to four, are dropped too. An item whose
 neighbor list is cut short by a descriptor error is abandoned without a last
 beat, and its consumers are not decremented.
 

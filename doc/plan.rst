@@ -485,8 +485,8 @@ number of rising edges after the source register takes the value.
      - 8
      - last beat at the slice port to a vector ready for a gather command
    * - ``DENSE_LAT``
-     - 76
-     - dense command at the slice port to a ready result, P + 12
+     - 80
+     - dense command at the slice port to a ready result, P + 16
    * - ``VQ_DEPTH``, ``WB_DEPTH``, ``PACKER_DEPTH``
      - 4, 2, 2
      - vector queue nodes, write-back results, packer nodes
@@ -551,12 +551,14 @@ register, which is 3 edges after the top's issue register.
      - Timing
    * - aggregation beat
      - address latched at E+1, read data at E+2, sums at E+3, and after a last
-       beat the vector is ready for a gather at E + ``AGG_LAT`` = E+8.
-       Requantization and the queue write take edges E+4 to E+8.
+       beat the vector is ready for a gather at E + ``AGG_LAT`` = E+11.
+       The sums are copied at E+4 and requantized four features per cycle, and
+       the queue entry is written one group per cycle from E+8 to E+11, so the
+       last beats of two nodes must be ``AGG_SPACING`` = 4 edges apart.
    * - gather
      - ``gather_out`` at E+1, operand half written at E+6
    * - dense
-     - operand half read during E+1 to E+P, result ready at E + P + 12 (on
+     - operand half read during E+1 to E+P, result ready at E + P + 16 (on
        ``result_valid`` for layer 2, in the write-back buffer for layer 1), next
        dense command allowed at E+P
    * - write-back
@@ -567,11 +569,11 @@ register, which is 3 edges after the top's issue register.
 As an example, take a layer-1 node of degree 3 issued into an empty
 pipeline, its first beat at cycle 0 of the issue register. The beats reach
 the slice port at cycles 3, 4 and 5, and the last sum is taken at 8. The vector
-is ready at 13, so a gather command can be issued at 10 and reaches the port
-at 13. The operand half is written at 19, and a dense command issued at 16
-reaches the port at 19. The result is ready at 19 + 76 = 95, a write-back
-command issued at 92 reaches the port at 95, and the row is written at 96.
-In general the write lands d + P + 29 cycles after the first beat when nothing
+is ready at 16, so a gather command can be issued at 13 and reaches the port
+at 16. The operand half is written at 22, and a dense command issued at 19
+reaches the port at 22. The result is ready at 22 + 80 = 102, a write-back
+command issued at 99 reaches the port at 102, and the row is written at 103.
+In general the write lands d + P + 36 cycles after the first beat when nothing
 waits.
 
 Throughput
@@ -595,23 +597,24 @@ At that moment five nodes are still to start before it: one in an operand half,
 one being gathered and three holding credits. Its dense command therefore comes
 5P + 4 cycles after its first beat.
 
-For a node to start on time, its last beat must be issued at least 14 cycles
-before its dense command (3 to the port, ``AGG_LAT`` = 8 and the gather's 6,
-less the 3 that the dense command also takes to reach the port). For a run of n
-nodes issued back to back from a full queue, the last one is on time when
+For a node to start on time, its last beat must be issued at least 17 cycles
+before its dense command (``AGG_LAT`` = 11 and the gather's 6, since both
+commands take the same 3 edges to reach the port). For a run of n nodes issued
+back to back from a full queue, the last one is on time when
 
-``sum of d_i <= (n + VQ_DEPTH) P - 9``
+``sum of d_i <= (n + VQ_DEPTH) P - 12``
 
-that is, ``sum of (d_i - P) <= VQ_DEPTH P - 9``.
+that is, ``sum of (d_i - P) <= VQ_DEPTH P - 12``.
 
-The queue therefore absorbs W = ``VQ_DEPTH`` P - 9 cycles of excess aggregation,
-247 cycles at L = 32, or 3.9 nodes. Short nodes refill that slack, but only up
+The queue therefore absorbs W = ``VQ_DEPTH`` P - 12 cycles of excess
+aggregation, 244 cycles at L = 32, or 3.8 nodes. Short nodes refill that slack, but only up
 to a full queue. The rule that verification can apply is a running excess
 ``e`` over the nodes in issue order:
 
 ``e_0 = 0``, ``e_k = max(0, e_(k-1) + d_k - P)``
 
-where a node of degree 0 counts as d = 1. No cycle is lost while ``e`` stays at
+where a node of degree below ``AGG_SPACING`` = 4 counts as d = 4, because the
+last beats of two nodes must be 4 cycles apart. No cycle is lost while ``e`` stays at
 or below W. When it passes W, the dense array idles for the overshoot and ``e``
 is then taken as W. A bubble at issue (see below) adds one to the degree of
 the node it delays.
@@ -660,34 +663,36 @@ X's dense command to the layer-2 item's, in issue-register cycles, is:
      - Cycles
      - At L = 32
    * - X's dense command to its write-back command (``DENSE_LAT``)
-     - P + 12
-     - 76
+     - P + 16
+     - 80
    * - write-back command to the decrement of the consumer at position c
-       (one decrement per cycle) and the release of the layer-2 item
+       (counted from 1, one decrement per cycle) and the first beat of the
+       released layer-2 item
      - 7 + c
      - 8 to 135
    * - first to last beat of the layer-2 item of degree d
      - d - 1
      - 63
    * - last beat to gather command (``AGG_LAT``)
-     - 8
-     - 8
+     - 11
+     - 11
    * - gather command to dense command
      - 6
      - 6
    * - total
-     - P + 32 + c + d
-     - 161 to 288
+     - P + 39 + c + d
+     - 168 to 295
 
-No cycle is lost when ``(S + 1) P >= P + 32 + c + d``. For a layer-2 item of
+No cycle is lost when ``(S + 1) P >= P + 39 + c + d``. For a layer-2 item of
 degree at most P and any consumer position up to 128 this gives
-``S_MIN = 1 + ceil((34 + 128) / P)``, which is 4 at L = 32, 3 at L = 16 and
-2 at L = 8 (the 34 keeps two cycles in hand). With short consumer lists less
-is enough: at L = 32 a spacing of 2 serves positions up to 30 and 3 up to 94.
-A closer item is legal and only slower. At S = 1 and L = 32 it costs about 33
-cycles, and at S = 0 about 97. These figures were measured on the RTL of
-``node_sched`` in a unit run at degree 64, and the bench's ``+test=spacing``
-checks full rate at ``S_MIN``.
+``S_MIN = 1 + ceil((39 + 128) / P)``, which is 4 at L = 32, 3 at L = 16 and
+2 at L = 8 (``agg_pkg`` computes it from ``DENSE_LAT`` and ``AGG_LAT``). With
+short consumer lists less is enough: at L = 32 and degree 64 a spacing of 2
+serves positions up to 25 and 3 up to 89. A closer item is legal and only
+slower, by ``P + 39 + c + d - (S + 1) P`` cycles. A unit run of the issue logic
+at degree 64 measured 168 cycles from the input's dense command to the layer-2
+item's at position 1 and 295 at position 128, as the table gives. The bench's
+``+test=spacing`` checks full rate at ``S_MIN``.
 
 The derivation assumes that the write-back goes out as soon as its result is
 ready. That holds while layer-1 items aggregate, because they read only the

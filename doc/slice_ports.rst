@@ -81,7 +81,9 @@ top's issue register takes the command ``BCAST_TO_PORT`` = 3 edges earlier
        takes the row at ``E+2`` and the sums are updated at ``E+3``, which is
        ``ADDR_LATENCY`` = 6 edges after issue; after a last beat, the
        requantized vector is in the vector queue, ready for a gather command
-       at ``E + AGG_LAT`` (``AGG_LAT`` = 8) or later
+       at ``E + AGG_LAT`` (``AGG_LAT`` = 11) or later; the sums are requantized
+       four features per cycle, so the last beats of two nodes must be at least
+       ``AGG_SPACING`` = 4 edges apart (a zero beat counts as a last beat)
    * - gather
      - ``gather_out`` holds the queue head at ``E+1``, and the entry is freed
    * - gather input at ``G``
@@ -93,15 +95,29 @@ top's issue register takes the command ``BCAST_TO_PORT`` = 3 edges earlier
        the next dense command may come at ``E+P``; the result is on
        ``result_valid`` at ``E + DENSE_LAT`` (layer 2) or in the write-back
        buffer, ready for a write-back command at ``E + DENSE_LAT`` or later
-       (layer 1), with ``DENSE_LAT = P + 12``
+       (layer 1), with ``DENSE_LAT = P + 16``
    * - write-back
      - the buffer head is written into the embedding macro at ``E+1`` and the
        entry is freed; the buffer holds ``WB_DEPTH`` = 2 entries
    * - load
-     - a feature row or a weight word is written at ``E+1``
+     - a feature row or the high half of a weight word is written at ``E+1``;
+       a low half is held in a register and written with the next high half,
+       so the two halves of different words must not be interleaved
+   * - ``mbist_start``
+     - the march test makes 5,120 accesses to every macro at once (20 passes
+       over 256 addresses; the weight macros use addresses 0 to 63), and
+       ``mbist_done`` rises at the port 5,124 edges after ``E``
+
+Bit layouts: feature ``i`` of the gathered vector is
+``gather_in_data[8i+7:8i]``, and slice ``s`` supplies bits ``[128s+127:128s]``. A
+slice's local feature or output ``j`` is in bits ``[8j+7:8j]`` of
+``gather_out_data`` and ``result_data``, which hold their last value while
+their valid is low.
 
 The top keeps these rules: a write-back and an aggregation beat in the same
-command never use the same macro, a gather command comes only for an entry that
+command never use the same macro (a write-back into one embedding macro beside
+a layer-2 read of the other is legal), the last beats of two nodes are at least
+``AGG_SPACING`` edges apart, a gather command comes only for an entry that
 is ready, a write-back only for an entry that is ready, and no more than
 ``VQ_DEPTH`` = 4 nodes and ``WB_DEPTH`` results wait in a slice. Loads and BIST
 never overlap a tile. The slice checks each rule with an assertion.

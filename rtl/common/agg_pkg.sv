@@ -23,11 +23,15 @@ package agg_pkg;
   localparam int GATHER_LATENCY = 5;
 
   // Slice latencies, counted from the slice port register
-  localparam int AGG_LAT = 8;
-  localparam int DENSE_LAT = DENSE_CYCLES + 12;
+  localparam int AGG_SPACING = 4;
+  localparam int AGG_LAT = 7 + AGG_SPACING;
+  localparam int DENSE_LAT = DENSE_CYCLES + 16;
 
-  // Least layer-2 spacing for full rate, in layer-1 items
-  localparam int S_MIN = 1 + (34 + TILE_NODES + DENSE_CYCLES - 1) / DENSE_CYCLES;
+  // Least layer-2 spacing for full rate, in layer-1 items. A released layer-2
+  // item of degree d starts its dense update P + L2_START + c + d cycles after
+  // its last input's, c being its place (from 0) in that input's consumer list.
+  localparam int L2_START = DENSE_LAT - DENSE_CYCLES + AGG_LAT + 13;
+  localparam int S_MIN = 1 + (L2_START + TILE_NODES - 1 + DENSE_CYCLES - 1) / DENSE_CYCLES;
 
   // Error codes
   localparam logic [3:0] ERR_DEGREE = 4'd1;

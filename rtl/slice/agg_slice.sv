@@ -55,6 +55,8 @@ module agg_slice (
 
   localparam int BYTES = (agg_pkg::LANES / 2 >= 8) ? agg_pkg::LANES / 16 : 1;
   localparam int GROUP_BITS = $clog2(128 / BYTES);
+  localparam int VEC_WIDTH = 128 / agg_pkg::AGG_SPACING;
+  localparam int VEC_GROUP_BITS = (agg_pkg::AGG_SPACING > 1) ? $clog2(agg_pkg::AGG_SPACING) : 1;
 
   // Registered ports
   logic          rst_n_q;
@@ -93,22 +95,24 @@ module agg_slice (
   logic          mbist_start_q;
 
   // Datapath
-  logic                  sum_valid;
-  logic                  sum_layer;
-  logic signed [19:0]    sum [16];
-  logic                  vec_valid;
-  logic [127:0]          vec_data;
-  logic [127:0]          gather_head;
-  logic                  operand_read;
-  logic                  operand_half;
-  logic [GROUP_BITS-1:0] operand_group;
-  logic [8*BYTES-1:0]    operand;
-  logic                  acc_valid;
-  logic                  acc_layer;
-  logic signed [31:0]    acc [16];
-  logic                  result_load;
-  logic [127:0]          result_next;
-  logic [127:0]          wb_head;
+  logic                        sum_valid;
+  logic                        sum_layer;
+  logic signed [19:0]          sum [16];
+  logic                        vec_write;
+  logic [VEC_GROUP_BITS-1:0]   vec_group;
+  logic [VEC_WIDTH-1:0]        vec_data;
+  logic                        vec_push;
+  logic [127:0]                gather_head;
+  logic                        operand_read;
+  logic                        operand_half;
+  logic [GROUP_BITS-1:0]       operand_group;
+  logic [8*BYTES-1:0]          operand;
+  logic                        acc_valid;
+  logic                        acc_layer;
+  logic signed [31:0]          acc [16];
+  logic                        result_load;
+  logic [127:0]                result_next;
+  logic [127:0]                wb_head;
 
   // Macro ports
   logic [1:0]    feature_ce;
@@ -117,7 +121,7 @@ module agg_slice (
   logic [127:0]  feature_wdata;
   logic [1:0]    embed_ce;
   logic [1:0]    embed_we;
-  logic [7:0]    embed_addr;
+  logic [7:0]    embed_addr [2];
   logic [127:0]  embed_wdata;
   logic [1:0]    weight_ce;
   logic [1:0]    weight_we;
@@ -271,19 +275,23 @@ module agg_slice (
     .sum_valid (sum_valid),
     .sum_layer (sum_layer),
     .sum       (sum),
-    .vec_valid (vec_valid),
-    .vec_data  (vec_data)
+    .vec_write (vec_write),
+    .vec_group (vec_group),
+    .vec_data  (vec_data),
+    .vec_push  (vec_push)
   );
 
   vec_queue u_vec_queue (
-    .clk       (clk),
-    .rst_n     (rst_n_q),
-    .cfg_virus (virus_q),
-    .scan_en   (scan_en),
-    .push      (vec_valid),
-    .push_data (vec_data),
-    .pop       (gather_q),
-    .head      (gather_head)
+    .clk         (clk),
+    .rst_n       (rst_n_q),
+    .cfg_virus   (virus_q),
+    .scan_en     (scan_en),
+    .write       (vec_write),
+    .write_group (vec_group),
+    .write_data  (vec_data),
+    .push        (vec_push),
+    .pop         (gather_q),
+    .head        (gather_head)
   );
 
   // Dense update
@@ -370,7 +378,7 @@ module agg_slice (
       .cfg_virus  (virus_q),
       .ce         (embed_ce[m]),
       .we         (embed_we[m]),
-      .addr       (embed_addr),
+      .addr       (embed_addr[m]),
       .wdata      (embed_wdata),
       .bist_sel   (bist_sel),
       .bist_ce    (bist_ce[m + 2]),

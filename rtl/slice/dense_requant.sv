@@ -1,11 +1,14 @@
 // Dense results are requantized as sat8((acc * scale + round(shift)) >>> shift)
-// with an optional ReLU, four outputs per cycle. The next node overwrites the
+// with an optional ReLU, two outputs per cycle. The next node overwrites the
 // accumulators one edge after they settle, so all sixteen are held and shifted
-// through the pipeline one group of four at a time. A layer-1 result waits in
-// the write-back buffer for its embedding row, and a layer-2 result leaves on
-// the result port.
+// through the pipeline one group of two at a time, which takes 8 of the dense
+// period's 64 or more cycles. A layer-1 result waits in the write-back buffer
+// for its embedding row, and a layer-2 result leaves on the result port.
 module dense_requant #(
-  parameter int WB_DEPTH = agg_pkg::WB_DEPTH
+  parameter int WB_DEPTH = agg_pkg::WB_DEPTH,
+  parameter int OUTPUTS = 2,
+  localparam int GROUPS = 16 / OUTPUTS,
+  localparam int GROUP_BITS = $clog2(GROUPS)
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -31,45 +34,46 @@ module dense_requant #(
 );
 
   localparam int PTR_BITS = (WB_DEPTH > 1) ? $clog2(WB_DEPTH) : 1;
+  localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 
-  logic [7:0]         scale;
-  logic signed [4:0]  scale_low;
-  logic signed [4:0]  scale_high;
-  logic [30:0]        round;
-  logic [39:7]        mask;
-  logic [4:0]         shift;
-  logic               relu;
-  logic               layer;
-  logic [30:0]        round1;
-  logic [30:0]        round2;
+  logic [7:0]                  scale;
+  logic signed [4:0]           scale_low;
+  logic signed [4:0]           scale_high;
+  logic [30:0]                 round;
+  logic [39:7]                 mask;
+  logic [4:0]                  shift;
+  logic                        relu;
+  logic                        layer;
+  logic [30:0]                 round1;
+  logic [30:0]                 round2;
 
-  logic signed [31:0] held [16];
-  logic               held_load;
-  logic               held_clk;
-  logic               feeding;
-  logic [1:0]         feed_group;
+  logic signed [31:0]          held [16];
+  logic                        held_load;
+  logic                        held_clk;
+  logic                        feeding;
+  logic [GROUP_BITS-1:0]       feed_group;
 
-  logic               valid1;
-  logic               valid2;
-  logic               done;
-  logic [1:0]         group1;
-  logic [1:0]         group2;
-  logic signed [35:0] part_low [4];
-  logic signed [35:0] part_high [4];
-  logic signed [39:0] rounded [4];
-  logic [7:0]         shifted [4];
-  logic [7:0]         clamped [4];
-  logic [3:0]         group_load;
-  logic [3:0]         group_clk;
-  logic [127:0]       result;
+  logic                        valid1;
+  logic                        valid2;
+  logic                        done;
+  logic [GROUP_BITS-1:0]       group1;
+  logic [GROUP_BITS-1:0]       group2;
+  logic signed [35:0]          part_low [OUTPUTS];
+  logic signed [35:0]          part_high [OUTPUTS];
+  logic signed [39:0]          rounded [OUTPUTS];
+  logic [7:0]                  shifted [OUTPUTS];
+  logic [7:0]                  clamped [OUTPUTS];
+  logic [GROUPS-1:0]           group_load;
+  logic [GROUPS-1:0]           group_clk;
+  logic [127:0]                result;
 
-  logic [127:0]        wb_entry [WB_DEPTH];
-  logic [WB_DEPTH-1:0] wb_clk;
-  logic [WB_DEPTH-1:0] wb_load;
-  logic                wb_push;
-  logic [PTR_BITS-1:0] wb_write_ptr;
-  logic [PTR_BITS-1:0] wb_read_ptr;
-  logic [PTR_BITS:0]   wb_count;
+  logic [127:0]                wb_entry [WB_DEPTH];
+  logic [WB_DEPTH-1:0]         wb_clk;
+  logic [WB_DEPTH-1:0]         wb_load;
+  logic                        wb_push;
+  logic [PTR_BITS-1:0]         wb_write_ptr;
+  logic [PTR_BITS-1:0]         wb_read_ptr;
+  logic [PTR_BITS:0]           wb_count;
 
   // Settings of the node, taken with its accumulators
   always_ff @(posedge clk) begin
@@ -85,7 +89,7 @@ module dense_requant #(
   assign round1 = (shift1 == 5'd0) ? 31'd0 : (31'd1 << (shift1 - 5'd1));
   assign round2 = (shift2 == 5'd0) ? 31'd0 : (31'd1 << (shift2 - 5'd1));
 
-  // Held accumulators, shifted down by one group of four per cycle
+  // Held accumulators, shifted down by one group per cycle
   assign held_load = acc_valid | feeding;
 
   clock_gate u_held_gate (
@@ -100,8 +104,8 @@ module dense_requant #(
     if (acc_valid) begin
       held <= acc;
     end else if (feeding) begin
-      for (int o = 0; o < 12; o++) begin
-        held[o] <= held[o + 4];
+      for (int o = 0; o < 16 - OUTPUTS; o++) begin
+        held[o] <= held[o + OUTPUTS];
       end
     end
   end
@@ -109,13 +113,13 @@ module dense_requant #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feeding <= 1'b0;
-      feed_group <= 2'd0;
+      feed_group <= '0;
     end else if (acc_valid) begin
       feeding <= 1'b1;
-      feed_group <= 2'd0;
+      feed_group <= '0;
     end else if (feeding) begin
-      feeding <= (feed_group != 2'd3);
-      feed_group <= feed_group + 2'd1;
+      feeding <= (feed_group != LAST_GROUP);
+      feed_group <= feed_group + 1'b1;
     end
   end
 
@@ -128,7 +132,7 @@ module dense_requant #(
     end else begin
       valid1 <= feeding;
       valid2 <= valid1;
-      done <= valid2 & (group2 == 2'd3);
+      done <= valid2 & (group2 == LAST_GROUP);
     end
   end
 
@@ -142,7 +146,7 @@ module dense_requant #(
   assign scale_high = {1'b0, scale[7:4]};
 
   always_ff @(posedge clk) begin
-    for (int u = 0; u < 4; u++) begin
+    for (int u = 0; u < OUTPUTS; u++) begin
       part_low[u] <= 36'(held[u] * scale_low);
       part_high[u] <= 36'(held[u] * scale_high);
     end
@@ -150,7 +154,7 @@ module dense_requant #(
 
   // Product and rounding
   always_ff @(posedge clk) begin
-    for (int u = 0; u < 4; u++) begin
+    for (int u = 0; u < OUTPUTS; u++) begin
       rounded[u] <= 40'(part_low[u]) + (40'(part_high[u]) <<< 4) + 40'(signed'({1'b0, round}));
     end
   end
@@ -162,7 +166,7 @@ module dense_requant #(
     for (int b = 7; b < 40; b++) begin
       mask[b] = (6'(shift) + 6'd7 <= 6'(b));
     end
-    for (int u = 0; u < 4; u++) begin
+    for (int u = 0; u < OUTPUTS; u++) begin
       shifted[u] = 8'(rounded[u] >>> shift);
       if (!rounded[u][39] && ((rounded[u][39:7] & mask) != '0)) begin
         clamped[u] = 8'h7f;
@@ -174,10 +178,10 @@ module dense_requant #(
     end
   end
 
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    logic [31:0] data;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [8*OUTPUTS-1:0] data;
 
-    assign group_load[g] = valid2 & (group2 == 2'(g));
+    assign group_load[g] = valid2 & (group2 == GROUP_BITS'(g));
 
     clock_gate u_gate (
       .clk        (clk),
@@ -189,13 +193,13 @@ module dense_requant #(
 
     always_ff @(posedge group_clk[g]) begin
       if (group_load[g]) begin
-        for (int u = 0; u < 4; u++) begin
+        for (int u = 0; u < OUTPUTS; u++) begin
           data[8*u +: 8] <= clamped[u];
         end
       end
     end
 
-    assign result[32*g +: 32] = data;
+    assign result[8*OUTPUTS*g +: 8*OUTPUTS] = data;
   end
 
   // Layer-2 result
@@ -246,10 +250,10 @@ module dense_requant #(
   assign wb_head = wb_entry[wb_read_ptr];
 
   // Command rules
-  wb_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  wb_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wb_pop |-> (wb_count != '0));
 
-  wb_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  wb_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wb_push |-> ((wb_count != (PTR_BITS + 1)'(WB_DEPTH)) || wb_pop));
 
 endmodule

@@ -243,7 +243,7 @@ module mac_array #(
   end
 
   // Command rules
-  dense_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  dense_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dense_valid |-> !running);
 
 endmodule

@@ -2,7 +2,9 @@
 // beat reads its row from the feature macros in layer 1 or the embedding macros
 // in layer 2, with row bit 8 choosing the macro, and the sums take the row two
 // edges after the read. The first beat of a node loads the sums and a zero beat
-// clears them. Feature loads and write-backs share the same macro ports.
+// clears them. Feature loads and write-backs share the same macro ports. Each
+// embedding macro has its own address, because a write-back into one may meet a
+// layer-2 read of the other.
 module nbr_agg (
   input  logic               clk,
   input  logic               rst_n,
@@ -31,7 +33,7 @@ module nbr_agg (
   output logic [127:0]       feature_wdata,
   output logic [1:0]         embed_ce,
   output logic [1:0]         embed_we,
-  output logic [7:0]         embed_addr,
+  output logic [7:0]         embed_addr [2],
   output logic [127:0]       embed_wdata,
   input  logic [127:0]       feature_rdata [2],
   input  logic [127:0]       embed_rdata [2],
@@ -69,12 +71,12 @@ module nbr_agg (
       feature_ce[m] = feature_we[m] | (read & ~agg_layer & (agg_row[8] == m[0]));
       embed_we[m] = wb_valid & (wb_row[8] == m[0]);
       embed_ce[m] = embed_we[m] | (read & agg_layer & (agg_row[8] == m[0]));
+      embed_addr[m] = embed_we[m] ? wb_row[7:0] : agg_row[7:0];
     end
   end
 
   assign feature_addr = load_feature ? load_addr[7:0] : agg_row[7:0];
   assign feature_wdata = load_data;
-  assign embed_addr = wb_valid ? wb_row[7:0] : agg_row[7:0];
   assign embed_wdata = wb_data;
 
   // Beat pipeline
@@ -140,10 +142,15 @@ module nbr_agg (
   end
 
   // Command rules
-  wb_beside_read: assert property (@(posedge clk) disable iff (!rst_n)
+  wb_beside_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wb_valid && read && agg_layer && (wb_row[8] == agg_row[8])));
 
-  load_outside_tile: assert property (@(posedge clk) disable iff (!rst_n)
+  load_outside_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(load_valid && (agg_valid || wb_valid)));
+
+  for (genvar k = 1; k < agg_pkg::AGG_SPACING; k++) begin : g_spacing
+    last_beat_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      (agg_valid && agg_last) |-> !$past(agg_valid && agg_last, k));
+  end
 
 endmodule

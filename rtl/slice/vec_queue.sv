@@ -1,23 +1,27 @@
-// Queue of requantized vectors waiting for the all-gather
+// Queue of requantized vectors waiting for the all-gather. An entry is filled
+// one group at a time and counts as pushed with its last group.
 module vec_queue #(
-  parameter int DEPTH = agg_pkg::VQ_DEPTH
+  parameter int DEPTH = agg_pkg::VQ_DEPTH,
+  parameter int GROUPS = agg_pkg::AGG_SPACING,
+  localparam int GROUP_WIDTH = 128 / GROUPS,
+  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         cfg_virus,
-  input  logic         scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   cfg_virus,
+  input  logic                   scan_en,
 
-  input  logic         push,
-  input  logic [127:0] push_data,
-  input  logic         pop,
-  output logic [127:0] head
+  input  logic                   write,
+  input  logic [GROUP_BITS-1:0]  write_group,
+  input  logic [GROUP_WIDTH-1:0] write_data,
+  input  logic                   push,
+  input  logic                   pop,
+  output logic [127:0]           head
 );
 
   localparam int PTR_BITS = $clog2(DEPTH);
 
   logic [127:0]        entry [DEPTH];
-  logic [DEPTH-1:0]    entry_clk;
-  logic [DEPTH-1:0]    entry_load;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS:0]   count;
@@ -41,34 +45,41 @@ module vec_queue #(
 
   // Entries
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    assign entry_load[k] = push & (write_ptr == PTR_BITS'(k));
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic                   load;
+      logic                   group_clk;
+      logic [GROUP_WIDTH-1:0] data;
 
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (entry_load[k]),
-      .force_open (cfg_virus),
-      .scan_en    (scan_en),
-      .gclk       (entry_clk[k])
-    );
+      assign load = write & (write_ptr == PTR_BITS'(k)) & (write_group == GROUP_BITS'(g));
 
-    logic [127:0] data;
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (load),
+        .force_open (cfg_virus),
+        .scan_en    (scan_en),
+        .gclk       (group_clk)
+      );
 
-    always_ff @(posedge entry_clk[k]) begin
-      if (entry_load[k]) begin
-        data <= push_data;
+      always_ff @(posedge group_clk) begin
+        if (load) begin
+          data <= write_data;
+        end
       end
-    end
 
-    assign entry[k] = data;
+      assign entry[k][GROUP_WIDTH*g +: GROUP_WIDTH] = data;
+    end
   end
 
   assign head = entry[read_ptr];
 
   // Command rules
-  gather_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  gather_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> (count != '0));
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> ((count != (PTR_BITS + 1)'(DEPTH)) || pop));
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write |-> ((count != (PTR_BITS + 1)'(DEPTH)) || pop));
+
+  push_with_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    push |-> write);
 
 endmodule
