@@ -2,10 +2,13 @@
 // taken into the gather register at its own column, pass one spine stage and
 // then a second stage copied per column, which drives slices k and k+4. The
 // valid and the operand half follow the gather command of node_sched through a
-// delay line that meets gather_out exactly, which an assertion checks.
+// delay line that meets gather_out exactly, which an assertion checks. Every
+// data stage loads through a clock gate per slice or column.
 module all_gather (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          cfg_virus,
   input  logic [7:0]    gather_out_valid,
   input  logic [1023:0] gather_out_data,
   input  logic          issue_gather,
@@ -39,6 +42,10 @@ module all_gather (
   logic [COLUMNS-1:0]      column_half;
   logic [WIDTH-1:0]        column_data [COLUMNS];
 
+  logic [SLICES-1:0]       gather_clk;
+  logic                    spine_clk;
+  logic [COLUMNS-1:0]      column_clk;
+
   // Command delay line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,7 +62,15 @@ module all_gather (
 
   // Gather register, enabled per slice
   for (genvar s = 0; s < SLICES; s++) begin : g_gather
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (gather_out_valid[s]),
+      .force_open (cfg_virus),
+      .scan_en    (scan_en),
+      .gclk       (gather_clk[s])
+    );
+
+    always_ff @(posedge gather_clk[s]) begin
       if (gather_out_valid[s]) begin
         gather_data[SLICE_WIDTH*s +: SLICE_WIDTH] <= gather_out_data[SLICE_WIDTH*s +: SLICE_WIDTH];
       end
@@ -77,9 +92,18 @@ module all_gather (
     end
   end
 
-  // These stages have no enable. The gather register holds between gathers,
-  // and they stop toggling once they have settled.
-  always_ff @(posedge clk) begin
+  clock_gate u_spine_gate (
+    .clk        (clk),
+    .enable     (gather_valid),
+    .force_open (cfg_virus),
+    .scan_en    (scan_en),
+    .gclk       (spine_clk)
+  );
+
+  // The spine and column stages have no hold multiplexer. Their input changes
+  // only on the edge that raises their enable, so a gate held open by
+  // cfg_virus reloads the value already there. The assertions below check it.
+  always_ff @(posedge spine_clk) begin
     spine_data <= gather_data;
   end
 
@@ -94,7 +118,15 @@ module all_gather (
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (spine_valid),
+      .force_open (cfg_virus),
+      .scan_en    (scan_en),
+      .gclk       (column_clk[c])
+    );
+
+    always_ff @(posedge column_clk[c]) begin
       column_data[c] <= spine_data;
     end
   end
@@ -106,9 +138,37 @@ module all_gather (
     assign gather_in_data[WIDTH*s +: WIDTH] = column_data[s % COLUMNS];
   end
 
+  // Stage input equal to its output while the enable is low. A stage holds
+  // nothing that is read until its first load after reset, so each check
+  // starts there.
+  logic spine_loaded;
+  logic [COLUMNS-1:0] column_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_loaded <= 1'b0;
+      column_loaded <= '0;
+    end else begin
+      spine_loaded <= spine_loaded || gather_valid;
+      column_loaded <= column_loaded | {COLUMNS{spine_valid}};
+    end
+  end
+
+  spine_input_held: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    (spine_loaded && !gather_valid) |-> (gather_data == spine_data)
+  );
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
+    column_input_held: assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      (column_loaded[c] && !spine_valid) |-> (spine_data == column_data[c])
+    );
+  end
+
   // Every slice answers exactly when the command says
   gather_out_on_time: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     gather_out_valid == {SLICES{expect_valid}}
   );
 

@@ -136,4 +136,13 @@ module axil_front (
     end
   end
 
+  // The ready gating by core_rst_n matters only at its fall, which comes
+  // with the pin. When it rises, core_rst_seen_n still holds both ready
+  // registers low for two more edges, so the path from the core synchronizer
+  // to awready, wready and arready is a false path. This checks that premise.
+  ready_low_at_core_release: assert property (
+    @(posedge s_axil_aclk) disable iff (lite_rst_n !== 1'b1)
+    $rose(core_rst_n) |-> !arready_q && !awready_q
+  );
+
 endmodule

@@ -2,11 +2,13 @@
 // arrives from axil_front as a flip of req_toggle. One edge samples the flip
 // and the next performs the access, registers the read data and flips
 // resp_toggle. The toggles are cleared by the lite reset and held through a
-// core reset, which clears every other register.
+// core reset, which clears every other register through the unit's copy
+// rst_n.
 module ctrl_regs
   import agg_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        lite_rst_seen_n,
 
@@ -120,7 +122,9 @@ module ctrl_regs
     request_strobe <= req_wstrb;
   end
 
-  assign access = (req_seen != req_last) && lite_rst_seen_n;
+  // The toggles and the access stop with the synchronizer output, not with
+  // the copy, so that no access runs on the edge after the pin falls
+  assign access = (req_seen != req_last) && lite_rst_seen_n && core_rst_n;
   assign write_access = access && request_write;
   assign word = request_word;
 
@@ -130,7 +134,7 @@ module ctrl_regs
   assign error_capture = tile_error_set && (!tile_error || status_clear[1]);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       cfg_virus <= 1'b0;
       irq_enable <= '0;
       cfg_agg_scale1 <= '0;
@@ -183,7 +187,7 @@ module ctrl_regs
 
   // Status, error and counters
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       tile_done <= 1'b0;
       tile_error <= 1'b0;
       bist_done <= 1'b0;

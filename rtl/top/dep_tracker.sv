@@ -2,8 +2,10 @@
 // of the 512 first-layer rows and the consumer lists of layer-1 items that
 // have not yet released their consumers. Each write-complete event from
 // node_sched sets its row's done bit and lets the oldest consumer list
-// decrement its nodes, one per cycle, in issue order. A layer-1 item is in
-// flight from its first issued beat until its last decrement is applied.
+// decrement its nodes, one per cycle, in issue order. The counts share one
+// read-modify-write path: a node's count is read in the cycle before its
+// decrement, with a bypass from the decrement ahead of it. A layer-1 item is
+// in flight from its first issued beat until its last decrement is applied.
 module dep_tracker
   import agg_pkg::ROWS;
   import agg_pkg::TILE_NODES;
@@ -42,7 +44,8 @@ module dep_tracker
   localparam int COUNT_BITS = 10;
 
   logic [COUNT_BITS-1:0] pending [TILE_NODES];
-  logic [TILE_NODES-1:0] underflow_hit;
+  logic [TILE_NODES-1:0] count_write;
+  logic [79:0]           count_value;
   logic                  stopped;
   logic                  clear;
 
@@ -81,14 +84,25 @@ module dep_tracker
   logic [9:0]            apply_index;
   logic                  apply_finish;
 
+  // Read-modify-write of the counts
+  logic [6:0]            read_node;
+  logic [COUNT_BITS-1:0] read_count;
+  logic [COUNT_BITS-1:0] apply_count;
+  logic [COUNT_BITS-1:0] apply_less;
+  logic                  apply_zero;
+  logic                  apply_write;
+
   assign clear = !rst_n || tile_start;
 
-  // Consumer queue with its head in registers. Ready leaves room for the
-  // entry in desc_ingest's output register.
+  // Consumer queue with its head in registers, CONS_DEPTH + 1 beats in all,
+  // so a list of 128 consumers and the first beat of the next one fit. Ready
+  // leaves room for the entry in desc_ingest's output register. An entry goes
+  // straight to the head only when the head is empty, which keeps the release
+  // decision off the queue's write enables.
   assign cons_ready = ({1'b0, queue_used} + (CONS_POINTER + 2)'(head_valid))
-                      < (CONS_POINTER + 2)'(CONS_DEPTH - 1);
-  assign to_head = cons_valid && (queue_used == '0) && (!head_valid || queue_pop);
-  assign from_queue = queue_pop && (queue_used != '0);
+                      < (CONS_POINTER + 2)'(CONS_DEPTH);
+  assign to_head = cons_valid && (queue_used == '0) && !head_valid;
+  assign from_queue = (queue_used != '0) && (!head_valid || queue_pop);
 
   always_ff @(posedge clk) begin
     if (clear || tile_abort) begin
@@ -125,6 +139,10 @@ module dep_tracker
       head_count <= queue_count[queue_read];
       head_end <= queue_end[queue_read];
       head_index <= queue_index[queue_read];
+    end else if (release_active) begin
+      // The head shifts by one node per decrement, so the next node is
+      // always in its low bits and the count read needs no position select
+      head_nodes <= {7'd0, head_nodes[55:7]};
     end
   end
 
@@ -162,41 +180,64 @@ module dep_tracker
     end
   end
 
+  // Count read, one cycle ahead of the decrement. Two lists in a row can
+  // name the same node, so the decrement in flight is passed on.
+  assign read_node = head_nodes[6:0];
+  assign read_count = pending[read_node];
+
   always_ff @(posedge clk) begin
-    apply_node <= head_nodes[7*position +: 7];
+    apply_node <= read_node;
     apply_index <= head_index;
+    if (apply_write && apply_node == read_node) begin
+      apply_count <= apply_less;
+    end else begin
+      apply_count <= read_count;
+    end
   end
 
   // A decrement of a zero count is an error and leaves the count at zero
+  assign apply_less = apply_count - 1'b1;
+  assign apply_zero = (apply_count == '0);
+  assign apply_write = apply_valid && !apply_zero;
+
+  // Count beats pass one register with a write enable per node, because a
+  // decoded enable would fan out to 80 flops
+  always_ff @(posedge clk) begin
+    if (clear || tile_abort) begin
+      count_write <= '0;
+    end else begin
+      for (int t = 0; t < TILE_NODES; t++) begin
+        count_write[t] <= count_valid && (count_beat == 4'(t / 8));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid) begin
+      count_value <= count_data;
+    end
+  end
+
+  // The count beats write every node below n_tile, and desc_ingest stops a
+  // tile at any node at or above it, so the table needs neither a reset nor
+  // a clear at tile start
   for (genvar t = 0; t < TILE_NODES; t++) begin : g_pending
-    logic write;
-    logic decrement;
-
-    assign write = count_valid && (count_beat == 4'(t / 8));
-    assign decrement = apply_valid && (apply_node == 7'(t)) && (pending[t] != '0);
-
-    // The first count beat can come on the edge that clears the table
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pending[t] <= '0;
-      end else if (write) begin
-        pending[t] <= count_data[COUNT_BITS*(t % 8) +: COUNT_BITS];
-      end else if (tile_start) begin
-        pending[t] <= '0;
-      end else if (decrement) begin
-        pending[t] <= pending[t] - 1'b1;
+      if (count_write[t]) begin
+        pending[t] <= count_value[COUNT_BITS*(t % 8) +: COUNT_BITS];
+      end else if (apply_write && apply_node == 7'(t)) begin
+        pending[t] <= apply_less;
       end
     end
 
     assign zero_flags[t] = (pending[t] == '0);
-    assign underflow_hit[t] = apply_valid && (apply_node == 7'(t)) && zero_flags[t];
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       underflow_valid <= 1'b0;
     end else begin
-      underflow_valid <= |underflow_hit;
+      underflow_valid <= apply_valid && apply_zero;
     end
   end
 
@@ -204,9 +245,9 @@ module dep_tracker
     underflow_index <= apply_index;
   end
 
-  // Done map
+  // Done map, cleared like the counts
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (tile_start) begin
       done_map <= '0;
     end else if (written_valid) begin
       done_map[written_row] <= 1'b1;
@@ -241,12 +282,17 @@ module dep_tracker
   assign idle = stopped || (in_flight == '0 && !apply_valid && !apply_finish);
 
   in_flight_never_wraps: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     apply_finish |-> (in_flight != '0 || l1_start)
   );
 
+  counts_before_release: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    (count_valid || count_write != '0) |-> !release_active && !apply_valid
+  );
+
   consumer_push_with_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     cons_valid |-> (queue_used != (CONS_POINTER + 1)'(CONS_DEPTH) || from_queue)
   );
 

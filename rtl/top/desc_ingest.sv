@@ -3,7 +3,8 @@
 // lists for dep_tracker. Between tiles we hold the load stream closed, check
 // that it is idle and only then raise tready for the header beat. A fault puts
 // an error marker into the beat queue in stream order and drops the rest of
-// the tile up to the next tuser beat.
+// the tile up to the next tuser beat, which the port then takes only as it
+// would take a header.
 module desc_ingest
   import agg_pkg::DESC_CONS;
   import agg_pkg::DESC_COUNTS;
@@ -20,6 +21,7 @@ module desc_ingest
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          core_rst_n,
 
   input  logic          s_axis_desc_tvalid,
   output logic          s_axis_desc_tready,
@@ -62,7 +64,7 @@ module desc_ingest
   input  logic          cons_ready
 );
 
-  localparam int BEAT_DEPTH = 16;
+  localparam int BEAT_DEPTH = 8;
   localparam int BEAT_POINTER = $clog2(BEAT_DEPTH);
 
   localparam logic [1:0] KIND_NBR = 2'd0;
@@ -103,6 +105,10 @@ module desc_ingest
   logic             in_ready;
   logic             expect_header;
   logic             expect_next;
+  logic             expect_after;
+  logic             error_drop;
+  logic             held_behind;
+  logic [SLOTS-1:0] slot_popped;
   logic             take;
   logic             pop;
   logic             granted_popped;
@@ -199,11 +205,20 @@ module desc_ingest
 
   // Port
   assign take = s_axis_desc_tvalid && s_axis_desc_tready;
-  assign s_axis_desc_tready = in_ready && rst_n && !bist_running;
+  assign s_axis_desc_tready = in_ready && core_rst_n && !bist_running;
 
   assign in_count_next = in_count + 3'(take) - 3'(pop);
   assign expect_next = take ? (s_axis_desc_tlast || (expect_header && !s_axis_desc_tuser))
                             : expect_header;
+
+  // After a fault the rest of the tile is taken like a header, one beat per
+  // claim, unless a header of the next tile is already in or entering the
+  // buffer, whose beats must flow behind it
+  assign error_drop = (push && push_kind == KIND_ERROR && state_next == SEEK)
+                      || (tile_abort && state != SEEK && state != WAIT);
+  assign held_behind = |(slot_valid & slot_user & ~slot_granted & ~slot_popped)
+                       || (take && s_axis_desc_tuser && !expect_header);
+  assign expect_after = expect_next || (error_drop && !held_behind);
 
   // Ready ignores the parser's pop, so that it does not wait for the parse,
   // and the slot under the write pointer takes the port's data whenever
@@ -213,9 +228,9 @@ module desc_ingest
       expect_header <= 1'b1;
       in_ready <= 1'b0;
     end else begin
-      expect_header <= expect_next;
+      expect_header <= expect_after;
       in_ready <= (in_count + 3'(take) < 3'(SLOTS))
-                  && (!expect_next || claim_next == CLAIM_GRANT);
+                  && (!expect_after || claim_next == CLAIM_GRANT);
     end
   end
 
@@ -239,6 +254,7 @@ module desc_ingest
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     assign slot_valid[i] = (3'(2'(i) - slot_read) < in_count);
+    assign slot_popped[i] = pop && (slot_read == 2'(i));
 
     always_ff @(posedge clk) begin
       if (in_ready && slot_write == 2'(i)) begin
@@ -648,8 +664,9 @@ module desc_ingest
     end
   end
 
+  // Cleared at the start of every tile, and read only inside one
   always_ff @(posedge clk) begin
-    if (!rst_n || start_now) begin
+    if (start_now) begin
       row_claimed <= '0;
     end else if (state == CHECK && state_next != CHECK && !check_error && !item_layer) begin
       row_claimed[item_node] <= 1'b1;
@@ -756,12 +773,12 @@ module desc_ingest
   assign beat_code = queue_code[queue_read];
 
   queue_pop_when_valid: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     beat_pop |-> beat_valid
   );
 
   queue_write_with_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     stage_valid |-> (queue_used != (BEAT_POINTER + 1)'(BEAT_DEPTH) || beat_pop)
   );
 

@@ -3,7 +3,8 @@
 // data beats are counted off into rows or weight words, and then written by
 // one spine stage per column to slices k and k+4. load_done is set when a
 // clean tlast beat has reached the macros, and a load error drops the beats up
-// to and including the next tlast.
+// to and including the next tlast. The column data registers load through a
+// clock gate per column.
 module load_dist
   import agg_pkg::LOAD_FEATURE;
   import agg_pkg::LOAD_WEIGHT_LO;
@@ -12,6 +13,8 @@ module load_dist
   input  logic          clk,
   input  logic          rst_n,
   input  logic          core_rst_n,
+  input  logic          scan_en,
+  input  logic          cfg_virus,
 
   input  logic          s_axis_load_tvalid,
   output logic          s_axis_load_tready,
@@ -78,8 +81,10 @@ module load_dist
   logic [1:0]         column_target [COLUMNS];
   logic [8:0]         column_address [COLUMNS];
   logic [COLUMN_WIDTH-1:0] column_data [COLUMNS];
+  logic [COLUMNS-1:0] column_clk;
 
-  // Input register
+  // Input register. The unit's own reset holds tready low as well, because
+  // open is high while the engine is in reset.
   assign s_axis_load_tready = open && rst_n && core_rst_n;
   assign beat_taken = s_axis_load_tvalid && s_axis_load_tready;
 
@@ -182,7 +187,15 @@ module load_dist
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write),
+      .force_open (cfg_virus),
+      .scan_en    (scan_en),
+      .gclk       (column_clk[c])
+    );
+
+    always_ff @(posedge column_clk[c]) begin
       if (write) begin
         column_data[c] <= in_data[COLUMN_WIDTH*c +: COLUMN_WIDTH];
       end

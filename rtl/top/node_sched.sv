@@ -7,6 +7,7 @@
 // write is the write-complete event that dep_tracker acts on.
 module node_sched
   import agg_pkg::AGG_LAT;
+  import agg_pkg::AGG_SPACING;
   import agg_pkg::BCAST_TO_PORT;
   import agg_pkg::DENSE_CYCLES;
   import agg_pkg::DENSE_LAT;
@@ -84,6 +85,7 @@ module node_sched
   localparam int WB_URGENT_AGE = 2 * P - 1;
   localparam int WB_AGE_BITS = $clog2(WB_URGENT_AGE + 2);
   localparam int HALF_AGE_BITS = $clog2(P + 1);
+  localparam int GAP_BITS = $clog2(AGG_SPACING + 1);
 
   // Write complete is one edge after the command reaches the slice port
   localparam int WRITE_DELAY = BCAST_TO_PORT;
@@ -145,6 +147,8 @@ module node_sched
   logic         hold_release;
   logic         hold_queue;
   logic         hold_stop;
+  logic         hold_spacing;
+  logic [GAP_BITS-1:0] last_gap;
   logic         collide;
   logic         beat_go;
   logic         cur_load;
@@ -225,13 +229,26 @@ module node_sched
   assign hold_release = cand_first && cur_layer && !cur_released;
   assign hold_queue = cand_last && vq_full;
   assign hold_stop = cand_first && (tile_state != RUN);
+  assign hold_spacing = cand_last && (last_gap < GAP_BITS'(AGG_SPACING));
   assign collide = cur_layer && !cur_zero && (cand_row[8] == wb_row[0][8]);
 
   assign beat_go = cur_beat && (tile_state == RUN || tile_state == STOP)
-                   && !hold_release && !hold_queue && !hold_stop
+                   && !hold_release && !hold_queue && !hold_stop && !hold_spacing
                    && !(wb_urgent && collide);
 
   assign wb_go = wb_ready && (wb_urgent || !(beat_go && collide));
+
+  // Edges between last beats in the issue register, which the slice's
+  // requantizer needs at least AGG_SPACING apart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_gap <= GAP_BITS'(AGG_SPACING);
+    end else if (beat_go && cand_last) begin
+      last_gap <= GAP_BITS'(1);
+    end else if (last_gap != GAP_BITS'(AGG_SPACING)) begin
+      last_gap <= last_gap + 1'b1;
+    end
+  end
 
   // Beat stage moves
   assign cur_done = beat_go && cand_end;
@@ -641,17 +658,17 @@ module node_sched
 
   // Slice rules
   queue_model_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     vq_push |-> (!vq_full || gather_go)
   );
 
   packer_credit_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= CREDIT_BITS'(PACKER_DEPTH)
   );
 
   write_back_model_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     wb_push |-> (!wb_full || wb_go)
   );
 

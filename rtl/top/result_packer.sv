@@ -2,11 +2,14 @@
 // A result is written whole into the next free entry, and its tile node comes
 // from node_sched into the same entry before or with it. The output register
 // takes beat 0 (slices 0 to 3) and then beat 1 (slices 4 to 7), so slice k and
-// slice k+4 both leave at column k.
+// slice k+4 both leave at column k. Each entry and the output data register
+// load through their own clock gate.
 module result_packer (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          core_rst_n,
+  input  logic          scan_en,
+  input  logic          cfg_virus,
 
   input  logic [7:0]    result_valid,
   input  logic [1023:0] result_data,
@@ -46,13 +49,15 @@ module result_packer (
   logic [DEPTH-1:0]          fill_select;
   logic [DEPTH-1:0]          tag_select;
   logic [DEPTH-1:0]          free_select;
+  logic [DEPTH-1:0]          entry_clk;
+  logic                      out_clk;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
     next_pointer = (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
   // Stream outputs
-  assign m_axis_emb_tvalid = out_valid && rst_n && core_rst_n;
+  assign m_axis_emb_tvalid = out_valid && core_rst_n;
   assign m_axis_emb_tdata = out_data;
   assign m_axis_emb_tuser = out_user;
   assign m_axis_emb_tlast = out_last;
@@ -67,10 +72,25 @@ module result_packer (
     assign tag_select[i] = tag_valid && (tag_pointer == POINTER_BITS'(i));
     assign free_select[i] = send && beat && (head_pointer == POINTER_BITS'(i));
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (fill_select[i]),
+      .force_open (cfg_virus),
+      .scan_en    (scan_en),
+      .gclk       (entry_clk[i])
+    );
+
+    logic [2*BEAT_WIDTH-1:0] data;
+
+    always_ff @(posedge entry_clk[i]) begin
       if (fill_select[i]) begin
-        entry_data[i] <= result_data;
+        data <= result_data;
       end
+    end
+
+    assign entry_data[i] = data;
+
+    always_ff @(posedge clk) begin
       if (tag_select[i]) begin
         entry_node[i] <= tag_node;
       end
@@ -123,7 +143,15 @@ module result_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (send),
+    .force_open (cfg_virus),
+    .scan_en    (scan_en),
+    .gclk       (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (send) begin
       out_data <= entry_data[head_pointer][BEAT_WIDTH*beat +: BEAT_WIDTH];
     end
@@ -131,22 +159,22 @@ module result_packer (
 
   // Credits in node_sched keep every entry free until it is written
   result_into_free_entry: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     result_in |-> !entry_full[fill_pointer]
   );
 
   tag_into_free_entry: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     tag_valid |-> !entry_tagged[tag_pointer]
   );
 
   result_has_tag: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     result_in |-> (entry_tagged[fill_pointer] || (tag_valid && tag_pointer == fill_pointer))
   );
 
   slices_in_step: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     result_valid == '0 || result_valid == '1
   );
 

@@ -53,6 +53,17 @@ module risnjak_agg (
   logic lite_rst_n;
   logic core_rst_seen_n;
   logic lite_rst_seen_n;
+  logic ctrl_rst_n;
+  logic spine_rst_n;
+  logic bist_rst_n;
+  logic load_rst_n;
+  logic ingest_rst_n;
+  logic tracker_rst_n;
+  logic sched_rst_n;
+  logic bcast_rst_n;
+  logic gather_rst_n;
+  logic packer_rst_n;
+  logic slice_rst_n;
 
   // Register access
   logic        req_toggle;
@@ -221,6 +232,25 @@ module risnjak_agg (
     .q     (lite_rst_seen_n)
   );
 
+  // Each unit takes its synchronous reset from its own copy of core_rst_n, so
+  // the synchronizer drives only these flops and the gating of the port
+  // handshakes. A copy asserts one edge after the pin falls and releases one
+  // edge after the synchronizer, while the gated ports open with the
+  // synchronizer; their ready and valid registers are still held by the copy.
+  always_ff @(posedge clk) begin
+    ctrl_rst_n <= core_rst_n;
+    spine_rst_n <= core_rst_n;
+    bist_rst_n <= core_rst_n;
+    load_rst_n <= core_rst_n;
+    ingest_rst_n <= core_rst_n;
+    tracker_rst_n <= core_rst_n;
+    sched_rst_n <= core_rst_n;
+    bcast_rst_n <= core_rst_n;
+    gather_rst_n <= core_rst_n;
+    packer_rst_n <= core_rst_n;
+    slice_rst_n <= core_rst_n;
+  end
+
   // Control port and registers
   axil_front u_axil_front (
     .s_axil_aclk     (s_axil_aclk),
@@ -260,6 +290,7 @@ module risnjak_agg (
 
   ctrl_regs u_ctrl_regs (
     .clk                   (clk),
+    .rst_n                 (ctrl_rst_n),
     .core_rst_n            (core_rst_n),
     .lite_rst_seen_n       (lite_rst_seen_n),
     .req_toggle            (req_toggle),
@@ -301,7 +332,7 @@ module risnjak_agg (
 
   // Configuration spine register
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!spine_rst_n) begin
       spine_virus <= 1'b0;
       spine_agg_scale1 <= '0;
       spine_agg_shift1 <= '0;
@@ -337,7 +368,7 @@ module risnjak_agg (
   // Memory BIST
   mbist_ctrl u_mbist_ctrl (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (bist_rst_n),
     .start        (bist_start),
     .load_drained (load_drained),
     .running      (bist_running),
@@ -351,8 +382,10 @@ module risnjak_agg (
   // Load stream
   load_dist u_load_dist (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (load_rst_n),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
+    .cfg_virus          (cfg_virus),
     .s_axis_load_tvalid (s_axis_load_tvalid),
     .s_axis_load_tready (s_axis_load_tready),
     .s_axis_load_tdata  (s_axis_load_tdata),
@@ -372,7 +405,8 @@ module risnjak_agg (
   // Descriptors, tracker and scheduler
   desc_ingest u_desc_ingest (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (ingest_rst_n),
+    .core_rst_n         (core_rst_n),
     .s_axis_desc_tvalid (s_axis_desc_tvalid),
     .s_axis_desc_tready (s_axis_desc_tready),
     .s_axis_desc_tdata  (s_axis_desc_tdata),
@@ -411,7 +445,7 @@ module risnjak_agg (
 
   dep_tracker u_dep_tracker (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (tracker_rst_n),
     .tile_start      (tile_start),
     .tile_abort      (tile_abort),
     .count_valid     (count_valid),
@@ -436,7 +470,7 @@ module risnjak_agg (
 
   node_sched u_node_sched (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (sched_rst_n),
     .tile_start        (tile_start),
     .tile_end          (tile_end),
     .tile_abort        (tile_abort),
@@ -485,7 +519,7 @@ module risnjak_agg (
   // Spine buses
   addr_bcast u_addr_bcast (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bcast_rst_n),
     .issue_agg_valid   (issue_agg_valid),
     .issue_agg_first   (issue_agg_first),
     .issue_agg_last    (issue_agg_last),
@@ -514,7 +548,9 @@ module risnjak_agg (
 
   all_gather u_all_gather (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (gather_rst_n),
+    .scan_en           (scan_en),
+    .cfg_virus         (cfg_virus),
     .gather_out_valid  (gather_out_valid),
     .gather_out_data   (gather_out_data),
     .issue_gather      (issue_gather),
@@ -526,8 +562,10 @@ module risnjak_agg (
 
   result_packer u_result_packer (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (packer_rst_n),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
+    .cfg_virus         (cfg_virus),
     .result_valid      (result_valid),
     .result_data       (result_data),
     .tag_valid         (tag_valid),
@@ -544,7 +582,7 @@ module risnjak_agg (
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     agg_slice u_slice (
       .clk                   (clk),
-      .rst_n                 (core_rst_n),
+      .rst_n                 (slice_rst_n),
       .bcast_agg_valid       (bcast_agg_valid[s]),
       .bcast_agg_first       (bcast_agg_first[s]),
       .bcast_agg_last        (bcast_agg_last[s]),
