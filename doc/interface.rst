@@ -117,8 +117,8 @@ macros keep their contents, but a tile must be loaded again before it runs
   that is already on the bus when the pin falls keeps its value.
 - An access offered at any time after the pin rises, the first
   ``s_axil_aclk`` cycle included, completes normally. The port takes it once the
-  engine has left reset, at most four ``s_axil_aclk`` cycles after the pin
-  rises.
+  engine has left reset, at the latest on the fifth ``s_axil_aclk`` edge after
+  the pin rises.
 - After a core reset, the descriptor stream is resynchronized. It accepts beats
   again once a header could be accepted (Tile protocol, step 2), and drops them
   up to the next beat with ``tuser[0] = 1`` (a tile header).
@@ -197,7 +197,8 @@ Load errors are a kind other than 1 or 2, ``first + count`` past 512 rows or
 128 words, and ``tlast`` before the packet's last data beat. On a load error
 ``STATUS.load_error`` is set, the beats up to and including the next ``tlast``
 are dropped, and ``load_done`` is not set by that ``tlast``. Rows and words
-written before the error stay written.
+written before the error stay written, and the row or word that holds the
+faulty beat is undefined.
 
 Descriptor stream format
 ------------------------
@@ -236,7 +237,9 @@ header, its count beats, and then work items, the last beat having
 
 A layer-1 item is followed by ``ceil(d/8)`` neighbor beats and then
 ``ceil(c/8)`` consumer beats. A layer-2 item is followed by ``ceil(d/8)``
-neighbor beats. Entries past ``d`` or ``c`` in the last beat are ignored.
+neighbor beats. Entries past ``d`` or ``c`` in the last beat are ignored, as are
+descriptor bits outside the listed fields. An item with a format fault is not
+issued, so it gives no result.
 
 A layer-1 item for row ``r`` sums the input features of its ``d`` neighbor rows,
 applies the layer-1 dense update and writes the result as row ``r`` of the
@@ -259,7 +262,12 @@ Ordering rules:
   loses no cycle, whatever the length of its inputs' consumer lists
   (``S_MIN = 1 + ceil((40 + 127) / P)``, which is 4 at ``L`` = 32; the plan
   derives it). A closer item is legal and only slower.
-- A node of degree 0 takes one cycle and gives a zero sum.
+- A node of degree 0 gives a zero sum. A node takes ``max(d, 4)`` cycles of
+  issue, because the last beats of two nodes are at least 4 cycles apart.
+- The dense array runs at one node every ``P`` cycles while the running excess
+  ``e_k = max(0, e_(k-1) + max(d_k, 4) - P)`` over the items in stream order
+  (with ``e_0 = 0``) stays at or below ``4P - 12``, which is 244 cycles at
+  ``L`` = 32. A larger spread is legal and only slower.
 
 Errors
 ------
@@ -357,8 +365,9 @@ Registers
 ---------
 
 Addresses are byte offsets, and address bits 1:0 are ignored. Accesses are 32
-bits wide, and ``wstrb`` selects the bytes written. An address that is not in the table reads 0 and writes nothing,
-with response OKAY. A write to a read-only field has no effect. When a read and
+bits wide, and ``wstrb`` selects the bytes written. An address that is not in
+the table reads 0 and writes nothing, with response OKAY. Bits outside the
+listed fields read 0. A write to a read-only field has no effect. When a read and
 a write are both waiting, the read is taken first. A status bit that is set in
 the same cycle as a write of 1 to clear it stays set.
 
@@ -416,11 +425,11 @@ the same cycle as a write of 1 to clear it stays set.
    * - 0x2C
      - ``TILES``
      - RO
-     - tiles ended since reset
+     - tiles ended since reset, with or without an error
    * - 0x30
      - ``RESULTS``
      - RO
-     - layer-2 results sent since reset
+     - layer-2 results (nodes, not beats) sent since reset
    * - 0x34
      - ``PARAM``
      - RO

@@ -1,0 +1,278 @@
+Risnjak-AGG verification
+========================
+
+The engine is verified at its ports against the interface specification, with
+three pieces written from that document alone. A bit-exact reference model in
+Python (``model/agg_model.py``) takes register accesses, load beats and
+descriptor beats in stream order and predicts every result beat, status bit,
+error and counter. A seeded generator (``tests/cases/gen_cases.py``) builds the
+stimulus of each run, feeds it to the model and writes both into
+``tests/cases/<run>/``. One self-checking testbench (``tb/risnjak_agg_tb.sv``,
+module ``risnjak_agg_tb``) replays those files against the design and compares
+everything that leaves the design with what the model said.
+
+Reference model
+---------------
+
+The model is a transaction model with no notion of cycles. It holds the
+registers, the load and descriptor parsers, the macros' contents, the pending
+counts and the done map, and it computes both layers with exact integers, so
+the 20-bit sums, the INT32 dense sums and the requantization come out as the
+specification writes them. A tile runs when its descriptors have been parsed,
+and it ends at a settle point, which stands for the bench's poll of
+``tile_done`` or ``bist_done``.
+
+Some inputs have an outcome that the specification leaves open, for example a
+layer-2 read of a row whose item does not list the node as a consumer (it may
+or may not be done yet), or two runtime errors in one tile. The model raises
+``Unspecified`` for these, and the generator never produces them. Where the
+specification allows a range of outcomes, the model marks the results as such:
+after a ``not_done`` or ``underflow`` error the later results are optional
+(they must be correct if sent), the result of the item that read a row that was
+not done has undefined data, and every result of a tile cut by a core reset is
+optional.
+
+``python3 -m unittest`` in ``model/`` runs the unit tests. They check the
+arithmetic on hand-computed values (rounding at shift 0, 1 and 31, saturation,
+ReLU, the 20-bit extremes of 4,096 rows of -128 and of 127, degree 0), the load
+and result beat layouts, and each error code with its item index.
+
+Test cases
+----------
+
+``python3 tests/cases/gen_cases.py`` writes every run in about three seconds.
+``--seed`` changes all of them, and run names on the command line limit it to
+those runs. The files are ``$readmemh`` text with a comment line on top.
+Feature rows and weights come from one random image shared by all runs
+(``tests/cases/image.hex``, 128 rows and all 128 weight words), and a load line
+can point at a run of image beats, which keeps the files at about 470 KB in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Line layout
+   * - ``load.hex``
+     - flags ``[7:0]`` (tlast, image run, end, last beat of a good load),
+       group ``[23:8]``, then either data ``[543:32]`` or the first image line
+       ``[35:24]`` and run length ``[51:36]``
+   * - ``desc.hex``
+     - data ``[127:0]``, flags ``[135:128]`` (tlast, tuser, end, tile start,
+       load closed until the tile's last result, repeat), group ``[151:136]``.
+       A repeat line stands for ``[31:0]`` more copies of the line before it.
+   * - ``result.hex``
+     - data ``[511:0]``, flags ``[519:512]`` (tlast, optional, end, any data,
+       last result of the tile), ``tuser`` ``[527:520]``, tile ``[543:528]``
+   * - ``script.hex``
+     - operation ``[7:0]`` and up to four fields, for register writes, reads
+       with their expected value and mask, polls, the release of load and
+       descriptor groups, waits, stream patterns, stalls, resets and figures
+
+The script releases the stream beats group by group. Each tile's descriptors
+are one group, and loads are grouped so that a load is never offered while a
+tile is about to start, because a load packet that has begun holds back the
+header (the interface specification, section Tile protocol).
+
+Testbench
+---------
+
+The bench instantiates ``risnjak_agg`` once as ``dut`` and drives every port of
+the interface specification. ``+test=NAME`` selects the run and
+``+period_ns=X`` sets the ``clk`` period (0.709 ns if absent). ``s_axil_aclk``
+toggles on every ``clk`` rising edge, so it rises with every other one. Both
+resets are held for eight ``s_axil_aclk`` cycles at power-up, and outputs are
+judged from the fourth ``clk`` edge of that reset onward, never before reset
+has acted. ``scan_en`` and ``scan_in`` stay at 0.
+
+All outputs are sampled 10 ps before a ``clk`` rising edge and all inputs
+change on the falling edge. We do this because Verilator does not promise that
+a testbench process at a clock edge sees the values from before that edge. The
+AXI4-Lite master runs as two channel engines in the same way, with random gaps
+between the address, data and response phases. Stream valid and ready patterns
+come from a seeded generator of the bench's own, so a run is repeatable from
+random start states too.
+
+These checks run in every test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - every result beat: ``tdata``, ``tuser``, ``tlast`` and order; no extra
+       beat; every expected beat arrives
+     - Result stream format, Arithmetic, Errors
+   * - a result beat offered and not taken holds its value
+     - AXI4-Stream rules
+   * - no load beat while a tile runs, up to its last result beat
+     - Tile protocol, steps 2 and 3
+   * - no tile header before its load's ``tlast`` beat, and only after it
+     - Tile protocol, step 2
+   * - register reads against the model, with ``OKAY``; no response without an
+       access, and responses stable until taken
+     - Registers, AXI4-Lite rules
+   * - ``irq`` against the status bits and ``CTRL`` at every check point
+     - Interrupt
+   * - readies and valids low from the falling edge of a reset pin until the
+       second rising edge after it rises
+     - Resets
+
+A run ends with ``BENCH PASS`` only if no check failed. Otherwise it prints each
+failure, then ``BENCH FAIL``, and stops with ``$error``. It stops at the tenth
+failure, when a wait runs past its limit, and at a watchdog of 500,000 cycles.
+
+Runs
+----
+
+All twelve runs take about 5 s of Verilator run time together at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 35 32 20
+
+   * - Run
+     - What it drives
+     - What it checks
+     - Covers
+   * - ``sustained``
+     - 128 tile nodes, 200 layer-1 and 128 layer-2 items at mean degree 64;
+       degrees in pairs 64 - d, 64 + d (d up to 32), layer-2 degree at most 64
+       and spacing at least ``S_MIN``, layer-2 reads alternating between the two
+       embedding macros; result stream always ready
+     - every result; PARAM; 64 or fewer cycles per node in steady state
+     - O1, O2, O5; Throughput
+   * - ``virus``
+     - ``CTRL.virus`` set, random weights and features, 68 items
+     - every result bit-exact, ``CTRL`` read back
+     - E2; Power virus
+   * - ``degrees``
+     - register checks (reset values, masks, strobes, read-only and unmapped
+       addresses, address bits 1:0, a read and a write offered together); nodes
+       of degree 0 and 1 in both layers; a layer-1 item of degree 4,096 reading
+       a row of -128 and 127; a lone node; a degree of 4,097, then a good tile
+     - results, ``ERROR`` = degree with its item, ``TILES``, ``RESULTS``, ``irq``
+     - E1; Registers, Arithmetic
+   * - ``spacing``
+     - seven blocks at exactly ``S_MIN``, each input's consumer list about 120
+       long with the layer-2 node last; then spacings 0 to 3
+     - full rate over the blocks; correct results at the closer spacings
+     - O3; Descriptor stream format (ordering rules)
+   * - ``stall``
+     - 48 items, ``m_axis_emb`` held off for 5,000 cycles after the fourth
+       result
+     - no error, ``tile_running`` during the stall, every result
+     - E5
+   * - ``tracker``
+     - a node with 128 consumers and its layer-2 item right after it;
+       ``not_done``, ``stuck`` and ``underflow``, each followed by a good tile;
+       eight ``format`` cases in a row, then a good tile; ``header_in_tile``;
+       four load errors
+     - ``ERROR`` code and item, which results are sent, ``ERROR`` reading 0
+       after the clear, ``load_error``, rows written before a load error kept
+     - O6, R6; Errors, Load stream format
+   * - ``bist``
+     - ``CMD`` during a partly written load packet and during a tile; BIST
+       without a fault, with a fault in a macro of ``BIST_FAIL_HI`` and of
+       ``BIST_FAIL_LO``; load and descriptor beats offered all the while
+     - nothing accepted while ``bist_running``, ``BIST_FAIL_*``, ``load_done``
+       cleared, run length, ``irq``, a good tile after a full reload
+     - R4; Memory BIST
+   * - ``core_reset``
+     - ``rst_n`` alone, with a read in flight, result beats offered and
+       descriptor and load beats waiting; a read and a write offered from the
+       first ``s_axil_aclk`` cycle after the pin rises
+     - outputs low from the falling edge, ``SLVERR`` with data 0 within eight
+       cycles, the read taken within four cycles of the rise, registers and
+       counters cleared, a good tile that relies on the macros' contents
+     - E3, E4; Resets
+   * - ``lite_reset``
+     - ``s_axil_aresetn`` alone with a write in flight while a tile runs; a read
+       and a write offered right after
+     - no response to the write, readies and valids low, configuration kept,
+       the tile's results
+     - E3, E4, R5; Resets
+   * - ``wb_full``
+     - layer-1 results for one embedding macro arriving during a layer-2 item
+       of degree 640 that reads the same macro, in both macros
+     - later layer-2 items see the new rows
+     - R1, R3; Write-back buffer
+   * - ``load_order``
+     - the next load and header offered while the previous tile runs; each
+       load rewrites the row that the next tile reads first and one weight word
+     - no load before the last result, no header before the load, results
+     - R2; Tile protocol
+   * - ``spread``
+     - 104 items with exponential degrees of mean 64
+     - every result; the rate is printed, not checked
+     - O1
+
+Figures
+-------
+
+A rate is the number of cycles between the last result beats of two layer-2
+items of one tile, divided by the number of items between them in the stream,
+layer-1 items included. It is therefore the mean time per node update, and at
+full rate it is exactly P = 2048 / L, because the dense array takes the items in
+stream order. In the sustained and spread runs the two items are the first and
+the last layer-2 items outside the first and last eighth of the tile, in the
+virus run the second and the last, and in the spacing run the layer-2 items of
+the second and the last block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Meaning
+   * - ``mac_lanes``
+     - ``PARAM[7:0]`` as read from the design
+   * - ``sustained_node_cycles``, ``spread_node_cycles``, ``virus_node_cycles``
+     - the rate above, for each run
+   * - ``spacing_node_cycles``, ``spacing_close_node_cycles``
+     - the rate over the blocks at ``S_MIN`` and over the closer spacings
+   * - ``sustained_fill_cycles``
+     - from the tile header's transfer to the first result beat
+   * - ``sustained_drain_cycles``
+     - from the last descriptor beat's transfer to the last result beat
+   * - ``*_window_start_ns``, ``*_window_end_ns``
+     - simulation time of the rate window, for power analysis
+   * - ``lone_node_latency_cycles``
+     - from the last descriptor beat of a tile of one layer-1 and one layer-2
+       item to its first result beat (printed only, as the specification
+       states no such latency)
+   * - ``bist_cycles``
+     - from the ``CMD`` write's response to the first read of ``bist_done``,
+       checked within 3,900 to 6,500
+
+Readings of the specification
+-----------------------------
+
+Where the interface specification left a choice, the model takes these
+readings.
+
+- ``RESULTS`` counts layer-2 results (nodes), not beats, and ``TILES`` counts
+  tiles that ended with or without an error.
+- Register bits outside the listed fields read 0.
+- A descriptor item with a format fault is not issued. For a layer-2 item whose
+  node is not below ``n_tile``, no result is sent.
+- A row or weight word that a load error cuts short is undefined. Rows and
+  words completed before it are kept, and no run reads an undefined row before
+  it is loaded again.
+- BIST clears ``load_done`` when it starts. ``load_done`` is not read while BIST
+  runs.
+- Unlisted bits of descriptor beats are sent as 0, and entries past the degree,
+  the consumer count or ``n_tile`` are sent as random values.
+
+What the bench does not check
+-----------------------------
+
+- ``scan_out``, which follows the chains after stitching.
+- The fixed latencies inside the engine (6 cycles address, 5 cycles gather),
+  which assertions in the RTL check.
+- A status bit set in the same cycle as its clear, and which error is reported
+  when ``not_done`` and ``underflow`` could be found in the same tile. No run
+  makes these happen.
+- BIST run length beyond the window above, since the specification gives it as
+  about 5,200 cycles.
