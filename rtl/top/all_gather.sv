@@ -70,11 +70,15 @@ module all_gather (
       .gclk       (gather_clk[s])
     );
 
+    logic [SLICE_WIDTH-1:0] data;
+
     always_ff @(posedge gather_clk[s]) begin
       if (gather_out_valid[s]) begin
-        gather_data[SLICE_WIDTH*s +: SLICE_WIDTH] <= gather_out_data[SLICE_WIDTH*s +: SLICE_WIDTH];
+        data <= gather_out_data[SLICE_WIDTH*s +: SLICE_WIDTH];
       end
     end
+
+    assign gather_data[SLICE_WIDTH*s +: SLICE_WIDTH] = data;
   end
 
   // Spine stages
@@ -126,9 +130,13 @@ module all_gather (
       .gclk       (column_clk[c])
     );
 
+    logic [WIDTH-1:0] data;
+
     always_ff @(posedge column_clk[c]) begin
-      column_data[c] <= spine_data;
+      data <= spine_data;
     end
+
+    assign column_data[c] = data;
   end
 
   // Slice outputs

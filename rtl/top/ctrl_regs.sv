@@ -2,8 +2,8 @@
 // arrives from axil_front as a flip of req_toggle. One edge samples the flip
 // and the next performs the access, registers the read data and flips
 // resp_toggle. The toggles are cleared by the lite reset and held through a
-// core reset, which clears every other register through the unit's copy
-// rst_n.
+// core reset, which clears the configuration through the unit's copy rst_n
+// and the status and counters through a second copy of its own.
 module ctrl_regs
   import agg_pkg::*;
 (
@@ -39,6 +39,7 @@ module ctrl_regs
   output logic [5:0]  cfg_bist_inject_macro,
 
   output logic        bist_start,
+  output logic        bist_request,
   input  logic        engine_idle,
 
   input  logic        tile_running,
@@ -95,8 +96,13 @@ module ctrl_regs
   logic        error_capture;
   logic [3:0]  error_code_q;
   logic [9:0]  error_item_q;
+  logic        status_rst_n;
   logic [31:0] tiles;
+  logic [31:0] tiles_plus;
+  logic        tiles_carry;
   logic [31:0] results;
+  logic [31:0] results_plus;
+  logic        results_carry;
   logic [31:0] read_value;
 
   // Request and response toggles
@@ -185,9 +191,36 @@ module ctrl_regs
     end
   end
 
+  // A start command in this cycle, before the idle check. The streams close
+  // on it one edge ahead of bist_start.
+  assign bist_request = write_access && word == ADDR_CMD && request_strobe[0] && request_data[0];
+
   // Status, error and counters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    status_rst_n <= core_rst_n;
+  end
+
+  // The counters take both halves incremented a cycle ahead, with the carry
+  // of the low half, because their events come at least two cycles apart
+  // (one per tile, and one per two-beat result)
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
+      tiles_plus <= 32'd1;
+      tiles_carry <= 1'b0;
+      results_plus <= 32'd1;
+      results_carry <= 1'b0;
+    end else begin
+      tiles_plus[15:0] <= tiles[15:0] + 16'd1;
+      tiles_plus[31:16] <= tiles[31:16] + 16'd1;
+      tiles_carry <= (tiles[15:0] == 16'hFFFF);
+      results_plus[15:0] <= results[15:0] + 16'd1;
+      results_plus[31:16] <= results[31:16] + 16'd1;
+      results_carry <= (results[15:0] == 16'hFFFF);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n) begin
       tile_done <= 1'b0;
       tile_error <= 1'b0;
       bist_done <= 1'b0;
@@ -214,14 +247,19 @@ module ctrl_regs
       end
 
       if (tile_ended) begin
-        tiles <= tiles + 32'd1;
+        tiles[15:0] <= tiles_plus[15:0];
+        if (tiles_carry) begin
+          tiles[31:16] <= tiles_plus[31:16];
+        end
       end
       if (result_sent) begin
-        results <= results + 32'd1;
+        results[15:0] <= results_plus[15:0];
+        if (results_carry) begin
+          results[31:16] <= results_plus[31:16];
+        end
       end
 
-      bist_start <= write_access && word == ADDR_CMD && request_strobe[0]
-                    && request_data[0] && engine_idle;
+      bist_start <= bist_request && engine_idle;
       irq_core <= |({load_error, bist_done, tile_error, tile_done} & irq_enable);
     end
   end
@@ -254,5 +292,15 @@ module ctrl_regs
       resp_rdata <= read_value;
     end
   end
+
+  tile_events_apart: assert property (
+    @(posedge clk) disable iff (status_rst_n !== 1'b1)
+    tile_ended |=> !tile_ended
+  );
+
+  result_events_apart: assert property (
+    @(posedge clk) disable iff (status_rst_n !== 1'b1)
+    result_sent |=> !result_sent
+  );
 
 endmodule

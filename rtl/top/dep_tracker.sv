@@ -17,7 +17,7 @@ module dep_tracker
   input  logic                  tile_abort,
 
   input  logic                  count_valid,
-  input  logic [3:0]            count_beat,
+  input  logic [15:0]           count_select,
   input  logic [79:0]           count_data,
 
   input  logic                  cons_valid,
@@ -96,11 +96,11 @@ module dep_tracker
 
   // Consumer queue with its head in registers, CONS_DEPTH + 1 beats in all,
   // so a list of 128 consumers and the first beat of the next one fit. Ready
-  // leaves room for the entry in desc_ingest's output register. An entry goes
-  // straight to the head only when the head is empty, which keeps the release
-  // decision off the queue's write enables.
-  assign cons_ready = ({1'b0, queue_used} + (CONS_POINTER + 2)'(head_valid))
-                      < (CONS_POINTER + 2)'(CONS_DEPTH);
+  // counts the entry in desc_ingest's output register. An entry goes straight
+  // to the head only when the head is empty, which keeps the release decision
+  // off the queue's write enables.
+  assign cons_ready = ({1'b0, queue_used} + (CONS_POINTER + 2)'(head_valid) + (CONS_POINTER + 2)'(cons_valid))
+                      < (CONS_POINTER + 2)'(CONS_DEPTH + 1);
   assign to_head = cons_valid && (queue_used == '0) && !head_valid;
   assign from_queue = (queue_used != '0) && (!head_valid || queue_pop);
 
@@ -201,13 +201,13 @@ module dep_tracker
   assign apply_write = apply_valid && !apply_zero;
 
   // Count beats pass one register with a write enable per node, because a
-  // decoded enable would fan out to 80 flops
+  // common enable would fan out to 80 flops
   always_ff @(posedge clk) begin
     if (clear || tile_abort) begin
       count_write <= '0;
     end else begin
       for (int t = 0; t < TILE_NODES; t++) begin
-        count_write[t] <= count_valid && (count_beat == 4'(t / 8));
+        count_write[t] <= count_select[t / 8];
       end
     end
   end

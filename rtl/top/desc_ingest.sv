@@ -1,5 +1,5 @@
-// Descriptor parser. Beats pass a four-entry input buffer and are parsed one
-// per cycle into neighbor beats for node_sched and into counts and consumer
+// Descriptor parser. Beats pass a three-slot input buffer into a head
+// register, where their type is already decoded, and are parsed one per cycle into neighbor beats for node_sched and into counts and consumer
 // lists for dep_tracker. Between tiles we hold the load stream closed, check
 // that it is idle and only then raise tready for the header beat. A fault puts
 // an error marker into the beat queue in stream order and drops the rest of
@@ -32,10 +32,12 @@ module desc_ingest
   input  logic          load_done,
   input  logic          load_busy,
   input  logic          bist_running,
+  input  logic          bist_request,
 
   output logic          tile_running,
   output logic          tile_start,
   output logic          load_hold,
+  output logic          load_hold_next,
   input  logic          tile_end,
   input  logic          tile_abort,
 
@@ -53,7 +55,7 @@ module desc_ingest
   input  logic          beat_pop,
 
   output logic          count_valid,
-  output logic [3:0]    count_beat,
+  output logic [15:0]   count_select,
   output logic [79:0]   count_data,
 
   output logic          cons_valid,
@@ -90,11 +92,12 @@ module desc_ingest
     CLAIM_START
   } claim_t;
 
-  // Input buffer
-  localparam int SLOTS = 4;
+  // Input buffer. With the head register it holds four beats, as many as
+  // a fault can find accepted behind it.
+  localparam int SLOTS = 3;
 
   logic [127:0]     slot_data [SLOTS];
-  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_full;
   logic [SLOTS-1:0] slot_user;
   logic [SLOTS-1:0] slot_last;
   logic [SLOTS-1:0] slot_granted;
@@ -102,13 +105,23 @@ module desc_ingest
   logic [1:0]       slot_read;
   logic [2:0]       in_count;
   logic [2:0]       in_count_next;
+  logic             head_load;
+  logic [127:0]     next_data;
+  logic [3:0]       next_type;
+  logic             next_user;
+  logic             next_last;
+  logic             next_granted;
   logic             in_ready;
   logic             expect_header;
-  logic             expect_next;
+  logic             expect_idle;
+  logic             expect_taken;
+  logic             held_rest;
+  logic             grant_next;
+  logic             ready_idle;
+  logic             ready_taken;
+  logic             offered;
   logic             expect_after;
   logic             error_drop;
-  logic             held_behind;
-  logic [SLOTS-1:0] slot_popped;
   logic             take;
   logic             pop;
   logic             granted_popped;
@@ -118,8 +131,15 @@ module desc_ingest
   logic         head_user;
   logic         head_last;
   logic         head_granted;
-  logic [3:0]   head_type;
+  logic         head_is_counts;
+  logic         head_is_item;
+  logic         head_is_l2;
+  logic         head_is_nbr;
+  logic         head_is_cons;
+  logic         header_error;
   logic         held_header;
+  logic         head_settled;
+  logic [7:0]   head_over;
 
   // Header claim
   claim_t       claim;
@@ -144,15 +164,19 @@ module desc_ingest
   logic [7:0]   claimed_group;
   logic [12:0]  nbr_left;
   logic [7:0]   cons_left;
-  logic         nbr_first;
-  logic [ROWS-1:0] row_claimed;
-
-  logic         start_now;
-  logic         header_error;
-  logic         check_error;
-  logic [3:0]   check_code;
   logic         nbr_final;
   logic         cons_final;
+  logic         nbr_first;
+  logic [ROWS-1:0] row_claimed;
+  logic         claim_set;
+  logic         claim_any;
+  logic [8:0]   claim_row;
+  logic         claim_hit;
+  logic [8:0]   last_row;
+
+  logic         start_now;
+  logic         check_error;
+  logic [3:0]   check_code;
   logic         cons_range_error;
   logic         item_has_cons;
   logic [7:0]   beat_nodes_end;
@@ -205,32 +229,41 @@ module desc_ingest
 
   // Port
   assign take = s_axis_desc_tvalid && s_axis_desc_tready;
-  assign s_axis_desc_tready = in_ready && core_rst_n && !bist_running;
+  assign s_axis_desc_tready = in_ready && core_rst_n;
 
-  assign in_count_next = in_count + 3'(take) - 3'(pop);
-  assign expect_next = take ? (s_axis_desc_tlast || (expect_header && !s_axis_desc_tuser))
-                            : expect_header;
+  assign head_load = (!head_valid || pop) && (in_count != '0);
+  assign in_count_next = take ? in_count + 3'd1 - 3'(head_load) : in_count - 3'(head_load);
 
   // After a fault the rest of the tile is taken like a header, one beat per
   // claim, unless a header of the next tile is already in or entering the
-  // buffer, whose beats must flow behind it
+  // buffer, whose beats must flow behind it. Both outcomes of the port are
+  // formed first, so that the late tvalid only picks one.
   assign error_drop = (push && push_kind == KIND_ERROR && state_next == SEEK)
                       || (tile_abort && state != SEEK && state != WAIT);
-  assign held_behind = |(slot_valid & slot_user & ~slot_granted & ~slot_popped)
-                       || (take && s_axis_desc_tuser && !expect_header);
-  assign expect_after = expect_next || (error_drop && !held_behind);
+  assign held_rest = (head_valid && head_user && !head_granted && !pop)
+                     || |(slot_full & slot_user & ~slot_granted);
+  assign expect_idle = expect_header || (error_drop && !held_rest);
+  assign expect_taken = s_axis_desc_tlast || (expect_header && !s_axis_desc_tuser)
+                        || (error_drop && !held_rest && !(s_axis_desc_tuser && !expect_header));
+  assign expect_after = take ? expect_taken : expect_idle;
+  assign grant_next = (claim == CLAIM_CLOSE) && start_ok && !parse_request;
+  assign ready_idle = (in_count < 3'(SLOTS)) && (!expect_idle || grant_next);
+  assign ready_taken = (in_count < 3'(SLOTS - 1)) && (!expect_taken || grant_next);
 
   // Ready ignores the parser's pop, so that it does not wait for the parse,
   // and the slot under the write pointer takes the port's data whenever
-  // ready is high, so that tvalid only moves the pointer.
+  // ready is high, so that tvalid only moves the pointer. BIST closes the
+  // port from the edge of its start, which bist_request announces one cycle
+  // ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
       in_ready <= 1'b0;
+      offered <= 1'b0;
     end else begin
       expect_header <= expect_after;
-      in_ready <= (in_count + 3'(take) < 3'(SLOTS))
-                  && (!expect_after || claim_next == CLAIM_GRANT);
+      in_ready <= (take ? ready_taken : ready_idle) && !bist_running && !bist_request;
+      offered <= s_axis_desc_tvalid && !s_axis_desc_tready;
     end
   end
 
@@ -238,24 +271,31 @@ module desc_ingest
     if (!rst_n) begin
       slot_write <= '0;
       slot_read <= '0;
+      slot_full <= '0;
       in_count <= '0;
+      head_valid <= 1'b0;
       granted_popped <= 1'b0;
     end else begin
       if (take) begin
-        slot_write <= slot_write + 2'd1;
+        slot_write <= (slot_write == 2'(SLOTS - 1)) ? 2'd0 : slot_write + 2'd1;
       end
-      if (pop) begin
-        slot_read <= slot_read + 2'd1;
+      if (head_load) begin
+        slot_read <= (slot_read == 2'(SLOTS - 1)) ? 2'd0 : slot_read + 2'd1;
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (take && slot_write == 2'(i)) begin
+          slot_full[i] <= 1'b1;
+        end else if (head_load && slot_read == 2'(i)) begin
+          slot_full[i] <= 1'b0;
+        end
       end
       in_count <= in_count_next;
+      head_valid <= head_load || (head_valid && !pop);
       granted_popped <= pop && head_granted;
     end
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    assign slot_valid[i] = (3'(2'(i) - slot_read) < in_count);
-    assign slot_popped[i] = pop && (slot_read == 2'(i));
-
     always_ff @(posedge clk) begin
       if (in_ready && slot_write == 2'(i)) begin
         slot_data[i] <= s_axis_desc_tdata;
@@ -266,23 +306,62 @@ module desc_ingest
     end
   end
 
-  assign head_valid = (in_count != '0);
-  assign head_data = slot_data[slot_read];
-  assign head_user = slot_user[slot_read];
-  assign head_last = slot_last[slot_read];
-  assign head_granted = slot_granted[slot_read];
-  assign head_type = head_data[127:124];
+  // Head register with the beat type decoded
+  always_comb begin
+    case (slot_read)
+      2'd1: begin
+        next_data = slot_data[1];
+        next_user = slot_user[1];
+        next_last = slot_last[1];
+        next_granted = slot_granted[1];
+      end
+      2'd2: begin
+        next_data = slot_data[2];
+        next_user = slot_user[2];
+        next_last = slot_last[2];
+        next_granted = slot_granted[2];
+      end
+      default: begin
+        next_data = slot_data[0];
+        next_user = slot_user[0];
+        next_last = slot_last[0];
+        next_granted = slot_granted[0];
+      end
+    endcase
+  end
+
+  assign next_type = next_data[127:124];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= next_data;
+      head_user <= next_user;
+      head_last <= next_last;
+      head_granted <= next_granted;
+      head_is_counts <= (next_type == DESC_COUNTS);
+      head_is_item <= (next_type == DESC_L1) || (next_type == DESC_L2);
+      head_is_l2 <= (next_type == DESC_L2);
+      head_is_nbr <= (next_type == DESC_NBR);
+      head_is_cons <= (next_type == DESC_CONS);
+      header_error <= (next_type != DESC_HEADER) || (next_data[7:0] == 8'd0)
+                      || (next_data[7:0] > 8'(TILE_NODES)) || next_last;
+    end
+  end
 
   for (genvar k = 0; k < 8; k++) begin : g_head_rows
     assign head_rows[9*k +: 9] = head_data[16*k +: 9];
   end
 
   // A tuser beat taken inside a tile waits in the buffer for its own start
-  assign held_header = |(slot_valid & slot_user & ~slot_granted);
+  assign held_header = (head_valid && head_user && !head_granted)
+                       || |(slot_full & slot_user & ~slot_granted);
 
   // Header claim
   assign start_ok = load_done && !tile_running && !bist_running && !load_busy;
-  assign port_request = expect_header && s_axis_desc_tvalid && (in_count != 3'(SLOTS))
+  // A header claim starts from a beat offered and not taken in the previous
+  // cycle, which the stream rules keep on offer, so tvalid itself stays off
+  // this path
+  assign port_request = expect_header && offered && (in_count != 3'(SLOTS))
                         && !held_header && state != WAIT;
   assign parse_request = (state == WAIT);
 
@@ -319,13 +398,25 @@ module desc_ingest
     endcase
   end
 
+  // The load stream stays closed for one cycle after a grant that took no
+  // beat, so that its ready does not wait for tvalid
+  always_comb begin
+    case (claim)
+      CLAIM_FREE: load_hold_next = (port_request || parse_request) && start_ok;
+      CLAIM_CLOSE: load_hold_next = start_ok;
+      CLAIM_GRANT: load_hold_next = 1'b1;
+      CLAIM_HELD: load_hold_next = !granted_popped;
+      default: load_hold_next = !start_now;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim <= CLAIM_FREE;
       load_hold <= 1'b0;
     end else begin
       claim <= claim_next;
-      load_hold <= (claim_next != CLAIM_FREE);
+      load_hold <= load_hold_next;
     end
   end
 
@@ -349,9 +440,6 @@ module desc_ingest
   end
 
   // Field checks
-  assign header_error = head_type != DESC_HEADER || head_data[7:0] == 8'd0
-                        || head_data[7:0] > 8'(TILE_NODES) || head_last;
-
   assign item_has_cons = !item_layer && item_consumers != 8'd0;
 
   always_comb begin
@@ -361,7 +449,7 @@ module desc_ingest
       check_code = ERR_DEGREE;
     end else if (!item_layer && item_consumers > 8'(TILE_NODES)) begin
       check_code = ERR_FORMAT;
-    end else if (!item_layer && claimed_group[item_node[2:0]]) begin
+    end else if (!item_layer && (claimed_group[item_node[2:0]] || claim_hit)) begin
       check_code = ERR_FORMAT;
     end else if (item_layer && {1'b0, item_node[6:0]} >= n_tile) begin
       check_code = ERR_FORMAT;
@@ -372,12 +460,16 @@ module desc_ingest
     end
   end
 
-  assign nbr_final = (nbr_left <= 13'd8);
-  assign cons_final = (cons_left <= 8'd8);
+  always_ff @(posedge clk) begin
+    head_settled <= !head_load;
+    for (int k = 0; k < 8; k++) begin
+      head_over[k] <= ({1'b0, head_data[16*k +: 7]} >= n_tile);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      beat_nodes_end[k] = (cons_left > 8'(k)) && ({1'b0, head_data[16*k +: 7]} >= n_tile);
+      beat_nodes_end[k] = (cons_left > 8'(k)) && head_over[k];
     end
     cons_range_error = |beat_nodes_end;
   end
@@ -448,7 +540,7 @@ module desc_ingest
               push_index = '0;
               state_next = WAIT;
             end
-          end else if (head_type != DESC_COUNTS
+          end else if (!head_is_counts
                        || (head_last && {1'b0, count_position} != count_beats - 5'd1)) begin
             if (queue_room) begin
               pop = 1'b1;
@@ -477,7 +569,7 @@ module desc_ingest
               push_index = item_total;
               state_next = WAIT;
             end
-          end else if (head_type == DESC_L1 || head_type == DESC_L2) begin
+          end else if (head_is_item) begin
             pop = 1'b1;
             state_next = CHECK;
           end else if (queue_room) begin
@@ -528,7 +620,7 @@ module desc_ingest
               push_code = ERR_HEADER;
               state_next = WAIT;
             end
-          end else if (head_type != DESC_NBR
+          end else if (!head_is_nbr
                        || (head_last && !(nbr_final && !item_has_cons))) begin
             if (queue_room) begin
               pop = 1'b1;
@@ -553,8 +645,11 @@ module desc_ingest
         end
       end
 
+      // A consumer beat waits one cycle in the head, where its range flags
+      // are formed, because comparing it with n_tile in the cycle of its
+      // load does not fit the clock
       CONS: begin
-        if (head_valid) begin
+        if (head_valid && head_settled) begin
           if (head_user) begin
             if (queue_room) begin
               push = 1'b1;
@@ -562,7 +657,7 @@ module desc_ingest
               push_code = ERR_HEADER;
               state_next = WAIT;
             end
-          end else if (head_type != DESC_CONS || cons_range_error
+          end else if (!head_is_cons || cons_range_error
                        || (head_last && !cons_final)) begin
             if (queue_room) begin
               pop = 1'b1;
@@ -616,6 +711,8 @@ module desc_ingest
       item_tlast <= 1'b0;
       nbr_left <= '0;
       cons_left <= '0;
+      nbr_final <= 1'b1;
+      cons_final <= 1'b1;
       nbr_first <= 1'b0;
     end else begin
       if (start_now) begin
@@ -631,10 +728,10 @@ module desc_ingest
 
       if (state == ITEM && pop) begin
         item_index <= item_total;
-        item_layer <= (head_type == DESC_L2);
-        item_node <= (head_type == DESC_L2) ? {2'b00, head_data[6:0]} : head_data[8:0];
+        item_layer <= head_is_l2;
+        item_node <= head_is_l2 ? {2'b00, head_data[6:0]} : head_data[8:0];
         item_degree <= head_data[21:9];
-        item_consumers <= (head_type == DESC_L2) ? 8'd0 : head_data[29:22];
+        item_consumers <= head_is_l2 ? 8'd0 : head_data[29:22];
         item_tlast <= head_last;
       end
 
@@ -642,16 +739,20 @@ module desc_ingest
         item_total <= item_total + 10'd1;
         nbr_left <= item_degree;
         cons_left <= item_consumers;
+        nbr_final <= (item_degree <= 13'd8);
+        cons_final <= (item_consumers <= 8'd8);
         nbr_first <= 1'b1;
       end
 
       if (state == NBR && pop) begin
         nbr_left <= nbr_left - 13'd8;
+        nbr_final <= (nbr_left <= 13'd16);
         nbr_first <= 1'b0;
       end
 
       if (state == CONS && pop) begin
         cons_left <= cons_left - 8'd8;
+        cons_final <= (cons_left <= 8'd16);
       end
     end
   end
@@ -664,12 +765,39 @@ module desc_ingest
     end
   end
 
-  // Cleared at the start of every tile, and read only inside one
+  // A claimed row is written one edge after its check, from registers. The
+  // next item may read its group before that write lands, so the check also
+  // compares with the last claimed row.
   always_ff @(posedge clk) begin
-    if (start_now) begin
+    if (!rst_n || tile_start) begin
+      claim_set <= 1'b0;
+      claim_any <= 1'b0;
+    end else begin
+      claim_set <= (state == CHECK) && (state_next != CHECK) && !check_error && !item_layer;
+      if (claim_set) begin
+        claim_any <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK) begin
+      claim_row <= item_node;
+    end
+    if (claim_set) begin
+      last_row <= claim_row;
+    end
+  end
+
+  assign claim_hit = claim_any && (last_row == item_node);
+
+  // Cleared on the edge after a tile starts, which is still ahead of the
+  // first item, and read only inside a tile
+  always_ff @(posedge clk) begin
+    if (tile_start) begin
       row_claimed <= '0;
-    end else if (state == CHECK && state_next != CHECK && !check_error && !item_layer) begin
-      row_claimed[item_node] <= 1'b1;
+    end else if (claim_set) begin
+      row_claimed[claim_row] <= 1'b1;
     end
   end
 
@@ -687,9 +815,19 @@ module desc_ingest
 
   // Data registers load in their states, so the valid alone waits for the
   // parser's decision
+  // The count beat leaves as a one-hot select of its eight nodes
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_abort) begin
+      count_select <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        count_select[g] <= count_push && (count_position == 4'(g));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == COUNTS) begin
-      count_beat <= count_position;
       for (int k = 0; k < 8; k++) begin
         count_data[10*k +: 10] <= ({1'b0, count_position, 3'(k)} < n_tile) ? head_data[16*k +: 10] : 10'd0;
       end

@@ -21,11 +21,12 @@ module load_dist
   input  logic [511:0]  s_axis_load_tdata,
   input  logic          s_axis_load_tlast,
 
-  input  logic          open,
+  input  logic          open_next,
   input  logic          clear_load_done,
   output logic          load_done,
   output logic          load_error_set,
   output logic          busy,
+  output logic          packet_busy,
   output logic          drained,
 
   output logic [7:0]    load_valid,
@@ -73,6 +74,7 @@ module load_dist
   logic               last_beat;
   logic               early_last;
   logic               write;
+  logic               ready;
   logic               done_token;
 
   logic               done_spine;
@@ -83,9 +85,18 @@ module load_dist
   logic [COLUMN_WIDTH-1:0] column_data [COLUMNS];
   logic [COLUMNS-1:0] column_clk;
 
-  // Input register. The unit's own reset holds tready low as well, because
-  // open is high while the engine is in reset.
-  assign s_axis_load_tready = open && rst_n && core_rst_n;
+  // Input register. The ready register takes open_next, which the top forms
+  // from the next state of the tile, claim and BIST flags, and is held low by
+  // the unit's own reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= open_next;
+    end
+  end
+
+  assign s_axis_load_tready = ready && core_rst_n;
   assign beat_taken = s_axis_load_tvalid && s_axis_load_tready;
 
   always_ff @(posedge clk) begin
@@ -195,11 +206,15 @@ module load_dist
       .gclk       (column_clk[c])
     );
 
+    logic [COLUMN_WIDTH-1:0] data;
+
     always_ff @(posedge column_clk[c]) begin
       if (write) begin
-        column_data[c] <= in_data[COLUMN_WIDTH*c +: COLUMN_WIDTH];
+        data <= in_data[COLUMN_WIDTH*c +: COLUMN_WIDTH];
       end
     end
+
+    assign column_data[c] = data;
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -233,6 +248,7 @@ module load_dist
 
   // A header taken in this cycle counts as well, because a BIST start is
   // decided in the same cycle.
-  assign busy = beat_taken || in_valid || (mode != HEADER);
+  assign packet_busy = in_valid || (mode != HEADER);
+  assign busy = beat_taken || packet_busy;
 
 endmodule

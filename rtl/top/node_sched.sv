@@ -184,10 +184,16 @@ module node_sched
 
   // Write-back buffer model
   localparam int WB_BITS = $clog2(WB_SLOTS + 1);
+  localparam int WB_POINTER = $clog2(WB_SLOTS);
 
   logic [WB_SLOTS-1:0]    wb_valid;
   logic [WB_BITS-1:0]     wb_used;
-  logic [WB_BITS-1:0]     wb_slot;
+  logic [WB_POINTER-1:0]  wb_write;
+  logic [WB_POINTER-1:0]  wb_read;
+  logic [WB_POINTER-1:0]  wb_read_after;
+  logic [WB_BITS-1:0]     wb_used_stay;
+  logic [WB_BITS-1:0]     wb_used_move;
+  logic [8:0]             wb_head_row;
   logic [WB_BITS-1:0]     wb_used_next;
   logic [WB_AGE_BITS-1:0] wb_age_next [WB_SLOTS];
   logic                   wb_full;
@@ -230,7 +236,7 @@ module node_sched
   assign hold_queue = cand_last && vq_full;
   assign hold_stop = cand_first && (tile_state != RUN);
   assign hold_spacing = cand_last && (last_gap < GAP_BITS'(AGG_SPACING));
-  assign collide = cur_layer && !cur_zero && (cand_row[8] == wb_row[0][8]);
+  assign collide = cur_layer && !cur_zero && (cand_row[8] == wb_head_row[8]);
 
   assign beat_go = cur_beat && (tile_state == RUN || tile_state == STOP)
                    && !hold_release && !hold_queue && !hold_stop && !hold_spacing
@@ -355,7 +361,7 @@ module node_sched
     issue_gather_half <= gather_half;
     issue_dense_layer <= half_layer[dense_half];
     issue_dense_half <= dense_half;
-    issue_wb_row <= wb_row[0];
+    issue_wb_row <= wb_head_row;
     tag_node <= vq_node[0][6:0];
   end
 
@@ -455,50 +461,58 @@ module node_sched
   // A write-back buffer entry lasts from the dense command to the write-back
   assign wb_push = dense_go && !half_layer[dense_half];
 
+  // The write-back model is a ring, so a new entry never depends on this
+  // cycle's write-back decision. Ready and urgent are formed for both
+  // possible heads and picked by wb_go.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_used <= '0;
+      wb_write <= '0;
+      wb_read <= '0;
     end else begin
       wb_used <= wb_used_next;
-    end
-  end
-
-  assign wb_used_next = wb_used + WB_BITS'(wb_push) - WB_BITS'(wb_go);
-
-  assign wb_slot = wb_go ? wb_used - 1'b1 : wb_used;
-  assign wb_full = (wb_used == WB_BITS'(WB_SLOTS));
-
-  for (genvar i = 0; i < WB_SLOTS; i++) begin : g_wb
-    logic                   take_new;
-    logic                   from_next;
-    logic [WB_AGE_BITS-1:0] age_source;
-
-    assign wb_valid[i] = (wb_used > WB_BITS'(i));
-    assign take_new = wb_push && (wb_slot == WB_BITS'(i));
-    assign from_next = wb_go && (i < WB_SLOTS - 1);
-    assign age_source = from_next ? wb_age[(i + 1) % WB_SLOTS] : wb_age[i];
-    assign wb_age_next[i] = (age_source == WB_AGE_BITS'(WB_URGENT_AGE)) ? age_source : age_source + 1'b1;
-
-    always_ff @(posedge clk) begin
-      if (take_new) begin
-        wb_row[i] <= half_node[dense_half];
-        wb_age[i] <= '0;
-      end else begin
-        if (from_next) begin
-          wb_row[i] <= wb_row[(i + 1) % WB_SLOTS];
-        end
-        wb_age[i] <= wb_age_next[i];
+      if (wb_push) begin
+        wb_write <= wb_write + 1'b1;
+      end
+      if (wb_go) begin
+        wb_read <= wb_read + 1'b1;
       end
     end
   end
 
+  assign wb_used_next = wb_used + WB_BITS'(wb_push) - WB_BITS'(wb_go);
+  assign wb_used_stay = wb_used + WB_BITS'(wb_push);
+  assign wb_used_move = wb_used + WB_BITS'(wb_push) - 1'b1;
+  assign wb_full = (wb_used == WB_BITS'(WB_SLOTS));
+  assign wb_read_after = wb_read + 1'b1;
+  assign wb_head_row = wb_row[wb_read];
+
+  for (genvar i = 0; i < WB_SLOTS; i++) begin : g_wb
+    logic take_new;
+
+    assign wb_valid[i] = (wb_used > WB_BITS'(i));
+    assign take_new = wb_push && (wb_write == WB_POINTER'(i));
+    assign wb_age_next[i] = take_new ? '0
+                            : (wb_age[i] == WB_AGE_BITS'(WB_URGENT_AGE)) ? wb_age[i] : wb_age[i] + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (take_new) begin
+        wb_row[i] <= half_node[dense_half];
+      end
+      wb_age[i] <= wb_age_next[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || (wb_push && wb_slot == '0)) begin
+    if (!rst_n) begin
       wb_ready <= 1'b0;
       wb_urgent <= 1'b0;
+    end else if (wb_go) begin
+      wb_ready <= (wb_used_move != '0) && (wb_age_next[wb_read_after] >= WB_AGE_BITS'(WB_READY_AGE));
+      wb_urgent <= (wb_used_move != '0) && (wb_age_next[wb_read_after] >= WB_AGE_BITS'(WB_URGENT_AGE));
     end else begin
-      wb_ready <= (wb_used_next != '0) && (wb_age_next[0] >= WB_AGE_BITS'(WB_READY_AGE));
-      wb_urgent <= (wb_used_next != '0) && (wb_age_next[0] >= WB_AGE_BITS'(WB_URGENT_AGE));
+      wb_ready <= (wb_used_stay != '0) && (wb_age_next[wb_read] >= WB_AGE_BITS'(WB_READY_AGE));
+      wb_urgent <= (wb_used_stay != '0) && (wb_age_next[wb_read] >= WB_AGE_BITS'(WB_URGENT_AGE));
     end
   end
 

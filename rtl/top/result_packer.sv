@@ -38,6 +38,15 @@ module result_packer (
   logic                      beat;
 
   logic                      out_valid;
+  logic                      head_full;
+  logic [DEPTH-1:0]          entry_full_next;
+  logic [POINTER_BITS-1:0]   head_pointer_next;
+  logic                      out_valid_next;
+  logic [3:0]                full_copy;
+  logic [3:0]                valid_copy;
+  logic [POINTER_BITS-1:0]   pointer_copy [4];
+  logic [3:0]                beat_copy;
+  logic [3:0]                load_column;
   logic                      out_last;
   logic [6:0]                out_user;
   logic [BEAT_WIDTH-1:0]     out_data;
@@ -50,7 +59,7 @@ module result_packer (
   logic [DEPTH-1:0]          tag_select;
   logic [DEPTH-1:0]          free_select;
   logic [DEPTH-1:0]          entry_clk;
-  logic                      out_clk;
+  logic [3:0]                out_clk;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
     next_pointer = (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -65,7 +74,36 @@ module result_packer (
   assign result_in = result_valid[0];
   assign taken = m_axis_emb_tvalid && m_axis_emb_tready;
   assign advance = !out_valid || taken;
-  assign send = advance && entry_full[head_pointer];
+  assign send = advance && head_full;
+
+  assign head_full = entry_full[head_pointer];
+
+  // The output data register loads on one select per column. Each column has
+  // its own copies of head_full, out_valid, the head pointer and the beat, so
+  // that the late tready passes a single gate into a select of 128 flops and
+  // no register drives the data multiplexers of all 512.
+  assign entry_full_next = (entry_full & ~free_select) | fill_select;
+  assign head_pointer_next = (send && beat) ? next_pointer(head_pointer) : head_pointer;
+  assign out_valid_next = advance ? head_full : out_valid;
+
+  for (genvar c = 0; c < 4; c++) begin : g_load_column
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        full_copy[c] <= 1'b0;
+        valid_copy[c] <= 1'b0;
+        pointer_copy[c] <= '0;
+        beat_copy[c] <= 1'b0;
+      end else begin
+        full_copy[c] <= entry_full_next[head_pointer_next];
+        valid_copy[c] <= out_valid_next;
+        pointer_copy[c] <= head_pointer_next;
+        beat_copy[c] <= send ? !beat : beat;
+      end
+    end
+
+    assign load_column[c] = m_axis_emb_tready ? full_copy[c] && (!valid_copy[c] || core_rst_n)
+                                              : full_copy[c] && !valid_copy[c];
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign fill_select[i] = result_in && (fill_pointer == POINTER_BITS'(i));
@@ -107,7 +145,7 @@ module result_packer (
       head_pointer <= '0;
       beat <= 1'b0;
     end else begin
-      entry_full <= (entry_full & ~free_select) | fill_select;
+      entry_full <= entry_full_next;
       entry_tagged <= (entry_tagged & ~free_select) | tag_select;
       if (tag_valid) begin
         tag_pointer <= next_pointer(tag_pointer);
@@ -133,9 +171,7 @@ module result_packer (
       node_sent <= 1'b0;
     end else begin
       node_sent <= taken && out_last;
-      if (advance) begin
-        out_valid <= entry_full[head_pointer];
-      end
+      out_valid <= out_valid_next;
       if (send) begin
         out_last <= beat;
         out_user <= entry_node[head_pointer];
@@ -143,19 +179,37 @@ module result_packer (
     end
   end
 
-  clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (send),
-    .force_open (cfg_virus),
-    .scan_en    (scan_en),
-    .gclk       (out_clk)
+  for (genvar c = 0; c < 4; c++) begin : g_out_column
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load_column[c]),
+      .force_open (cfg_virus),
+      .scan_en    (scan_en),
+      .gclk       (out_clk[c])
+    );
+
+    logic [127:0] data;
+
+    always_ff @(posedge out_clk[c]) begin
+      if (load_column[c]) begin
+        data <= entry_data[pointer_copy[c]][BEAT_WIDTH*beat_copy[c] + 128*c +: 128];
+      end
+    end
+
+    assign out_data[128*c +: 128] = data;
+  end
+
+  column_copies_agree: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    full_copy == {4{head_full}} && valid_copy == {4{out_valid}} && beat_copy == {4{beat}}
+    && pointer_copy[0] == head_pointer && pointer_copy[1] == head_pointer
+    && pointer_copy[2] == head_pointer && pointer_copy[3] == head_pointer
   );
 
-  always_ff @(posedge out_clk) begin
-    if (send) begin
-      out_data <= entry_data[head_pointer][BEAT_WIDTH*beat +: BEAT_WIDTH];
-    end
-  end
+  column_load_is_send: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    load_column == {4{send}}
+  );
 
   // Credits in node_sched keep every entry free until it is written
   result_into_free_entry: assert property (

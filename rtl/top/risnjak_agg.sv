@@ -104,8 +104,18 @@ module risnjak_agg (
   logic [SLICES-1:0] spine_inject_en;
   logic [2:0]        spine_inject_macro;
 
+  // Macro 6s + m is macro m of slice s
+  logic [2:0] inject_slice;
+  logic [2:0] inject_local;
+  logic       inject_in_range;
+
+  assign inject_in_range = cfg_bist_inject_macro < 6'(6 * SLICES);
+  assign inject_slice = 3'(cfg_bist_inject_macro / 6);
+  assign inject_local = 3'(cfg_bist_inject_macro % 6);
+
   // Engine state
   logic        bist_start;
+  logic        bist_request;
   logic        bist_running;
   logic        bist_done_set;
   logic [47:0] bist_fail;
@@ -113,8 +123,11 @@ module risnjak_agg (
   logic        load_done;
   logic        load_error_set;
   logic        load_busy;
+  logic        load_packet_busy;
   logic        load_drained;
   logic        load_hold;
+  logic        load_hold_next;
+  logic        load_open_next;
   logic        tile_running;
   logic        tile_start;
   logic        tile_end;
@@ -138,7 +151,7 @@ module risnjak_agg (
   logic [3:0]  beat_code;
   logic        beat_pop;
   logic        count_valid;
-  logic [3:0]  count_beat;
+  logic [15:0] count_select;
   logic [79:0] count_data;
   logic        cons_valid;
   logic [55:0] cons_nodes;
@@ -315,6 +328,7 @@ module risnjak_agg (
     .cfg_bist_inject_en    (cfg_bist_inject_en),
     .cfg_bist_inject_macro (cfg_bist_inject_macro),
     .bist_start            (bist_start),
+    .bist_request          (bist_request),
     .engine_idle           (engine_idle),
     .tile_running          (tile_running),
     .load_done             (load_done),
@@ -359,9 +373,9 @@ module risnjak_agg (
       spine_dense_shift2 <= cfg_dense_shift2;
       spine_dense_relu2 <= cfg_dense_relu2;
       for (int s = 0; s < SLICES; s++) begin
-        spine_inject_en[s] <= cfg_bist_inject_en && (cfg_bist_inject_macro[5:3] == 3'(s));
+        spine_inject_en[s] <= cfg_bist_inject_en && (inject_slice == 3'(s)) && inject_in_range;
       end
-      spine_inject_macro <= cfg_bist_inject_macro[2:0];
+      spine_inject_macro <= inject_local;
     end
   end
 
@@ -379,7 +393,11 @@ module risnjak_agg (
     .mbist_fail   (mbist_fail)
   );
 
-  // Load stream
+  // Load stream. A tile starts only under a header claim, and BIST runs from
+  // the edge after its request, so these terms cover the next cycle.
+  assign load_open_next = !tile_running && !load_hold && !load_hold_next
+                          && !bist_running && !bist_request;
+
   load_dist u_load_dist (
     .clk                (clk),
     .rst_n              (load_rst_n),
@@ -390,11 +408,12 @@ module risnjak_agg (
     .s_axis_load_tready (s_axis_load_tready),
     .s_axis_load_tdata  (s_axis_load_tdata),
     .s_axis_load_tlast  (s_axis_load_tlast),
-    .open               (!tile_running && !bist_running && !load_hold),
+    .open_next          (load_open_next),
     .clear_load_done    (tile_start || bist_start),
     .load_done          (load_done),
     .load_error_set     (load_error_set),
     .busy               (load_busy),
+    .packet_busy        (load_packet_busy),
     .drained            (load_drained),
     .load_valid         (load_valid),
     .load_target        (load_target),
@@ -413,11 +432,13 @@ module risnjak_agg (
     .s_axis_desc_tuser  (s_axis_desc_tuser[0]),
     .s_axis_desc_tlast  (s_axis_desc_tlast),
     .load_done          (load_done),
-    .load_busy          (load_busy),
+    .load_busy          (load_packet_busy),
     .bist_running       (bist_running),
+    .bist_request       (bist_request),
     .tile_running       (tile_running),
     .tile_start         (tile_start),
     .load_hold          (load_hold),
+    .load_hold_next     (load_hold_next),
     .tile_end           (tile_end),
     .tile_abort         (tile_abort),
     .beat_valid         (beat_valid),
@@ -433,7 +454,7 @@ module risnjak_agg (
     .beat_code          (beat_code),
     .beat_pop           (beat_pop),
     .count_valid        (count_valid),
-    .count_beat         (count_beat),
+    .count_select       (count_select),
     .count_data         (count_data),
     .cons_valid         (cons_valid),
     .cons_nodes         (cons_nodes),
@@ -449,7 +470,7 @@ module risnjak_agg (
     .tile_start      (tile_start),
     .tile_abort      (tile_abort),
     .count_valid     (count_valid),
-    .count_beat      (count_beat),
+    .count_select    (count_select),
     .count_data      (count_data),
     .cons_valid      (cons_valid),
     .cons_nodes      (cons_nodes),
