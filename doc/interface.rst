@@ -318,7 +318,12 @@ whose features are undefined. That item is still issued to its end and sent.
      - a beat with ``tuser[0] = 1`` inside a tile
 
 A layer-1 item is in flight from the issue of its first neighbor until the last
-decrement of its consumers. An item that waits only for room in the result
+decrement of its consumers, or until its write if it has no consumers. A
+pending count that is too high is found only when a layer-2 item for that node
+reaches the head of the issue order (as ``stuck``); otherwise the tile ends
+without an error. A count that is too low gives ``underflow``, or ``not_done``
+first if the released item reads a row that is not done. After an error no
+further decrement is applied. An item that waits only for room in the result
 packer is not stuck.
 
 Only the first error of a tile is reported. When errors are found in the same
