@@ -1,0 +1,98 @@
+# risnjak_agg layout stages and early sign-off, on the netlist of the Makefile's synth-top
+
+TOP := $(BUILD)/risnjak_agg
+TOP_SYNTH ?= $(BUILD)/synth/risnjak_agg
+TOP_SDC := constraints/risnjak_agg_func.sdc
+TOP_FLOW_DIR := flow/risnjak_agg
+TOP_WORK = $(CURDIR)/$(TOP)/orfs
+TOP_RESULTS = $(TOP_WORK)/results/asap7/risnjak_agg/base
+TOP_THREADS ?= 3
+
+# Slice views from the slice's flow
+TOP_SLICE_VIEWS ?= $(BUILD)/agg_slice/views
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/agg_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/agg_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/agg_slice_fast.lib
+
+TOP_ORFS = $(ROUTER_FLOW) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
+    WORK_HOME=$(TOP_WORK) PROJECT_ROOT=$(CURDIR) TOP_BUILD_DIR=$(CURDIR)/$(TOP) \
+    SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
+    SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SKIP_REPORT_METRICS=1
+
+.PHONY: top-floorplan top-place top-cts top-grt top-early top-signoff
+top-floorplan: $(TOP)/2_floorplan.def
+top-place: $(TOP)/3_place.def
+top-cts: $(TOP)/4_cts.def
+top-grt: $(TOP)/5_1_grt.def
+
+# Layout stages
+TOP_COMMON := $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/set_rc.tcl flow/common/platform.mk \
+    tools/tools.mk tools/risnjak_agg.mk
+$(eval $(call content_key,$(TOP)/floorplan.key,$(TOP_SYNTH)/synth.v $(TOP_COMMON) \
+    $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) \
+    $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/pins.tcl $(TOP_FLOW_DIR)/slices.tcl \
+    $(TOP_FLOW_DIR)/channel_rows.tcl $(TOP_FLOW_DIR)/pdn.tcl \
+    $(TOP_FLOW_DIR)/scan_swap.tcl))
+TOP_CTS_SCRIPTS := $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/balance_lite_clock.tcl $(TOP_FLOW_DIR)/clock_report.tcl
+$(eval $(call content_key,$(TOP)/place.key,$(TOP)/floorplan.key $(TOP_FLOW_DIR)/scan_stitch.tcl \
+    $(TOP_FLOW_DIR)/place_repair.tcl $(TOP_FLOW_DIR)/planned_latency.tcl $(TOP_FLOW_DIR)/report_timing.tcl \
+    $(TOP_FLOW_DIR)/spine_columns.tcl $(TOP_FLOW_DIR)/picture.tcl))
+$(eval $(call content_key,$(TOP)/cts.key,$(TOP)/place.key $(TOP_CTS_SCRIPTS)))
+$(eval $(call content_key,$(TOP)/grt.key,$(TOP)/cts.key))
+
+# $(call top_stage,NAME,ORFS TARGETS,ODB,CLOCKS) runs the stock flow's steps, then writes the DEF and the
+# slow-corner timing of the stage, with ideal or propagated clocks
+define top_stage
+	mkdir -p $(TOP)/reports
+	$(TOP_ORFS) $(2) > $(TOP)/$(1).log 2>&1 || { tail -40 $(TOP)/$(1).log; exit 1; }
+	LAYOUT_ODB=$(TOP_RESULTS)/$(3).odb LAYOUT_DEF=$(CURDIR)/$(TOP)/$(1).def.tmp \
+	$(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/write_def.tcl \
+	    > $(TOP)/reports/$(1).def.log 2>&1 || { tail -20 $(TOP)/reports/$(1).def.log; exit 1; }
+	LAYOUT_ODB=$(TOP_RESULTS)/$(3).odb REPORT_LIBS='$(SLOW_CELL_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))' \
+	TOP_SDC_FILE=$(TOP_SDC) SET_RC_TCL=$(TOP_FLOW_DIR)/set_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) REPORT_CLOCKS=$(4) \
+	$(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl \
+	    > $(TOP)/reports/$(1).timing 2>&1 || { tail -20 $(TOP)/reports/$(1).timing; exit 1; }
+	grep -E "^(top cells|worst slack|tns)" $(TOP)/reports/$(1).timing
+	mv $(TOP)/$(1).def.tmp $(TOP)/$(1).def
+endef
+
+# A picture without the supply mesh: $(call top_picture,NAME)
+define top_picture
+	LAYOUT_DEF=$(CURDIR)/$(TOP)/$(1).def PICTURE_PNG=$(CURDIR)/$(TOP)/$(1).png \
+	PICTURE_LEFS='$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	    $(foreach vt,$(CELL_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	    $(abspath $(TOP_SLICE_LEF))' QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash $(TOP_FLOW_DIR)/picture.tcl > $(TOP)/reports/$(1).png.log 2>&1 \
+	    || { tail -20 $(TOP)/reports/$(1).png.log; exit 1; }
+endef
+
+$(TOP)/2_floorplan.def: $(TOP)/floorplan.key
+	rm -rf $(TOP_WORK)
+	mkdir -p $(TOP_RESULTS)
+	python3 $(TOP_FLOW_DIR)/floorplan.py --slice-lef $(TOP_SLICE_LEF) --netlist $(TOP_SYNTH)/synth.v \
+	    --tcl $(TOP)/floorplan.tcl --make $(TOP)/floorplan.mk --sources $(TOP)/power_sources.toml
+	cp $(TOP_SYNTH)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call top_stage,2_floorplan,do-1_synth do-floorplan,2_floorplan,ideal)
+	grep -h "^channel rows\|^scan swap" $(TOP)/2_floorplan.log
+
+$(TOP)/3_place.def: $(TOP)/place.key | $(TOP)/2_floorplan.def
+	$(call top_stage,3_place,do-place,3_place,ideal)
+	grep -h "^scan stitch\|^spine columns" $(TOP)/3_place.log
+	$(call top_picture,3_place)
+
+$(TOP)/4_cts.def: $(TOP)/cts.key | $(TOP)/3_place.def
+	$(call top_stage,4_cts,do-cts,4_cts,propagated)
+	grep -h "^clock tree\|^lite clock" $(TOP)/4_cts.log
+
+$(TOP)/5_1_grt.def: $(TOP)/grt.key | $(TOP)/4_cts.def
+	$(call top_stage,5_1_grt,do-5_1_grt,5_1_grt,propagated)
+	grep -h "GRT-9038\|GRT-9014\|GRT-9011" $(TOP)/5_1_grt.log | tail -3
+
+# Early sign-off on the placed DEF
+top-early: $(TOP)/3_place.def
+	$(SIGNOFF) run signoff/risnjak_agg.toml --early $(TOP)/3_place.def
+
+# The top is not routed yet, so this fails until the routed DEF and GDS exist.
+top-signoff: $(TOP)/3_place.def
+	$(SIGNOFF) run signoff/risnjak_agg.toml
