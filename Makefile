@@ -1,0 +1,87 @@
+# Risnjak-AGG build: synthesis, layout, views and checks of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+THREADS := 6
+BUILD := build
+EMPTY :=
+SPACE := $(EMPTY) $(EMPTY)
+COMMA := ,
+
+# RTL in the order the tools read it
+RTL_COMMON := rtl/common/agg_pkg.sv $(filter-out rtl/common/agg_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+
+# $(call content_key,KEY,FILES,TEXT) gives a rule for KEY, a file that
+# changes only when the content of FILES or TEXT does. A stage depends on its
+# key alone, and each key holds the output or the key of the stage before.
+define content_key
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include flow/common/platform.mk
+include tools/tools.mk
+include tools/agg_slice.mk
+-include tools/risnjak_agg.mk
+
+SIGNOFF := signoff
+
+# Top synthesis, with the slice as its timing view once the slice is routed
+TOP_SYNTH := $(BUILD)/synth/risnjak_agg
+TOP_SYNTH_SDC := constraints/risnjak_agg_func.sdc
+TOP_SYNTH_RTL := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
+TOP_SLICE_VIEW := $(wildcard $(BUILD)/agg_slice/views/agg_slice_slow.lib)
+
+.PHONY: synth-top
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(eval $(call content_key,$(TOP_SYNTH)/inputs.key,\
+    $(TOP_SYNTH_RTL) $(TOP_SYNTH_SDC) $(TOP_SLICE_VIEW) tools/synth.tcl tools/tools.mk flow/common/platform.mk,\
+    $(CELL_VT) $(CELL_DONT_USE)))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.key
+	$(call synthesize,risnjak_agg,$(TOP_SYNTH),$(TOP_SYNTH_SDC),$(TOP_SYNTH_RTL),\
+	    $(TOP_SLICE_VIEW),$(if $(TOP_SLICE_VIEW),,agg_slice))
+
+# Checks of the sources alone
+.PHONY: check-sources
+check-sources:
+	$(SIGNOFF) run signoff/agg_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/risnjak_agg.toml --only lock,design,bench
+
+# Formal models of the release protocol, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C formal model
+
+# CI
+.PHONY: test
+test: check-sources slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-early)
+
+# Sign-off from a clean build
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/agg_slice
+	$(MAKE) slice-views
+	$(SIGNOFF) run signoff/agg_slice.toml
+	$(MAKE) slice-floorplan-check slice-equivalence SLICE_CI_STAGE=final
+	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-signoff)
+
+.PHONY: views
+views: slice-views
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/agg_slice

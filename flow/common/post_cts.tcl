@@ -1,0 +1,15 @@
+# After the tree: port budgets count from the mean clock arrival, so the
+# constraints are read again before timing is repaired
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
