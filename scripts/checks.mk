@@ -1,0 +1,49 @@
+# The project's own checks of what the sign-off command does not measure
+
+include tools/checks.mk
+
+CHECKS ?= $(BUILD)/checks
+SLICE_FINAL := $(BUILD)/agg_slice
+TOP_FINAL_NETLIST ?= $(BUILD)/risnjak_agg/6_final.v
+
+.PHONY: own-checks own-checks-top check-slvt check-slvt-top check-xreset check-scan-slice check-scan-top check-power
+own-checks: check-slvt check-xreset check-scan-slice check-power
+own-checks-top: check-slvt-top check-scan-top
+
+# SLVT share
+check-slvt:
+	python3 scripts/check_slvt.py $(SLICE_FINAL)/6_final.v
+
+check-slvt-top:
+	python3 scripts/check_slvt.py $(TOP_FINAL_NETLIST) $(SLICE_FINAL)/6_final.v
+
+# Control outputs after reset from an unknown start
+XCHECK_FILES := $(RTL_COMMON) $(sort $(wildcard rtl/models/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv \
+    $(RTL_SLICE) $(RTL_TOP) tests/xcheck/xcheck_tb.sv
+
+check-xreset:
+	mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(XCHECK_FILES) > $(CHECKS)/xcheck/files.f
+	$(subst {top},xcheck_tb,$(subst {files},$(CHECKS)/xcheck/files.f,$(CHECK_SIMULATE))) \
+	    > $(CHECKS)/xcheck/sim.log 2>&1 || { tail -20 $(CHECKS)/xcheck/sim.log; exit 1; }
+	grep "^xcheck" $(CHECKS)/xcheck/sim.log
+	grep -q "^XCHECK PASS$$" $(CHECKS)/xcheck/sim.log
+
+# Scan shift through every chain
+check-scan-slice:
+	python3 scripts/scan_shift.py $(SLICE_FINAL)/6_final.v --chains 2 \
+	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_agg_slice
+
+check-scan-top:
+	python3 scripts/scan_shift.py $(TOP_FINAL_NETLIST) $(SLICE_FINAL)/6_final.v --chains 16 \
+	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg
+
+# Virus to sustained power of the routed slice
+POWER_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(SRAM_LEFS)
+
+check-power:
+	python3 scripts/power_ratio.py --def $(SLICE_FINAL)/6_final.def --spef $(SLICE_FINAL)/views/agg_slice.spef \
+	    --sdc constraints/agg_slice_func.sdc --lefs $(POWER_LEFS) --libs $(SLOW_CELL_LIBS) $(SRAM_LIBS) \
+	    --simulate '$(CHECK_SIMULATE)' --simulate-dump '$(CHECK_SIMULATE_DUMP)' --router '$(CHECK_ROUTER)' \
+	    --out $(CHECKS)/power
