@@ -1,0 +1,168 @@
+# risnjak_agg sign-off: the top with its eight agg_slice partitions
+include = "signoff/risnjak_agg.limits.toml"
+design = "design.json"
+patience = 4
+# s_axil_aclk rises with every other clk edge.
+related_clocks = [["clk", "s_axil_aclk"]]
+
+[files]
+synth = "build/synth/risnjak_agg/synth.v"
+def = "build/risnjak_agg/final.def"
+gds = "build/risnjak_agg/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/risnjak_agg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/risnjak_agg_shift.sdc"]
+
+# Hardened slice, one layout placed eight times
+[[macro]]
+name = "agg_slice"
+lef = "build/agg_slice/views/agg_slice.lef"
+gds = "build/agg_slice/views/agg_slice.gds"
+lib = { slow = "build/agg_slice/views/agg_slice_slow.lib", typical = "build/agg_slice/views/agg_slice_typical.lib", fast = "build/agg_slice/views/agg_slice_fast.lib" }
+
+# SRAMs inside the slices
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flip-flops are swapped to scan cells and stitched into the chains after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func", "shift"]
+reason = "each reset pin clears only its own rst_sync, which asserts at once and releases on its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.rst_n*", "u_lite_rst.rst_n*"]
+modes = ["func", "shift"]
+reason = "a synchronized reset falls with its pin, at no clock edge, and sync_2ff carries it into the other domain"
+
+# Supply: one feed point a bump, on the M9 strap of the bump's own net. The points follow the die, which
+# follows the slice's outline: flow/risnjak_agg/floorplan.py writes them with --sources.
+[power]
+sources.VDD = [
+  ["M9", 10.770, 31.035],
+  ["M9", 10.770, 131.035],
+  ["M9", 10.770, 231.035],
+  ["M9", 10.770, 331.035],
+  ["M9", 60.770, 81.035],
+  ["M9", 60.770, 181.035],
+  ["M9", 60.770, 281.035],
+  ["M9", 110.770, 31.035],
+  ["M9", 110.770, 131.035],
+  ["M9", 110.770, 231.035],
+  ["M9", 110.770, 331.035],
+  ["M9", 160.770, 81.035],
+  ["M9", 160.770, 181.035],
+  ["M9", 160.770, 281.035],
+  ["M9", 210.770, 31.035],
+  ["M9", 210.770, 131.035],
+  ["M9", 210.770, 231.035],
+  ["M9", 210.770, 331.035],
+  ["M9", 260.770, 81.035],
+  ["M9", 260.770, 181.035],
+  ["M9", 260.770, 281.035],
+  ["M9", 310.770, 31.035],
+  ["M9", 310.770, 131.035],
+  ["M9", 310.770, 231.035],
+  ["M9", 310.770, 331.035],
+  ["M9", 360.770, 81.035],
+  ["M9", 360.770, 181.035],
+  ["M9", 360.770, 281.035],
+  ["M9", 410.770, 31.035],
+  ["M9", 410.770, 131.035],
+  ["M9", 410.770, 231.035],
+  ["M9", 410.770, 331.035],
+  ["M9", 460.770, 81.035],
+  ["M9", 460.770, 181.035],
+  ["M9", 460.770, 281.035],
+  ["M9", 510.770, 31.035],
+  ["M9", 510.770, 131.035],
+  ["M9", 510.770, 231.035],
+  ["M9", 510.770, 331.035],
+  ["M9", 560.770, 81.035],
+  ["M9", 560.770, 181.035],
+  ["M9", 560.770, 281.035],
+  ["M9", 610.770, 31.035],
+  ["M9", 610.770, 131.035],
+  ["M9", 610.770, 231.035],
+  ["M9", 610.770, 331.035],
+  ["M9", 660.770, 81.035],
+  ["M9", 660.770, 181.035],
+  ["M9", 660.770, 281.035],
+  ["M9", 710.770, 31.035],
+  ["M9", 710.770, 131.035],
+  ["M9", 710.770, 231.035],
+  ["M9", 710.770, 331.035],
+]
+sources.VSS = [
+  ["M9", 13.370, 81.035],
+  ["M9", 13.370, 181.035],
+  ["M9", 13.370, 281.035],
+  ["M9", 63.370, 31.035],
+  ["M9", 63.370, 131.035],
+  ["M9", 63.370, 231.035],
+  ["M9", 63.370, 331.035],
+  ["M9", 113.370, 81.035],
+  ["M9", 113.370, 181.035],
+  ["M9", 113.370, 281.035],
+  ["M9", 163.370, 31.035],
+  ["M9", 163.370, 131.035],
+  ["M9", 163.370, 231.035],
+  ["M9", 163.370, 331.035],
+  ["M9", 213.370, 81.035],
+  ["M9", 213.370, 181.035],
+  ["M9", 213.370, 281.035],
+  ["M9", 263.370, 31.035],
+  ["M9", 263.370, 131.035],
+  ["M9", 263.370, 231.035],
+  ["M9", 263.370, 331.035],
+  ["M9", 313.370, 81.035],
+  ["M9", 313.370, 181.035],
+  ["M9", 313.370, 281.035],
+  ["M9", 363.370, 31.035],
+  ["M9", 363.370, 131.035],
+  ["M9", 363.370, 231.035],
+  ["M9", 363.370, 331.035],
+  ["M9", 413.370, 81.035],
+  ["M9", 413.370, 181.035],
+  ["M9", 413.370, 281.035],
+  ["M9", 463.370, 31.035],
+  ["M9", 463.370, 131.035],
+  ["M9", 463.370, 231.035],
+  ["M9", 463.370, 331.035],
+  ["M9", 513.370, 81.035],
+  ["M9", 513.370, 181.035],
+  ["M9", 513.370, 281.035],
+  ["M9", 563.370, 31.035],
+  ["M9", 563.370, 131.035],
+  ["M9", 563.370, 231.035],
+  ["M9", 563.370, 331.035],
+  ["M9", 613.370, 81.035],
+  ["M9", 613.370, 181.035],
+  ["M9", 613.370, 281.035],
+  ["M9", 663.370, 31.035],
+  ["M9", 663.370, 131.035],
+  ["M9", 663.370, 231.035],
+  ["M9", 663.370, 331.035],
+  ["M9", 713.370, 81.035],
+  ["M9", 713.370, 181.035],
+  ["M9", 713.370, 281.035],
+]
