@@ -362,7 +362,9 @@ For each output ``o``, the dense update computes the INT32 sum
 Result stream format
 --------------------
 
-Each layer-2 item gives two beats. Beat 0 holds output features 0 to 63 and
+Each layer-2 item gives two beats. The stream sends at most one beat every
+other cycle, so ``tvalid`` may drop for a cycle between the two beats of a
+node. Beat 0 holds output features 0 to 63 and
 beat 1 features 64 to 127, feature ``f`` of the beat in ``tdata[8f+7:8f]``.
 ``tuser[6:0]`` is the tile node on both beats and ``tlast`` is 1 on beat 1.
 

@@ -920,4 +920,11 @@ module desc_ingest
     stage_valid |-> (queue_used != (BEAT_POINTER + 1)'(BEAT_DEPTH) || beat_pop)
   );
 
+  // tready is gated by core_rst_n, whose rise is timed as a false path. That
+  // holds because in_ready is still cleared by this unit's reset copy then.
+  ready_low_at_core_release: assert property (
+    @(posedge clk)
+    $rose(core_rst_n) |-> !in_ready
+  );
+
 endmodule

@@ -251,4 +251,11 @@ module load_dist
   assign packet_busy = in_valid || (mode != HEADER);
   assign busy = beat_taken || packet_busy;
 
+  // tready is gated by core_rst_n, whose rise is timed as a false path. That
+  // holds because ready is still cleared by this unit's reset copy then.
+  ready_low_at_core_release: assert property (
+    @(posedge clk)
+    $rose(core_rst_n) |-> !ready
+  );
+
 endmodule

@@ -131,6 +131,8 @@ module node_sched
   logic [9:0]   cur_index;
   logic [3:0]   cur_code;
   logic [2:0]   cur_position;
+  logic         cur_at_start;
+  logic         cur_at_end;
   logic         cur_released;
   logic         next_released;
   logic         held_released;
@@ -165,6 +167,7 @@ module node_sched
   logic                vq_layer [VQ_DEPTH];
   logic [8:0]          vq_node [VQ_DEPTH];
   logic [3:0]          vq_age [VQ_DEPTH];
+  logic                vq_head_ready;
   logic                vq_push;
   logic                vq_full;
   logic                gather_go;
@@ -181,6 +184,9 @@ module node_sched
   logic                     dense_half;
   logic                     dense_go;
   logic                     half_free;
+  logic [1:0]               half_free_for;
+  logic [1:0]               half_gathered_ok;
+  logic                     spacing_ok;
 
   // Write-back buffer model
   localparam int WB_BITS = $clog2(WB_SLOTS + 1);
@@ -191,9 +197,10 @@ module node_sched
   logic [WB_POINTER-1:0]  wb_write;
   logic [WB_POINTER-1:0]  wb_read;
   logic [WB_POINTER-1:0]  wb_read_after;
-  logic [WB_BITS-1:0]     wb_used_stay;
-  logic [WB_BITS-1:0]     wb_used_move;
   logic [8:0]             wb_head_row;
+  logic [WB_POINTER-1:0]  wb_read_next;
+  logic [WB_SLOTS-1:0]    wb_ready_soon;
+  logic [WB_SLOTS-1:0]    wb_urgent_soon;
   logic [WB_BITS-1:0]     wb_used_next;
   logic [WB_AGE_BITS-1:0] wb_age_next [WB_SLOTS];
   logic                   wb_full;
@@ -227,8 +234,8 @@ module node_sched
   assign cur_beat = cur_valid && (cur_kind == KIND_NBR);
   assign cur_marker = cur_valid && (cur_kind != KIND_NBR);
   assign cand_row = cur_rows[9*cur_position +: 9];
-  assign cand_first = cur_first && (cur_position == 3'd0);
-  assign cand_end = (cur_position == cur_count);
+  assign cand_first = cur_first && cur_at_start;
+  assign cand_end = cur_at_end;
   assign cand_last = cur_last && cand_end;
 
   // Issue conditions
@@ -287,6 +294,20 @@ module node_sched
       if (beat_go) begin
         in_node <= !cand_last;
       end
+    end
+  end
+
+  // Position flags, formed for both outcomes of beat_go ahead of it
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      cur_at_start <= 1'b1;
+      cur_at_end <= cur_load ? (next_count == 3'd0) : (cur_count == 3'd0);
+    end else if (cur_load) begin
+      cur_at_start <= 1'b1;
+      cur_at_end <= (next_count == 3'd0);
+    end else if (beat_go) begin
+      cur_at_start <= (cur_position == 3'd7);
+      cur_at_end <= (cur_position + 3'd1 == cur_count);
     end
   end
 
@@ -368,8 +389,7 @@ module node_sched
   // A node holds a vector queue entry from its last beat to its gather
   assign vq_push = beat_go && cand_last;
   assign vq_full = vq_valid[VQ_DEPTH-1];
-  assign half_free = !half_full[gather_half] && (half_age[gather_half] >= HALF_AGE_BITS'(REFILL_AGE));
-  assign gather_go = vq_valid[0] && (vq_age[0] >= 4'(GATHER_AGE)) && half_free
+  assign gather_go = vq_valid[0] && vq_head_ready && half_free
                      && (!vq_layer[0] || credits != '0);
 
   always_ff @(posedge clk) begin
@@ -381,6 +401,17 @@ module node_sched
   end
 
   assign vq_slot = gather_go ? vq_used - 1'b1 : vq_used;
+
+  // The head's age compare, formed from the ages before they move
+  always_ff @(posedge clk) begin
+    if (vq_push && vq_slot == '0) begin
+      vq_head_ready <= 1'b0;
+    end else if (gather_go) begin
+      vq_head_ready <= (vq_age[1] >= 4'(GATHER_AGE - 1));
+    end else begin
+      vq_head_ready <= (vq_age[0] >= 4'(GATHER_AGE - 1));
+    end
+  end
 
   for (genvar i = 0; i < VQ_DEPTH; i++) begin : g_vq
     assign vq_valid[i] = (vq_used > VQ_BITS'(i));
@@ -410,9 +441,25 @@ module node_sched
   end
 
   // Operand halves, taken in turn by gathers and by dense commands
-  assign dense_go = half_full[dense_half] && (half_gathered[dense_half] >= 3'(DENSE_AGE))
-                    && (since_dense >= HALF_AGE_BITS'(SPACING_AGE))
+  assign dense_go = half_full[dense_half] && half_gathered_ok[dense_half] && spacing_ok
                     && (half_layer[dense_half] || !wb_full);
+
+  // Registered compares of the half ages, the gather age and the dense
+  // spacing, each formed from the value before its update
+  for (genvar h = 0; h < 2; h++) begin : g_half_free
+    assign half_free_for[h] = !half_full[h] && !(dense_go && dense_half == 1'(h))
+                              && (half_age[h] >= HALF_AGE_BITS'(REFILL_AGE - 1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_free <= 1'b1;
+      spacing_ok <= 1'b1;
+    end else begin
+      half_free <= half_free_for[gather_half ^ gather_go];
+      spacing_ok <= !dense_go && (since_dense >= HALF_AGE_BITS'(SPACING_AGE - 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,8 +499,12 @@ module node_sched
         half_layer[h] <= vq_layer[0];
         half_node[h] <= vq_node[0];
         half_gathered[h] <= '0;
-      end else if (half_gathered[h] != 3'd7) begin
-        half_gathered[h] <= half_gathered[h] + 3'd1;
+        half_gathered_ok[h] <= 1'b0;
+      end else begin
+        if (half_gathered[h] != 3'd7) begin
+          half_gathered[h] <= half_gathered[h] + 3'd1;
+        end
+        half_gathered_ok[h] <= (half_gathered[h] >= 3'(DENSE_AGE - 1));
       end
     end
   end
@@ -481,11 +532,9 @@ module node_sched
   end
 
   assign wb_used_next = wb_used + WB_BITS'(wb_push) - WB_BITS'(wb_go);
-  assign wb_used_stay = wb_used + WB_BITS'(wb_push);
-  assign wb_used_move = wb_used + WB_BITS'(wb_push) - 1'b1;
   assign wb_full = (wb_used == WB_BITS'(WB_SLOTS));
   assign wb_read_after = wb_read + 1'b1;
-  assign wb_head_row = wb_row[wb_read];
+  assign wb_read_next = wb_go ? wb_read_after : wb_read;
 
   for (genvar i = 0; i < WB_SLOTS; i++) begin : g_wb
     logic take_new;
@@ -501,18 +550,31 @@ module node_sched
       end
       wb_age[i] <= wb_age_next[i];
     end
+
+    assign wb_ready_soon[i] = (wb_age[i] >= WB_AGE_BITS'(WB_READY_AGE - 1));
+    assign wb_urgent_soon[i] = (wb_age[i] >= WB_AGE_BITS'(WB_URGENT_AGE - 1));
   end
 
+  // The head row is copied from the ring every cycle. It is one cycle stale
+  // only after an entry is written at the head, whose age is then 0, so
+  // wb_ready and wb_urgent are low while it is used.
+  always_ff @(posedge clk) begin
+    wb_head_row <= wb_row[wb_read_next];
+  end
+
+  // An entry written in this cycle has age 0 and is neither ready nor
+  // urgent, so only entries already in the ring are looked at and wb_push is
+  // left out of both flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_ready <= 1'b0;
       wb_urgent <= 1'b0;
     end else if (wb_go) begin
-      wb_ready <= (wb_used_move != '0) && (wb_age_next[wb_read_after] >= WB_AGE_BITS'(WB_READY_AGE));
-      wb_urgent <= (wb_used_move != '0) && (wb_age_next[wb_read_after] >= WB_AGE_BITS'(WB_URGENT_AGE));
+      wb_ready <= (wb_used >= WB_BITS'(2)) && wb_ready_soon[wb_read_after];
+      wb_urgent <= (wb_used >= WB_BITS'(2)) && wb_urgent_soon[wb_read_after];
     end else begin
-      wb_ready <= (wb_used_stay != '0) && (wb_age_next[wb_read] >= WB_AGE_BITS'(WB_READY_AGE));
-      wb_urgent <= (wb_used_stay != '0) && (wb_age_next[wb_read] >= WB_AGE_BITS'(WB_URGENT_AGE));
+      wb_ready <= (wb_used != '0) && wb_ready_soon[wb_read];
+      wb_urgent <= (wb_used != '0) && wb_urgent_soon[wb_read];
     end
   end
 
@@ -684,6 +746,25 @@ module node_sched
   write_back_model_in_range: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     wb_push |-> (!wb_full || wb_go)
+  );
+
+  // Registered flags against the compares they stand for
+  position_flags_match: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    cur_valid |-> (cur_at_start == (cur_position == 3'd0)) && (cur_at_end == (cur_position == cur_count))
+  );
+
+  issue_flags_match: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    (!vq_valid[0] || vq_head_ready == (vq_age[0] >= 4'(GATHER_AGE)))
+    && (half_free == (!half_full[gather_half] && (half_age[gather_half] >= HALF_AGE_BITS'(REFILL_AGE))))
+    && (spacing_ok == (since_dense >= HALF_AGE_BITS'(SPACING_AGE)))
+    && (!half_full[dense_half] || half_gathered_ok[dense_half] == (half_gathered[dense_half] >= 3'(DENSE_AGE)))
+  );
+
+  head_row_when_ready: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    wb_ready |-> wb_head_row == wb_row[wb_read]
   );
 
 endmodule

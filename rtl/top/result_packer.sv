@@ -1,9 +1,12 @@
 // Layer-2 results from the eight slices, sent as two 512-bit beats per node.
-// A result is written whole into the next free entry, and its tile node comes
-// from node_sched into the same entry before or with it. The output register
-// takes beat 0 (slices 0 to 3) and then beat 1 (slices 4 to 7), so slice k and
-// slice k+4 both leave at column k. Each entry and the output data register
-// load through their own clock gate.
+// Each slice writes its 128 bits of a result into the next free entry on its
+// own result_valid, and the tile node comes from node_sched into the same
+// entry before or with it. The beats move from the head entry into the
+// output register, beat 0 (slices 0 to 3) and then beat 1 (slices 4 to 7), so
+// slices k and k+4 both leave at column k. The output register loads only
+// while it is empty, so the late tready reaches nothing but the valid flag of
+// each control copy, one per column and one for the port signals. A beat can
+// therefore leave at most every other cycle.
 module result_packer (
   input  logic          clk,
   input  logic          rst_n,
@@ -26,107 +29,107 @@ module result_packer (
 
   localparam int DEPTH = agg_pkg::PACKER_DEPTH;
   localparam int POINTER_BITS = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
-  localparam int BEAT_WIDTH = 512;
+  localparam int SLICES = 8;
+  localparam int COLUMNS = 4;
+  localparam int SLICE_WIDTH = 128;
 
-  logic [2*BEAT_WIDTH-1:0]   entry_data [DEPTH];
-  logic [6:0]                entry_node [DEPTH];
-  logic [DEPTH-1:0]          entry_full;
-  logic [DEPTH-1:0]          entry_tagged;
-  logic [POINTER_BITS-1:0]   tag_pointer;
-  logic [POINTER_BITS-1:0]   fill_pointer;
-  logic [POINTER_BITS-1:0]   head_pointer;
-  logic                      beat;
+  // Copies 0 to 3 serve the columns, copy 4 the port signals and the tags
+  localparam int COPIES = COLUMNS + 1;
+  localparam int PORT = COLUMNS;
 
-  logic                      out_valid;
-  logic                      head_full;
-  logic [DEPTH-1:0]          entry_full_next;
-  logic [POINTER_BITS-1:0]   head_pointer_next;
-  logic                      out_valid_next;
-  logic [3:0]                full_copy;
-  logic [3:0]                valid_copy;
-  logic [POINTER_BITS-1:0]   pointer_copy [4];
-  logic [3:0]                beat_copy;
-  logic [3:0]                load_column;
-  logic                      out_last;
-  logic [6:0]                out_user;
-  logic [BEAT_WIDTH-1:0]     out_data;
+  logic [DEPTH-1:0]        entry_full [COPIES];
+  logic [POINTER_BITS-1:0] fill_pointer [COPIES];
+  logic [POINTER_BITS-1:0] head_pointer [COPIES];
+  logic [COPIES-1:0]       beat;
+  logic [COPIES-1:0]       out_valid;
+  logic [COPIES-1:0]       result_in;
+  logic [COPIES-1:0]       head_full;
+  logic [COPIES-1:0]       move;
+  logic [COPIES-1:0]       taken;
 
-  logic                      result_in;
-  logic                      taken;
-  logic                      advance;
-  logic                      send;
-  logic [DEPTH-1:0]          fill_select;
-  logic [DEPTH-1:0]          tag_select;
-  logic [DEPTH-1:0]          free_select;
-  logic [DEPTH-1:0]          entry_clk;
-  logic [3:0]                out_clk;
+  logic [SLICE_WIDTH-1:0]  entry_data [DEPTH][SLICES];
+  logic [6:0]              entry_node [DEPTH];
+  logic [DEPTH-1:0]        entry_tagged;
+  logic [POINTER_BITS-1:0] tag_pointer;
+  logic [DEPTH-1:0]        tag_select;
+
+  logic [6:0]              out_user;
+  logic                    out_last;
 
   function automatic logic [POINTER_BITS-1:0] next_pointer(logic [POINTER_BITS-1:0] pointer);
     next_pointer = (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
   // Stream outputs
-  assign m_axis_emb_tvalid = out_valid && core_rst_n;
-  assign m_axis_emb_tdata = out_data;
+  assign m_axis_emb_tvalid = out_valid[PORT] && core_rst_n;
   assign m_axis_emb_tuser = out_user;
   assign m_axis_emb_tlast = out_last;
 
-  assign result_in = result_valid[0];
-  assign taken = m_axis_emb_tvalid && m_axis_emb_tready;
-  assign advance = !out_valid || taken;
-  assign send = advance && head_full;
+  // Control copies
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    assign result_in[k] = result_valid[(k == PORT) ? 0 : k];
+    assign head_full[k] = entry_full[k][head_pointer[k]];
+    assign move[k] = head_full[k] && !out_valid[k];
+    assign taken[k] = out_valid[k] && core_rst_n && m_axis_emb_tready;
 
-  assign head_full = entry_full[head_pointer];
-
-  // The output data register loads on one select per column. Each column has
-  // its own copies of head_full, out_valid, the head pointer and the beat, so
-  // that the late tready passes a single gate into a select of 128 flops and
-  // no register drives the data multiplexers of all 512.
-  assign entry_full_next = (entry_full & ~free_select) | fill_select;
-  assign head_pointer_next = (send && beat) ? next_pointer(head_pointer) : head_pointer;
-  assign out_valid_next = advance ? head_full : out_valid;
-
-  for (genvar c = 0; c < 4; c++) begin : g_load_column
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        full_copy[c] <= 1'b0;
-        valid_copy[c] <= 1'b0;
-        pointer_copy[c] <= '0;
-        beat_copy[c] <= 1'b0;
+        entry_full[k] <= '0;
+        fill_pointer[k] <= '0;
+        head_pointer[k] <= '0;
+        beat[k] <= 1'b0;
+        out_valid[k] <= 1'b0;
       end else begin
-        full_copy[c] <= entry_full_next[head_pointer_next];
-        valid_copy[c] <= out_valid_next;
-        pointer_copy[c] <= head_pointer_next;
-        beat_copy[c] <= send ? !beat : beat;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (result_in[k] && fill_pointer[k] == POINTER_BITS'(i)) begin
+            entry_full[k][i] <= 1'b1;
+          end else if (move[k] && beat[k] && head_pointer[k] == POINTER_BITS'(i)) begin
+            entry_full[k][i] <= 1'b0;
+          end
+        end
+        if (result_in[k]) begin
+          fill_pointer[k] <= next_pointer(fill_pointer[k]);
+        end
+        if (move[k]) begin
+          beat[k] <= !beat[k];
+          out_valid[k] <= 1'b1;
+          if (beat[k]) begin
+            head_pointer[k] <= next_pointer(head_pointer[k]);
+          end
+        end else if (taken[k]) begin
+          out_valid[k] <= 1'b0;
+        end
       end
     end
-
-    assign load_column[c] = m_axis_emb_tready ? full_copy[c] && (!valid_copy[c] || core_rst_n)
-                                              : full_copy[c] && !valid_copy[c];
   end
 
+  // Entries, written per slice
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign fill_select[i] = result_in && (fill_pointer == POINTER_BITS'(i));
-    assign tag_select[i] = tag_valid && (tag_pointer == POINTER_BITS'(i));
-    assign free_select[i] = send && beat && (head_pointer == POINTER_BITS'(i));
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic fill;
+      logic gclk;
+      logic [SLICE_WIDTH-1:0] data;
 
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (fill_select[i]),
-      .force_open (cfg_virus),
-      .scan_en    (scan_en),
-      .gclk       (entry_clk[i])
-    );
+      assign fill = result_valid[s] && (fill_pointer[s % COLUMNS] == POINTER_BITS'(i));
 
-    logic [2*BEAT_WIDTH-1:0] data;
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (fill),
+        .force_open (cfg_virus),
+        .scan_en    (scan_en),
+        .gclk       (gclk)
+      );
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (fill_select[i]) begin
-        data <= result_data;
+      always_ff @(posedge gclk) begin
+        if (fill) begin
+          data <= result_data[SLICE_WIDTH*s +: SLICE_WIDTH];
+        end
       end
+
+      assign entry_data[i][s] = data;
     end
 
-    assign entry_data[i] = data;
+    assign tag_select[i] = tag_valid && (tag_pointer == POINTER_BITS'(i));
 
     always_ff @(posedge clk) begin
       if (tag_select[i]) begin
@@ -135,86 +138,75 @@ module result_packer (
     end
   end
 
-  // Entry flags and pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_full <= '0;
       entry_tagged <= '0;
       tag_pointer <= '0;
-      fill_pointer <= '0;
-      head_pointer <= '0;
-      beat <= 1'b0;
     end else begin
-      entry_full <= entry_full_next;
-      entry_tagged <= (entry_tagged & ~free_select) | tag_select;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (tag_select[i]) begin
+          entry_tagged[i] <= 1'b1;
+        end else if (move[PORT] && beat[PORT] && head_pointer[PORT] == POINTER_BITS'(i)) begin
+          entry_tagged[i] <= 1'b0;
+        end
+      end
       if (tag_valid) begin
         tag_pointer <= next_pointer(tag_pointer);
       end
-      if (result_in) begin
-        fill_pointer <= next_pointer(fill_pointer);
-      end
-      if (send) begin
-        beat <= !beat;
-        if (beat) begin
-          head_pointer <= next_pointer(head_pointer);
-        end
-      end
     end
   end
 
-  // Output register
+  // Port flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_last <= 1'b0;
       out_user <= '0;
+      out_last <= 1'b0;
       node_sent <= 1'b0;
     end else begin
-      node_sent <= taken && out_last;
-      out_valid <= out_valid_next;
-      if (send) begin
-        out_last <= beat;
-        out_user <= entry_node[head_pointer];
+      node_sent <= taken[PORT] && out_last;
+      if (move[PORT]) begin
+        out_user <= entry_node[head_pointer[PORT]];
+        out_last <= beat[PORT];
       end
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_out_column
+  // Output data register, one part per column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_out_column
+    logic gclk;
+    logic [SLICE_WIDTH-1:0] data;
+
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (load_column[c]),
+      .enable     (move[c]),
       .force_open (cfg_virus),
       .scan_en    (scan_en),
-      .gclk       (out_clk[c])
+      .gclk       (gclk)
     );
 
-    logic [127:0] data;
-
-    always_ff @(posedge out_clk[c]) begin
-      if (load_column[c]) begin
-        data <= entry_data[pointer_copy[c]][BEAT_WIDTH*beat_copy[c] + 128*c +: 128];
+    always_ff @(posedge gclk) begin
+      if (move[c]) begin
+        data <= beat[c] ? entry_data[head_pointer[c]][c + COLUMNS] : entry_data[head_pointer[c]][c];
       end
     end
 
-    assign out_data[128*c +: 128] = data;
+    assign m_axis_emb_tdata[SLICE_WIDTH*c +: SLICE_WIDTH] = data;
   end
 
-  column_copies_agree: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    full_copy == {4{head_full}} && valid_copy == {4{out_valid}} && beat_copy == {4{beat}}
-    && pointer_copy[0] == head_pointer && pointer_copy[1] == head_pointer
-    && pointer_copy[2] == head_pointer && pointer_copy[3] == head_pointer
-  );
-
-  column_load_is_send: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    load_column == {4{send}}
-  );
+  // Checks
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_copy_check
+    copies_agree: assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      entry_full[k] == entry_full[PORT] && fill_pointer[k] == fill_pointer[PORT]
+      && head_pointer[k] == head_pointer[PORT] && beat[k] == beat[PORT]
+      && out_valid[k] == out_valid[PORT]
+    );
+  end
 
   // Credits in node_sched keep every entry free until it is written
   result_into_free_entry: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    result_in |-> !entry_full[fill_pointer]
+    result_in[PORT] |-> !entry_full[PORT][fill_pointer[PORT]]
   );
 
   tag_into_free_entry: assert property (
@@ -224,12 +216,25 @@ module result_packer (
 
   result_has_tag: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    result_in |-> (entry_tagged[fill_pointer] || (tag_valid && tag_pointer == fill_pointer))
+    result_in[PORT] |-> (entry_tagged[fill_pointer[PORT]] || (tag_valid && tag_pointer == fill_pointer[PORT]))
   );
 
   slices_in_step: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     result_valid == '0 || result_valid == '1
+  );
+
+  beat_held_until_taken: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    m_axis_emb_tvalid && !m_axis_emb_tready |=> !core_rst_n
+    || (m_axis_emb_tvalid && $stable(m_axis_emb_tdata) && $stable(m_axis_emb_tuser) && $stable(m_axis_emb_tlast))
+  );
+
+  // tvalid is gated by core_rst_n, whose rise is timed as a false path. That
+  // holds because out_valid is still cleared by this unit's reset copy then.
+  valid_low_at_core_release: assert property (
+    @(posedge clk)
+    $rose(core_rst_n) |-> !out_valid[PORT]
   );
 
 endmodule

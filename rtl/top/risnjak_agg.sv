@@ -47,6 +47,7 @@ module risnjak_agg (
 );
 
   localparam int SLICES = agg_pkg::SLICES;
+  localparam int COLUMNS = 4;
 
   // Resets
   logic core_rst_n;
@@ -54,7 +55,6 @@ module risnjak_agg (
   logic core_rst_seen_n;
   logic lite_rst_seen_n;
   logic ctrl_rst_n;
-  logic spine_rst_n;
   logic bist_rst_n;
   logic load_rst_n;
   logic ingest_rst_n;
@@ -63,7 +63,7 @@ module risnjak_agg (
   logic bcast_rst_n;
   logic gather_rst_n;
   logic packer_rst_n;
-  logic slice_rst_n;
+  logic [COLUMNS-1:0] slice_rst_n;
 
   // Register access
   logic        req_toggle;
@@ -90,19 +90,20 @@ module risnjak_agg (
   logic        cfg_bist_inject_en;
   logic [5:0]  cfg_bist_inject_macro;
 
-  logic              spine_virus;
-  logic [7:0]        spine_agg_scale1;
-  logic [4:0]        spine_agg_shift1;
-  logic [7:0]        spine_agg_scale2;
-  logic [4:0]        spine_agg_shift2;
-  logic [7:0]        spine_dense_scale1;
-  logic [4:0]        spine_dense_shift1;
-  logic              spine_dense_relu1;
-  logic [7:0]        spine_dense_scale2;
-  logic [4:0]        spine_dense_shift2;
-  logic              spine_dense_relu2;
-  logic [SLICES-1:0] spine_inject_en;
-  logic [2:0]        spine_inject_macro;
+  // One copy per column, each driving slices k and k+4
+  logic       spine_virus [COLUMNS];
+  logic [7:0] spine_agg_scale1 [COLUMNS];
+  logic [4:0] spine_agg_shift1 [COLUMNS];
+  logic [7:0] spine_agg_scale2 [COLUMNS];
+  logic [4:0] spine_agg_shift2 [COLUMNS];
+  logic [7:0] spine_dense_scale1 [COLUMNS];
+  logic [4:0] spine_dense_shift1 [COLUMNS];
+  logic       spine_dense_relu1 [COLUMNS];
+  logic [7:0] spine_dense_scale2 [COLUMNS];
+  logic [4:0] spine_dense_shift2 [COLUMNS];
+  logic       spine_dense_relu2 [COLUMNS];
+  logic [1:0] spine_inject_en [COLUMNS];
+  logic [2:0] spine_inject_macro [COLUMNS];
 
   // Macro 6s + m is macro m of slice s
   logic [2:0] inject_slice;
@@ -252,7 +253,6 @@ module risnjak_agg (
   // synchronizer; their ready and valid registers are still held by the copy.
   always_ff @(posedge clk) begin
     ctrl_rst_n <= core_rst_n;
-    spine_rst_n <= core_rst_n;
     bist_rst_n <= core_rst_n;
     load_rst_n <= core_rst_n;
     ingest_rst_n <= core_rst_n;
@@ -261,7 +261,12 @@ module risnjak_agg (
     bcast_rst_n <= core_rst_n;
     gather_rst_n <= core_rst_n;
     packer_rst_n <= core_rst_n;
-    slice_rst_n <= core_rst_n;
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_slice_rst
+    always_ff @(posedge clk) begin
+      slice_rst_n[c] <= core_rst_n;
+    end
   end
 
   // Control port and registers
@@ -344,38 +349,25 @@ module risnjak_agg (
     .result_sent           (node_sent)
   );
 
-  // Configuration spine register
-  always_ff @(posedge clk) begin
-    if (!spine_rst_n) begin
-      spine_virus <= 1'b0;
-      spine_agg_scale1 <= '0;
-      spine_agg_shift1 <= '0;
-      spine_agg_scale2 <= '0;
-      spine_agg_shift2 <= '0;
-      spine_dense_scale1 <= '0;
-      spine_dense_shift1 <= '0;
-      spine_dense_relu1 <= 1'b0;
-      spine_dense_scale2 <= '0;
-      spine_dense_shift2 <= '0;
-      spine_dense_relu2 <= 1'b0;
-      spine_inject_en <= '0;
-      spine_inject_macro <= '0;
-    end else begin
-      spine_virus <= cfg_virus;
-      spine_agg_scale1 <= cfg_agg_scale1;
-      spine_agg_shift1 <= cfg_agg_shift1;
-      spine_agg_scale2 <= cfg_agg_scale2;
-      spine_agg_shift2 <= cfg_agg_shift2;
-      spine_dense_scale1 <= cfg_dense_scale1;
-      spine_dense_shift1 <= cfg_dense_shift1;
-      spine_dense_relu1 <= cfg_dense_relu1;
-      spine_dense_scale2 <= cfg_dense_scale2;
-      spine_dense_shift2 <= cfg_dense_shift2;
-      spine_dense_relu2 <= cfg_dense_relu2;
-      for (int s = 0; s < SLICES; s++) begin
-        spine_inject_en[s] <= cfg_bist_inject_en && (inject_slice == 3'(s)) && inject_in_range;
-      end
-      spine_inject_macro <= inject_local;
+  // Configuration spine registers, one copy per column. They take the
+  // configuration again on every edge, so they need no reset of their own and
+  // the reset copies do not have to reach across the spine.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_spine
+    always_ff @(posedge clk) begin
+      spine_virus[c] <= cfg_virus;
+      spine_agg_scale1[c] <= cfg_agg_scale1;
+      spine_agg_shift1[c] <= cfg_agg_shift1;
+      spine_agg_scale2[c] <= cfg_agg_scale2;
+      spine_agg_shift2[c] <= cfg_agg_shift2;
+      spine_dense_scale1[c] <= cfg_dense_scale1;
+      spine_dense_shift1[c] <= cfg_dense_shift1;
+      spine_dense_relu1[c] <= cfg_dense_relu1;
+      spine_dense_scale2[c] <= cfg_dense_scale2;
+      spine_dense_shift2[c] <= cfg_dense_shift2;
+      spine_dense_relu2[c] <= cfg_dense_relu2;
+      spine_inject_en[c][0] <= cfg_bist_inject_en && inject_in_range && (inject_slice == 3'(c));
+      spine_inject_en[c][1] <= cfg_bist_inject_en && inject_in_range && (inject_slice == 3'(c + COLUMNS));
+      spine_inject_macro[c] <= inject_local;
     end
   end
 
@@ -603,7 +595,7 @@ module risnjak_agg (
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     agg_slice u_slice (
       .clk                   (clk),
-      .rst_n                 (slice_rst_n),
+      .rst_n                 (slice_rst_n[s % COLUMNS]),
       .bcast_agg_valid       (bcast_agg_valid[s]),
       .bcast_agg_first       (bcast_agg_first[s]),
       .bcast_agg_last        (bcast_agg_last[s]),
@@ -627,19 +619,19 @@ module risnjak_agg (
       .load_data             (load_data[128*s +: 128]),
       .result_valid          (result_valid[s]),
       .result_data           (result_data[128*s +: 128]),
-      .cfg_virus             (spine_virus),
-      .cfg_agg_scale1        (spine_agg_scale1),
-      .cfg_agg_shift1        (spine_agg_shift1),
-      .cfg_agg_scale2        (spine_agg_scale2),
-      .cfg_agg_shift2        (spine_agg_shift2),
-      .cfg_dense_scale1      (spine_dense_scale1),
-      .cfg_dense_shift1      (spine_dense_shift1),
-      .cfg_dense_relu1       (spine_dense_relu1),
-      .cfg_dense_scale2      (spine_dense_scale2),
-      .cfg_dense_shift2      (spine_dense_shift2),
-      .cfg_dense_relu2       (spine_dense_relu2),
-      .cfg_bist_inject_en    (spine_inject_en[s]),
-      .cfg_bist_inject_macro (spine_inject_macro),
+      .cfg_virus             (spine_virus[s % COLUMNS]),
+      .cfg_agg_scale1        (spine_agg_scale1[s % COLUMNS]),
+      .cfg_agg_shift1        (spine_agg_shift1[s % COLUMNS]),
+      .cfg_agg_scale2        (spine_agg_scale2[s % COLUMNS]),
+      .cfg_agg_shift2        (spine_agg_shift2[s % COLUMNS]),
+      .cfg_dense_scale1      (spine_dense_scale1[s % COLUMNS]),
+      .cfg_dense_shift1      (spine_dense_shift1[s % COLUMNS]),
+      .cfg_dense_relu1       (spine_dense_relu1[s % COLUMNS]),
+      .cfg_dense_scale2      (spine_dense_scale2[s % COLUMNS]),
+      .cfg_dense_shift2      (spine_dense_shift2[s % COLUMNS]),
+      .cfg_dense_relu2       (spine_dense_relu2[s % COLUMNS]),
+      .cfg_bist_inject_en    (spine_inject_en[s % COLUMNS][s / COLUMNS]),
+      .cfg_bist_inject_macro (spine_inject_macro[s % COLUMNS]),
       .mbist_start           (mbist_start[s]),
       .mbist_done            (mbist_done[s]),
       .mbist_fail            (mbist_fail[6*s +: 6]),
