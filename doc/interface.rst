@@ -123,6 +123,11 @@ macros keep their contents, but a tile must be loaded again before it runs
   again once a header could be accepted (Tile protocol, step 2), and drops them
   up to the next beat with ``tuser[0] = 1`` (a tile header).
 
+After each reset the first transfer is taken on a fixed edge. An AXI4-Lite
+access that waits when the pin rises is taken on the fourth ``s_axil_aclk``
+edge after a lite reset and on the fifth after a core reset, and a load beat
+that waits is taken on the fifth ``clk`` edge after a core reset.
+
 A lite reset alone (``s_axil_aresetn``) drops the access in flight, which gets
 no response. A write in flight may or may not have taken effect. The lite reset
 clears the port's own state and the request and response flip-flops of the
@@ -143,7 +148,9 @@ A tile runs in three steps:
    ``load_done`` is set, no tile is running and no BIST is running. Accepting a
    header clears ``load_done``, starts the tile and closes the load stream. A
    load packet that has begun is finished first: the header waits until the load
-   stream is between packets.
+   stream is between packets. When a new load packet and a header are
+   offered together after ``load_done`` is set, which one is taken first is
+   free.
 3. **Run.** The engine parses the descriptors, computes and sends results. The
    tile ends when the beat with ``tlast`` has been parsed, the last result beat
    has been taken, every layer-1 result has been written and every consumer
@@ -451,8 +458,9 @@ Memory BIST
 
 Writing ``CMD[0]`` while idle starts a march test (March C-, with a solid and a
 checkerboard background) of all 48 macros at once. ``bist_running`` is set while
-it runs, and the load and descriptor streams stay closed. The test takes about
-5,200 cycles. When it ends, ``bist_done`` is set and ``BIST_FAIL_*`` hold one bit
+it runs, and the load and descriptor streams stay closed. The test takes
+5,124 cycles in every slice, and ``bist_done`` is set between 5,110 and 5,250
+cycles after the write of ``CMD``. When it ends, ``bist_done`` is set and ``BIST_FAIL_*`` hold one bit
 per macro. Afterwards every macro's contents are undefined, so a tile must be
 loaded again, and BIST clears ``load_done``.
 

@@ -45,7 +45,7 @@ Test cases
 those runs. The files are ``$readmemh`` text with a comment line on top.
 Feature rows and weights come from one random image shared by all runs
 (``tests/cases/image.hex``, 128 rows and all 128 weight words), and a load line
-can point at a run of image beats, which keeps the files at about 470 KB in all.
+can point at a run of image beats, which keeps the files at about 500 KB in all.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +116,40 @@ These checks run in every test:
    * - ``irq`` against the status bits and ``CTRL`` at every check point
      - Interrupt
    * - readies and valids low from the falling edge of a reset pin until the
-       second rising edge after it rises
+       second rising edge after it rises, and already 10 ps after the fall
      - Resets
+   * - the first transfer after a reset pin rises, on exactly the edge in the
+       table below
+     - Resets
+
+The reset runs offer an AXI4-Lite read from the first ``s_axil_aclk`` cycle
+after the pin rises, and the core reset run also keeps a load beat waiting
+across the rise. The first transfer must come on exactly the edge below,
+counted from the pin's rise in the port's own clock, so that a synchronizer that
+releases one edge early or late fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Edge
+     - How it adds up
+   * - ``s_axil_aresetn``
+     - AXI4-Lite read
+     - 4 of ``s_axil_aclk``
+     - release on edge 2, ``arready`` registered on edge 3
+   * - ``rst_n``
+     - AXI4-Lite read
+     - 5 of ``s_axil_aclk``
+     - release on ``clk`` edge 2, two ``s_axil_aclk`` stages into
+       ``axil_front`` (edges 2 and 3), ``arready`` on edge 4. This is the
+       latest edge that the specification allows.
+   * - ``rst_n``
+     - ``s_axis_load``
+     - 5 of ``clk``
+     - release on edge 2, the unit's own reset register on edge 3, ``tready``
+       registered on edge 4
 
 A run ends with ``BENCH PASS`` only if no check failed. Otherwise it prints each
 failure, then ``BENCH FAIL``, and stops with ``$error``. It stops at the tenth
@@ -126,7 +158,7 @@ failure, when a wait runs past its limit, and at a watchdog of 500,000 cycles.
 Runs
 ----
 
-All twelve runs take about 5 s of Verilator run time together at full size.
+All twelve runs take about 10 s of Verilator run time together at full size.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +180,16 @@ All twelve runs take about 5 s of Verilator run time together at full size.
      - every result bit-exact, ``CTRL`` read back
      - E2; Power virus
    * - ``degrees``
-     - register checks (reset values, masks, strobes, read-only and unmapped
-       addresses, address bits 1:0, a read and a write offered together); nodes
-       of degree 0 and 1 in both layers; a layer-1 item of degree 4,096 reading
-       a row of -128 and 127; a lone node; a degree of 4,097, then a good tile
+     - register checks (reset values, masks, strobes with each byte left out,
+       read-only and unmapped addresses, address bits 1:0, a read and a write
+       offered together); nodes of degree 0 and 1 in both layers, and a tile
+       that ends on a degree-0 layer-1 item without consumers; a layer-1 item
+       of degree 4,096 reading a row of -128 and 127; a lone node; a degree of
+       4,097, then a good tile; 44 small tiles that step the shift of the
+       aggregation requantizers from 1 to 20 and of the dense ones from 1 to
+       24, each scale picked so that the rounding term changes some results;
+       short items behind one of degree 300, so that layer-2 nodes enter every
+       slot of the vector queue
      - results, ``ERROR`` = degree with its item, ``TILES``, ``RESULTS``, ``irq``
      - E1; Registers, Arithmetic
    * - ``spacing``
@@ -160,38 +198,52 @@ All twelve runs take about 5 s of Verilator run time together at full size.
      - full rate over the blocks; correct results at the closer spacings
      - O3; Descriptor stream format (ordering rules)
    * - ``stall``
-     - 48 items, ``m_axis_emb`` held off for 5,000 cycles after the fourth
-       result
+     - 48 items, each layer-2 item right after its newest input, and
+       ``m_axis_emb`` held off for 5,000 cycles after the fourth result, so
+       that a layer-1 item is in flight and a layer-2 item waits on its count
+       during the stall
      - no error, ``tile_running`` during the stall, every result
      - E5
    * - ``tracker``
-     - a node with 128 consumers and its layer-2 item right after it;
-       ``not_done``, ``stuck`` and ``underflow``, each followed by a good tile;
-       eight ``format`` cases in a row, then a good tile; ``header_in_tile``;
-       four load errors
+     - a node with 128 consumers and its layer-2 item right after it, and the
+       same with one consumer; a release meeting the next consumer's
+       decrement; ``not_done`` (a row never written, and an early release
+       that reads a row before its write), ``stuck`` and ``underflow``, each
+       followed by a good tile; eight ``format`` cases; descriptor faults in
+       every parser state (count, item, neighbor and consumer beats), after
+       short items and behind an item of degree 320 that fills the work
+       queue; two back-to-back items that claim the same row; a header with
+       ``n_tile`` 129, and one with ``n_tile`` 0, each with the next header
+       right behind it; ``header_in_tile``; four load errors
      - ``ERROR`` code and item, which results are sent, ``ERROR`` reading 0
        after the clear, ``load_error``, rows written before a load error kept
      - O6, R6; Errors, Load stream format
    * - ``bist``
      - ``CMD`` during a partly written load packet and during a tile; BIST
-       without a fault, with a fault in a macro of ``BIST_FAIL_HI`` and of
-       ``BIST_FAIL_LO``; load and descriptor beats offered all the while
+       without a fault, and with a fault in one macro of every slice: macro 45
+       (slice 7, macro 3) and macro 4 (slice 0, macro 4), which between them
+       set every bit of the slice and macro numbers both ways, and macros 0 to
+       3 of slices 1 to 6; load and descriptor beats offered all the while
      - nothing accepted while ``bist_running``, ``BIST_FAIL_*``, ``load_done``
        cleared, run length, ``irq``, a good tile after a full reload
      - R4; Memory BIST
    * - ``core_reset``
      - ``rst_n`` alone, with a read in flight, result beats offered and
        descriptor and load beats waiting; a read and a write offered from the
-       first ``s_axil_aclk`` cycle after the pin rises
+       first ``s_axil_aclk`` cycle after the pin rises; a second reset while
+       a read response is held on the bus
      - outputs low from the falling edge, ``SLVERR`` with data 0 within eight
-       cycles, the read taken within four cycles of the rise, registers and
-       counters cleared, a good tile that relies on the macros' contents
+       cycles, the first read and load beat on their exact edges, registers
+       and counters cleared, a good tile that relies on the macros' contents,
+       the held response kept with ``OKAY`` until taken
      - E3, E4; Resets
    * - ``lite_reset``
      - ``s_axil_aresetn`` alone with a write in flight while a tile runs; a read
-       and a write offered right after
-     - no response to the write, readies and valids low, configuration kept,
-       the tile's results
+       and a write offered right after; a reset with no access in flight while
+       ``tile_done`` is set; a reset while a read response is held on the bus
+     - no response to the access in flight, readies and valids low, the first
+       read on its exact edge, configuration and status kept, the tile's
+       results
      - E3, E4, R5; Resets
    * - ``wb_full``
      - layer-1 results for one embedding macro arriving during a layer-2 item
@@ -244,7 +296,7 @@ the second and the last block.
        states no such latency)
    * - ``bist_cycles``
      - from the ``CMD`` write's response to the first read of ``bist_done``,
-       checked within 3,900 to 6,500
+       checked within 5,110 to 5,250
 
 Readings of the specification
 -----------------------------
@@ -264,6 +316,17 @@ readings.
   runs.
 - Unlisted bits of descriptor beats are sent as 0, and entries past the degree,
   the consumer count or ``n_tile`` are sent as random values.
+- A layer-2 item with a zero count that comes right after the layer-1 item of
+  the row it reads first is issued at once and reads that row before it is
+  written, because the write needs a whole dense period. It raises
+  ``not_done``, and the decrements of that layer-1 item are never applied.
+- A tile header up to four beats behind a descriptor fault may be taken before
+  the fault is found, and so before its own load. The bench does not hold
+  such a header to the rule that it follows its load.
+- The first transfer after each reset comes on the edges in the table of the
+  section Testbench.
+- A tile whose last count beat carries ``tlast`` (a tile with no items) is
+  never sent, since the specification does not say whether it is legal.
 
 What the bench does not check
 -----------------------------
@@ -271,8 +334,75 @@ What the bench does not check
 - ``scan_out``, which follows the chains after stitching.
 - The fixed latencies inside the engine (6 cycles address, 5 cycles gather),
   which assertions in the RTL check.
-- A status bit set in the same cycle as its clear, and which error is reported
-  when ``not_done`` and ``underflow`` could be found in the same tile. No run
-  makes these happen.
-- BIST run length beyond the window above, since the specification gives it as
-  about 5,200 cycles.
+- A status bit set in the same cycle as its clear. No run makes this happen.
+- Clock gates that are forced open, and an accumulator enable that loads
+  between dense updates. Each gated register keeps its enable in its own
+  next-state logic, and the first product of a node overwrites the
+  accumulators, so neither changes any port.
+- The exact BIST run length. The slices take 5,124 edges (Slice ports and
+  timing, section Timing), and the window of ``bist_cycles`` adds a few spine
+  stages and up to one poll interval and read. A march element with one access
+  more or less per address moves the figure by at least 256, which the window
+  catches.
+
+Coverage and mutants
+--------------------
+
+The runs reach 99.6% of the top's lines and 98.3% of its branches, and 99.4%
+of both in the slice. The code that no run reaches is listed below with the
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Code
+     - Why no run reaches it
+   * - ``ctrl_regs``, carry into the upper halves of ``TILES`` and ``RESULTS``
+     - needs 65,536 tiles or results
+   * - ``desc_ingest``, the no-room arms in ``SEEK``, ``WAIT`` and ``COUNTS``,
+       and ``CLAIM_START`` without a start
+     - the work queue is empty whenever a tile starts or parses its counts
+   * - ``desc_ingest``, ``CLAIM_GRANT`` without a beat taken
+     - a header that is offered stays offered until taken
+   * - ``desc_ingest``, ``CLAIM_CLOSE`` when the start condition drops, and
+       ``mbist_ctrl`` waiting for the load to drain
+     - a load packet or a BIST start in the same cycle as a header claim, or a
+       BIST start within a few cycles of a load's last beat; the order is not
+       given by the specification, so the model cannot predict the outcome
+   * - ``desc_ingest``, ``tlast`` on the last count beat
+     - a tile with no items, which the specification neither allows nor forbids
+   * - ``node_sched``, the stuck counter holding at its limit
+     - the stuck error ends the run state in the cycle after it fires
+   * - ``sync_2ff``, its reset (slice configuration only)
+     - every instance ties ``rst_n`` high
+
+Some mutants change no port under any legal input, so the bench cannot catch
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port shows it
+   * - a clock gate's ``force_open`` stuck at 1
+     - every gated register keeps its enable in its own next-state logic
+   * - ``mac_array`` ``valid3`` or ``valid4`` stuck at 1
+     - the extra accumulator loads are overwritten by the first product of the
+       next node, and ``acc_valid`` also needs the last step, which only a
+       dense update reaches
+   * - ``agg_requant`` ``mask[27]`` stuck at 0
+     - a 20-bit sum times an 8-bit scale plus the rounding term stays within
+       28 signed bits, so bit 27 always equals the sign
+   * - ``u_lite_rst_seen`` first stage stuck at 1
+     - the register file then misses the lite reset, and its toggles can make
+       one extra access after it. The port's reset clears ``req_write``, so
+       that access is a read, which changes nothing, and it ends while the
+       pin is still low
+   * - ``desc_ingest`` ``cons_count`` loaded outside ``CHECK`` only
+     - for a degree-0 item without consumers, the cycle before ``CHECK``
+       loads the same count and end flag
+   * - the BIST address of a weight macro with one bit inverted
+     - the march still visits every address, and BIST leaves the contents
+       undefined

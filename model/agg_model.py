@@ -314,6 +314,7 @@ class AggModel:
         self._load_state = "header"
         self._load_packet = None
         self._desc_state = "resync"
+        self._early_tags = set()
         self._bist_armed = None
 
     def core_reset(self):
@@ -550,8 +551,10 @@ class AggModel:
     # Descriptor stream
 
     def desc(self, beats, tag=0):
-        for data, user, last in beats:
-            self._desc_queue.append((data, user & 1, last & 1, tag))
+        """beats: (data, user, last), or with a tag of their own as a fourth entry."""
+        for beat in beats:
+            data, user, last = beat[:3]
+            self._desc_queue.append((data, user & 1, last & 1, beat[3] if len(beat) > 3 else tag))
         self._pump()
 
     def desc_pending(self):
@@ -563,6 +566,10 @@ class AggModel:
             data, user, last, tag = queue[0]
             if self._desc_state in ("resync", "drop"):
                 if user:
+                    # A header within four beats of the fault may have been taken before the fault
+                    # was found, and then before its own load.
+                    if self._desc_state == "drop" and tag in self._early_tags:
+                        self.intruders.append(tag)
                     self._desc_state = "idle"
                     continue
                 queue.pop(0)
@@ -613,6 +620,7 @@ class AggModel:
     def _desc_fail(self, code, index):
         tile = self.tile
         tile.desc_error = (code, index)
+        self._early_tags = {entry[3] for entry in self._desc_queue[:4]}
         if self._phase in ("nbr", "cons"):
             tile.items.pop()
         self._desc_state = "drop"
@@ -717,7 +725,9 @@ class AggModel:
         dense_q1, dense_q2 = self.dense_q
         stop = len(tile.items)
         checked = set()
-        for item in tile.items:
+        early = set()
+        frozen = False
+        for position, item in enumerate(tile.items):
             if item.layer not in checked:
                 self._weights_defined(item.layer - 1)
                 checked.add(item.layer)
@@ -725,6 +735,16 @@ class AggModel:
                 rows = [self._defined(self.features[r], "feature row") for r in item.neighbors]
                 self.embedding[item.target] = node_update(rows, self.weights[0], agg_q1, dense_q1)
                 first_layer[item.target] = item
+                # A layer-2 item with a zero count right behind this item issues at once, and its first
+                # read of this row comes before the write, which needs a whole dense period. Its
+                # not_done error then comes before this item's decrements, and stops them.
+                follower = tile.items[position + 1] if position + 1 < len(tile.items) else None
+                if (follower is not None and follower.layer == 2 and counts[follower.target] == 0
+                        and follower.neighbors[:1] == [item.target]):
+                    early.add(follower.index)
+                    frozen = True
+                if frozen:
+                    continue
                 for t in item.consumers:
                     if counts[t] == 0:
                         runtime.append((ERR_UNDERFLOW, item.index))
@@ -736,12 +756,12 @@ class AggModel:
                 runtime.append((ERR_STUCK, item.index))
                 stop = item.index
                 break
-            not_done = False
+            not_done = item.index in early
             for r in item.neighbors:
                 source = first_layer.get(r)
                 if source is None:
                     not_done = True
-                elif item.target not in source.consumers:
+                elif item.target not in source.consumers and not not_done:
                     raise Unspecified("layer-2 read of a row that does not list the node as consumer")
             if not_done:
                 runtime.append((ERR_NOT_DONE, item.index))

@@ -367,6 +367,42 @@ class Errors(unittest.TestCase):
         error, _ = self.finish(beats)
         self.assertEqual(error, m.ERR_DEGREE)
 
+    def test_early_release(self):
+        # Node 1 is counted one short, so its item reads row 6 before the write
+        beats = tile_beats(2, [1, 0], [
+            ("l1", 5, [0], [0]),
+            ("l2", 0, [5]),
+            ("l1", 6, [1], [1]),
+            ("l2", 1, [6, 5]),
+        ])
+        error, _ = self.finish(beats)
+        self.assertEqual(error, m.ERR_NOT_DONE | (3 << 16))
+        first, faulty = self.engine.results
+        self.assertEqual(first.features, constant(1))
+        self.assertFalse(faulty.optional)
+        self.assertIsNone(faulty.features)
+
+    def test_release_on_time(self):
+        beats = tile_beats(2, [1, 1], [("l1", 5, [0], [0]), ("l2", 0, [5]), ("l1", 6, [1], [1]), ("l2", 1, [6])])
+        error, _ = self.finish(beats)
+        self.assertEqual(error, 0)
+        self.assertEqual(self.engine.results[1].features, constant(2))
+
+    def test_header_right_after_fault(self):
+        first = tile_beats(1, [1], [("l1", 5, [0], [0]), ("l2", 0, [5])])
+        wrong = first[:-1] + [(m.desc_consumers([0]), 0, 0)]
+        later = [(m.desc_header(1), 1, 0), (m.desc_counts([0]), 0, 0), (m.desc_l2(0, 0), 0, 1)]
+        self.engine.desc([beat + (k,) for k, beat in enumerate(wrong + later)])
+        self.engine.settle()
+        self.assertEqual(self.engine.read(m.ERROR), m.ERR_FORMAT | (1 << 16))
+        self.assertEqual(self.engine.intruders, [len(wrong)])
+        gap = unit_engine({0: constant(1)})
+        gap.desc([beat + (k,) for k, beat in enumerate(wrong + first[3:] + later)])
+        gap.settle()
+        self.assertEqual(gap.read(m.ERROR), m.ERR_FORMAT | (1 << 16))
+        self.assertEqual(gap.intruders, [])
+        self.assertEqual(gap.desc_pending(), 3)
+
     def test_ambiguous_read(self):
         beats = tile_beats(2, [1, 1], [("l1", 5, [0], [0]), ("l1", 6, [0], [1]), ("l2", 0, [5, 6])])
         with self.assertRaises(m.Unspecified):

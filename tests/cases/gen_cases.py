@@ -48,6 +48,12 @@ READ_PARAM = 1 << 18
 READ_PARAM_PRINT = 1 << 19
 WRITE_BIST_START = 1 << 14
 
+# Reset flags in field a
+RESET_WRITE = 1 << 8
+RESET_HOLD_RESPONSE = 1 << 9
+RESET_IDLE = 1 << 10
+RESET_LOAD_WAITS = 1 << 11
+
 P = 2048 // m.LANES
 
 FIGURES = {"sustained": 1, "spread": 2, "spacing": 3, "spacing_close": 4, "virus": 5, "lone_node": 6}
@@ -327,8 +333,7 @@ class Case:
     def release_desc(self, group):
         self.op(OP_DESC_GO, a=group)
         base, lines = self.group_beats[("desc", group)]
-        for k, line in enumerate(lines):
-            self.model.desc([(line["data"], line["user"], line["last"])], tag=base + k)
+        self.model.desc([(line["data"], line["user"], line["last"], base + k) for k, line in enumerate(lines)])
         self._feed()
 
     def wait_desc(self, group, timeout=TIMEOUT):
@@ -684,6 +689,8 @@ def run_degrees(case):
     tile.l2(4, [3])
     tile.l1(143, [])
     tile.l2(5, [143, 142])
+    tile.l1(144, [])
+    tile.l1(145, [])
     rows = read_rows(tile)
     case.run_tile(case.full_load(rows), tile)
 
@@ -718,6 +725,100 @@ def run_degrees(case):
     good.l2(1, [152, 152])
     case.run_tile(case.empty_load(), good)
 
+    shift_sweep(case)
+    queue_fill(case)
+
+
+def rounding_scale(values, shift):
+    """The scale at which rounding changes the most unsaturated results, or None."""
+    best, best_changed = None, 0
+    half = 1 << (shift - 1)
+    for scale in range(1, 256):
+        changed = 0
+        for value in values:
+            plain = (value * scale) >> shift
+            rounded = (value * scale + half) >> shift
+            if plain != rounded and -128 <= plain and rounded <= 127:
+                changed += 1
+        if changed > best_changed:
+            best, best_changed = scale, changed
+    return best
+
+
+def shift_sweep(case):
+    """Small tiles that step the shift of the aggregation and of the dense requantizers.
+
+    Each scale is picked so that the rounding term changes some results where the values allow,
+    and the stages that are not stepped scale their values to the full INT8 range.
+    """
+    rng = case.rng
+    model = case.model
+
+    def fit(values, share=1.0):
+        return gain_q(share * 127 / max(max(map(abs, values)), 1))
+
+    def apply(values, q):
+        return [m.requantize(v, q & 0xFF, (q >> 8) & 0x1F) for v in values]
+
+    def stepped(values, shift):
+        scale = rounding_scale(values, shift)
+        return None if scale is None else scale | (shift << 8)
+
+    def dense_stage(sums, weights, shift):
+        # A smaller gain before the dense update keeps its sums in reach of a small shift
+        for share in (1, 1 / 4, 1 / 16, 1 / 64):
+            agg = fit(sums, share)
+            acc = m.dense_sums(weights, apply(sums, agg))
+            dense = stepped(acc, shift)
+            if dense is not None:
+                return agg, dense, acc
+        agg = fit(sums)
+        acc = m.dense_sums(weights, apply(sums, agg))
+        return agg, fit(acc), acc
+
+    def run(agg1, dense1, agg2, dense2, rows):
+        case.configure(agg1, dense1, agg2, dense2)
+        tile = TileSpec(1)
+        tile.l1(160, rows)
+        tile.l2(0, [160] * 3)
+        case.run_tile(case.empty_load(), tile)
+
+    for shift in range(1, 21):
+        rows = [rng.randrange(64) for _ in range(6)]
+        sums = m.aggregate([model.features[r] for r in rows])
+        agg1 = stepped(sums, shift) or fit(sums)
+        acc = m.dense_sums(model.weights[0], apply(sums, agg1))
+        dense1 = fit(acc)
+        sums = [3 * y for y in apply(acc, dense1)]
+        agg2 = stepped(sums, shift) or fit(sums)
+        acc = m.dense_sums(model.weights[1], apply(sums, agg2))
+        run(agg1, dense1, agg2, fit(acc), rows)
+
+    for shift in range(1, 25):
+        rows = [rng.randrange(64) for _ in range(6)]
+        sums = m.aggregate([model.features[r] for r in rows])
+        agg1, dense1, acc = dense_stage(sums, model.weights[0], shift)
+        sums = [3 * y for y in apply(acc, dense1)]
+        agg2, dense2, _ = dense_stage(sums, model.weights[1], shift)
+        run(agg1, dense1, agg2, dense2, rows)
+
+
+def queue_fill(case):
+    """Short items behind a long one fill the vector queue, so layer-2 nodes enter every slot."""
+    rng = case.rng
+    case.default_config(degree=4, relu1=0)
+    tile = TileSpec(8)
+    inputs = [tile.l1(170 + k, [rng.randrange(64) for _ in range(4)]) for k in range(4)]
+    tile.l1(180, [rng.randrange(64) for _ in range(300)])
+    fillers = iter(range(181, 200))
+    for kind in "22221211221":
+        if kind == "2":
+            node = len(tile.l2_indices())
+            tile.l2(node, [tile.items[k]["target"] for k in rng.sample(inputs, 2)] * 2)
+        else:
+            tile.l1(next(fillers), [rng.randrange(64) for _ in range(4)])
+    case.run_tile(case.empty_load(), tile)
+
 
 def register_checks(case):
     for addr in list(range(0, 0x3C, 4)) + [0x3C, 0x80, 0xFC]:
@@ -732,9 +833,22 @@ def register_checks(case):
     case.read(m.AGG_Q2)
     case.write(m.BIST_INJECT, 0x7FFFFFFF)
     case.read(m.BIST_INJECT)
+    case.write(m.BIST_INJECT, 0xFFFFFFC0, 0b0111)
+    case.read(m.BIST_INJECT)
     case.write(m.BIST_INJECT, 0x80000000, 0b1000)
     case.read(m.BIST_INJECT)
     case.write(m.BIST_INJECT, 0)
+
+    # Bytes without their strobe keep their value
+    case.write(m.CTRL, 0x0000000A)
+    case.write(m.CTRL, 0xFFFFFFFF, 0b1110)
+    case.read(m.CTRL)
+    for addr in (m.AGG_Q1, m.AGG_Q2, m.DENSE_Q2):
+        case.write(addr, 0x00010A5C)
+        case.write(addr, 0xFFFFFFFF, 0b1000 if addr == m.DENSE_Q2 else 0b1100)
+        case.read(addr)
+        case.write(addr, 0)
+    case.write(m.CTRL, 0)
     for addr in (m.PARAM, m.TILES, m.RESULTS, m.ERROR, m.BIST_FAIL_LO, m.BIST_FAIL_HI, 0x44, 0xF0):
         case.write(addr, 0xFFFFFFFF)
         case.read(addr)
@@ -800,7 +914,10 @@ def run_stall(case):
     case.default_config(relu1=1)
     n_tile, n_l1 = 16, 32
     l1_rows = l1_row_set(rng, n_tile, n_l1)
-    tile = mixed_tile(rng, n_tile, l1_rows, paired_degrees(spread=40), compact=True)
+    # Every layer-2 item comes right after its newest input, so during the stall a layer-1 item
+    # is in flight behind a blocked layer-2 node while the next layer-2 item waits on its count.
+    tile = mixed_tile(rng, n_tile, l1_rows, paired_degrees(spread=40), spacing=0, exact_share=1.0,
+                      compact=True)
     load = case.new_load(case.full_load(read_rows(tile)))
     desc = case.new_desc(tile.beats(rng))
     case.release_load(load)
@@ -848,6 +965,24 @@ def run_tracker(case):
     tile.counts[2] = 2
     case.run_tile(case.empty_load(), tile)
 
+    # Right after its only input, which has exactly one consumer. The tile ends on a consumer
+    # beat of a node that has no layer-2 item.
+    tile = TileSpec(3)
+    tile.l1(315, [rng.randrange(48) for _ in range(6)], consumers=[1])
+    tile.l2(1, [315])
+    tile.l1(316, [rng.randrange(48) for _ in range(3)], consumers=[0])
+    tile.l2(0, [316, 316])
+    tile.l1(317, [rng.randrange(48) for _ in range(2)], consumers=[2])
+    tile.counts = [1, 1, 1]
+    case.run_tile(case.empty_load(), tile)
+
+    # A tile that ends on a degree-0 item
+    tile = TileSpec(2)
+    tile.l1(318, [rng.randrange(48) for _ in range(9)], consumers=[0])
+    tile.l2(0, [318])
+    tile.l2(1, [])
+    case.run_tile(case.empty_load(), tile)
+
     def good():
         spec = TileSpec(4)
         row = rng.randrange(128, 512)
@@ -892,11 +1027,26 @@ def run_tracker(case):
     case.run_tile(case.empty_load(), tile, error=True)
     good()
 
+    # not_done from an early release: node 1 is counted one input short, so its item is released
+    # at once and reads row 326 before that row is written. The error comes while the parser
+    # still holds the long item behind it.
+    tile = TileSpec(3)
+    tile.l1(325, [1, 2, 3], consumers=[0])
+    tile.l2(0, [325])
+    tile.l1(326, [4, 5, 6, 7], consumers=[1, 2])
+    tile.l2(1, [326, 325])
+    tile.l1(327, [rng.randrange(48) for _ in range(320)])
+    tile.counts = [1, 0, 1]
+    case.run_tile(case.empty_load(), tile, error=True)
+    good()
+
     # format errors, each in its own tile
     for variant in ("row_twice", "consumer_range", "node_range", "consumer_count", "zero_nodes",
                     "many_nodes", "wrong_type", "tlast_inside"):
         case.run_tile(case.empty_load(), format_tile(case, variant), error=True)
     good()
+
+    parser_faults(case, good)
 
     # ERROR reads 0 once tile_error is cleared
     case.read(m.ERROR)
@@ -947,6 +1097,142 @@ def run_tracker(case):
     spec.l1(240, [40, 41, 12])
     spec.l2(0, [240])
     case.run_tile(case.feature_packets([41]), spec)
+
+
+def parser_faults(case, good):
+    """Descriptor faults in every parser state, after short items and behind a long one."""
+    rng = case.rng
+
+    def next_tile():
+        spec = TileSpec(2)
+        row = rng.randrange(128, 512)
+        spec.l1(row, [rng.randrange(48) for _ in range(5)])
+        spec.l2(1, [row])
+        return spec.beats(rng)
+
+    def intruded(head):
+        load = case.new_load(case.empty_load())
+        first = case.new_desc(head)
+        second = case.new_desc(next_tile())
+        case.release_load(load)
+        case.release_desc(first)
+        case.release_desc(second)
+        case.tile_end()
+        case.check_tile(error=True)
+        load = case.new_load(case.empty_load())
+        case.release_load(load)
+        case.tile_end()
+        case.check_tile()
+
+    def start(long_item):
+        # A layer-1 item of degree 320 and the layer-2 item that waits for it keep the work queue
+        # full while the parser runs ahead. A beat lost from the queue then changes a result.
+        tile = TileSpec(12)
+        tile.l1(260, [rng.randrange(48) for _ in range(4)])
+        tile.l2(0, [260])
+        if long_item:
+            tile.l1(261, [rng.randrange(48) for _ in range(320)])
+            tile.l2(1, [261, 260, 261])
+        return tile
+
+    def item_beat(beats):
+        return max(k for k, beat in enumerate(beats) if beat[0] >> 124 == m.DESC_L1)
+
+    for long_item in (False, True):
+        # A header among the neighbor beats and among the consumer beats of item 262
+        tile = start(long_item)
+        tile.l1(262, [rng.randrange(48) for _ in range(20)], consumers=[])
+        beats = tile.beats(rng)
+        intruded(beats[:item_beat(beats) + 2])
+        tile = start(long_item)
+        tile.l1(262, [rng.randrange(48) for _ in range(4)], consumers=list(range(2, 12)))
+        beats = tile.beats(rng)
+        intruded(beats[:item_beat(beats) + 3])
+
+        # A beat of the wrong type among the neighbor and among the consumer beats
+        tile = start(long_item)
+        tile.l1(262, [rng.randrange(48) for _ in range(20)], consumers=list(range(2, 12)))
+        beats = tile.beats(rng)
+        beats[item_beat(beats) + 2] = (m.desc_consumers([2]), 0, 0)
+        case.run_tile(case.empty_load(), beats, error=True)
+        tile = start(long_item)
+        tile.l1(262, [rng.randrange(48) for _ in range(4)], consumers=list(range(2, 12)))
+        beats = tile.beats(rng)
+        wrong = item_beat(beats) + 3
+        beats[wrong] = (m.desc_neighbors([3]), 0, beats[wrong][2])
+        case.run_tile(case.empty_load(), beats, error=True)
+    good()
+
+    # Behind the long item, a header and a wrong beat where an item should start, and an
+    # oversized degree
+    tile = start(True)
+    tile.l1(262, [rng.randrange(48) for _ in range(8)])
+    beats = tile.beats(rng)
+    beats[-1] = (beats[-1][0], 0, 0)
+    intruded(beats)
+    tile = start(True)
+    tile.l2(3, [260])
+    beats = tile.beats(rng)
+    beats[-2] = (m.desc_neighbors([5]), 0, 0)
+    beats[-1] = (beats[-1][0], 0, 1)
+    case.run_tile(case.empty_load(), beats, error=True)
+    tile = start(True)
+    tile.l1(263, [rng.randrange(48)] * (m.MAX_DEGREE + 1))
+    case.run_tile(case.empty_load(), tile, error=True)
+
+    # A header among the count beats, and an item where a count beat belongs
+    beats = start(False).beats(rng)
+    intruded(beats[:2])
+    beats = start(False).beats(rng)
+    case.run_tile(case.empty_load(), beats[:2] + beats[3:], error=True)
+
+    # tlast on the beat of an item that still has neighbors
+    tile = start(False)
+    tile.l1(264, [1, 2, 3], consumers=[])
+    beats = tile.beats(rng)
+    beats = beats[:-1]
+    beats[-1] = (beats[-1][0], 0, 1)
+    case.run_tile(case.empty_load(), beats, error=True)
+    good()
+
+    # Back-to-back items that claim the same row, before the first claim is written, and a
+    # header with n_tile 129 that has the next tile's header right behind it. The stream runs
+    # without gaps so that the parser sees the beats back to back.
+    case.pattern(load=70, desc=100, emb=65)
+    for degree in (0, 1):
+        tile = start(True)
+        tile.l1(265, [rng.randrange(48) for _ in range(degree)])
+        tile.l1(265, [rng.randrange(48) for _ in range(degree + 1)])
+        case.run_tile(case.empty_load(), tile, error=True)
+    load = case.new_load(case.empty_load())
+    group = case.new_desc([(m.desc_header(129), 1, 0)] + next_tile())
+    case.release_load(load)
+    case.release_desc(group)
+    case.tile_end()
+    case.check_tile(error=True)
+    load = case.new_load(case.empty_load())
+    case.release_load(load)
+    case.tile_end()
+    case.check_tile()
+    case.pattern(load=70, desc=70, emb=65)
+
+    # A wrong beat behind the long item, with the next tile's header, n_tile 0, right after it.
+    # The header is taken before the fault is found and starts its tile once a load is done.
+    tile = start(True)
+    beats = tile.beats(rng) + [(m.desc_consumers([1]), 0, 0)]
+    beats[-2] = (beats[-2][0], 0, 0)
+    beats += [(m.desc_header(0), 1, 0), (m.desc_counts([0] * 8), 0, 1)]
+    load = case.new_load(case.empty_load())
+    case.release_load(load)
+    group = case.new_desc(beats)
+    case.release_desc(group)
+    case.tile_end()
+    case.check_tile(error=True)
+    load = case.new_load(case.empty_load())
+    case.release_load(load)
+    case.tile_end()
+    case.check_tile(error=True)
+    good()
 
 
 def format_tile(case, variant):
@@ -1034,8 +1320,10 @@ def run_bist(case):
     case.clear(m.BIST_DONE)
     case.irq()
 
-    # BIST with a fault in a macro of BIST_FAIL_HI, then the reload and tile
-    macro = rng.randrange(32, 48)
+    # BIST with a fault in a macro of BIST_FAIL_HI, then the reload and tile. The two faulty
+    # macros, 45 (slice 7, macro 3) and 4 (slice 0, macro 4), hold every bit of the slice and of
+    # the macro within it at 0 in one and at 1 in the other.
+    macro = 45
     case.write(m.BIST_INJECT, (1 << 31) | macro)
     load = case.new_load(case.full_load(range(64)))
     bist_run(case, macro, release=lambda: case.release_load(load))
@@ -1044,12 +1332,13 @@ def run_bist(case):
     case.tile_end()
     case.check_tile()
 
-    # BIST with a fault in a macro of BIST_FAIL_LO, then a good tile
-    macro = rng.randrange(0, 32)
-    case.write(m.BIST_INJECT, (1 << 31) | macro)
-    bist_run(case, macro)
-    case.read_status()
-    case.clear(m.BIST_DONE)
+    # BIST with a fault in a macro of BIST_FAIL_LO, then one fault in each other slice, in
+    # macros 0 to 3 so that no weight macro of the slice is meant to fail, and then a good tile
+    for macro in [4] + [6 * s + (s - 1) % 4 for s in range(1, 7)]:
+        case.write(m.BIST_INJECT, (1 << 31) | macro)
+        bist_run(case, macro)
+        case.read_status()
+        case.clear(m.BIST_DONE)
     case.write(m.BIST_INJECT, 0)
     tile = small_tile(rng, 6, 10, degree=8)
     case.run_tile(case.full_load(range(64)), tile)
@@ -1098,7 +1387,7 @@ def run_core_reset(case):
 
     # Reset with a read of CTRL in flight; then a read and a write of CTRL waiting together
     ctrl_after = m.CTRL_IRQ_TILE_DONE | m.CTRL_IRQ_LOAD_ERROR
-    case.op(OP_CORE_RESET, a=m.CTRL | (6 << 16), c=m.CTRL | (m.CTRL << 8), d=ctrl_after)
+    case.op(OP_CORE_RESET, a=m.CTRL | RESET_LOAD_WAITS | (6 << 16), c=m.CTRL | (m.CTRL << 8), d=ctrl_after)
     case.model.core_reset()
     case._feed()
     case.op(OP_EXPECT, b=case.model.read(m.CTRL), c=0xFFFFFFFF)
@@ -1120,6 +1409,16 @@ def run_core_reset(case):
     case.tile_end()
     case.check_tile()
 
+    # A reset while a read response is held on the bus, which keeps its value until taken
+    case.write(m.AGG_Q2, 0x0000_0733)
+    case.op(OP_CORE_RESET, a=m.AGG_Q2 | RESET_HOLD_RESPONSE | (5 << 16), c=m.AGG_Q2 | (m.CTRL << 8),
+            d=ctrl_after)
+    case.model.core_reset()
+    case.op(OP_EXPECT, b=case.model.read(m.AGG_Q2), c=0xFFFFFFFF)
+    case.model.write(m.CTRL, ctrl_after)
+    case.read(m.CTRL)
+    case.read(m.AGG_Q2)
+
 
 def run_lite_reset(case):
     rng = case.rng
@@ -1139,7 +1438,7 @@ def run_lite_reset(case):
 
     # Reset with a write of BIST_INJECT in flight, then a read and a write waiting together
     in_flight, after = 0x0000002A, (1 << 31) | 5
-    case.op(OP_LITE_RESET, a=m.BIST_INJECT | (1 << 8) | (6 << 16), b=in_flight,
+    case.op(OP_LITE_RESET, a=m.BIST_INJECT | RESET_WRITE | (6 << 16), b=in_flight,
             c=m.BIST_INJECT | (m.BIST_INJECT << 8), d=after)
     case.model.lite_reset()
     case.op(OP_EXPECT, a=READ_ALT, b=old, c=0xFFFFFFFF, d=in_flight)
@@ -1151,6 +1450,29 @@ def run_lite_reset(case):
     case.tile_end()
     case.check_tile()
     case.read(m.BIST_INJECT)
+
+    # An idle lite reset while tile_done is set leaves the status and the configuration alone
+    tile = small_tile(rng, 3, 5, degree=8, source_rows=24)
+    load = case.new_load(case.full_load(read_rows(tile)))
+    desc = case.new_desc(tile.beats(rng))
+    case.release_load(load)
+    case.release_desc(desc)
+    case.wait_results(len(case.model.results))
+    case.op(OP_WAIT_CYCLES, a=400)
+    case.settle()
+    agg1 = case.model.read(m.AGG_Q1)
+    case.op(OP_LITE_RESET, a=RESET_IDLE | (4 << 16), c=m.STATUS | (m.AGG_Q1 << 8), d=agg1)
+    case.model.lite_reset()
+    case.op(OP_EXPECT, b=case.model.read(m.STATUS), c=0xFFFFFFFF)
+    case.read(m.CTRL)
+    case.read(m.TILES)
+    case.irq()
+
+    # A reset while a read response is held on the bus, which is then dropped
+    case.op(OP_LITE_RESET, a=m.STATUS | RESET_HOLD_RESPONSE | (4 << 16), c=m.STATUS | (m.AGG_Q1 << 8), d=agg1)
+    case.model.lite_reset()
+    case.op(OP_EXPECT, b=case.model.read(m.STATUS), c=0xFFFFFFFF)
+    case.check_tile()
 
 
 def run_wb_full(case):
