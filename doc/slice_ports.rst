@@ -20,7 +20,8 @@ Ports
      - Meaning
    * - ``clk``, ``rst_n``
      - in
-     - core clock; synchronous reset, active low, registered once in the slice
+     - core clock; reset, active low, registered once in the slice; it falls
+       with the core reset pin and rises on a ``clk`` edge
    * - ``bcast_agg_valid``, ``bcast_agg_first``, ``bcast_agg_last``, ``bcast_agg_zero``, ``bcast_agg_layer``, ``bcast_agg_row[8:0]``
      - in
      - one aggregation beat: read row (layer 0 means layer 1: feature macros;

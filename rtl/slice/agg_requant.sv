@@ -11,6 +11,8 @@ module agg_requant #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  // Slice reset pin, for the checks only
+  input  logic                  slice_rst_n,
   input  logic                  cfg_virus,
   input  logic                  scan_en,
 
@@ -185,7 +187,7 @@ module agg_requant #(
   assign vec_push = valid3 & (group3 == LAST_GROUP);
 
   // Command rules
-  requant_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  requant_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     sum_valid |-> (!feeding || (feed_group == LAST_GROUP)));
 
 endmodule

@@ -233,6 +233,7 @@ module agg_slice (
   nbr_agg u_agg (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .slice_rst_n   (rst_n),
     .cfg_virus     (virus_q),
     .scan_en       (scan_en),
     .agg_valid     (agg_valid_q),
@@ -266,6 +267,7 @@ module agg_slice (
   agg_requant u_agg_requant (
     .clk       (clk),
     .rst_n     (rst_n_q),
+    .slice_rst_n (rst_n),
     .cfg_virus (virus_q),
     .scan_en   (scan_en),
     .scale1    (agg_scale1_q),
@@ -284,6 +286,7 @@ module agg_slice (
   vec_queue u_vec_queue (
     .clk         (clk),
     .rst_n       (rst_n_q),
+    .slice_rst_n (rst_n),
     .cfg_virus   (virus_q),
     .scan_en     (scan_en),
     .write       (vec_write),
@@ -311,6 +314,7 @@ module agg_slice (
   mac_array u_mac_array (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .slice_rst_n   (rst_n),
     .cfg_virus     (virus_q),
     .scan_en       (scan_en),
     .dense_valid   (dense_valid_q),
@@ -337,6 +341,7 @@ module agg_slice (
   dense_requant u_dense_requant (
     .clk         (clk),
     .rst_n       (rst_n_q),
+    .slice_rst_n (rst_n),
     .cfg_virus   (virus_q),
     .scan_en     (scan_en),
     .scale1      (dense_scale1_q),

@@ -12,6 +12,8 @@ module dense_requant #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  // Slice reset pin, for the checks only
+  input  logic                slice_rst_n,
   input  logic                cfg_virus,
   input  logic                scan_en,
 
@@ -250,10 +252,10 @@ module dense_requant #(
   assign wb_head = wb_entry[wb_read_ptr];
 
   // Command rules
-  wb_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  wb_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     wb_pop |-> (wb_count != '0));
 
-  wb_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  wb_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     wb_push |-> ((wb_count != (PTR_BITS + 1)'(WB_DEPTH)) || wb_pop));
 
 endmodule

@@ -17,6 +17,8 @@ module mac_array #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  // Slice reset pin, for the checks only
+  input  logic                  slice_rst_n,
   input  logic                  cfg_virus,
   input  logic                  scan_en,
 
@@ -243,7 +245,7 @@ module mac_array #(
   end
 
   // Command rules
-  dense_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  dense_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     dense_valid |-> !running);
 
 endmodule

@@ -8,6 +8,8 @@
 module nbr_agg (
   input  logic               clk,
   input  logic               rst_n,
+  // Slice reset pin, for the checks only
+  input  logic               slice_rst_n,
   input  logic               cfg_virus,
   input  logic               scan_en,
 
@@ -142,14 +144,14 @@ module nbr_agg (
   end
 
   // Command rules
-  wb_beside_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  wb_beside_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     !(wb_valid && read && agg_layer && (wb_row[8] == agg_row[8])));
 
-  load_outside_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  load_outside_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     !(load_valid && (agg_valid || wb_valid)));
 
   for (genvar k = 1; k < agg_pkg::AGG_SPACING; k++) begin : g_spacing
-    last_beat_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    last_beat_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
       (agg_valid && agg_last) |-> !$past(agg_valid && agg_last, k));
   end
 

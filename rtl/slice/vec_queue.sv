@@ -8,6 +8,8 @@ module vec_queue #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  // Slice reset pin, for the checks only
+  input  logic                   slice_rst_n,
   input  logic                   cfg_virus,
   input  logic                   scan_en,
 
@@ -73,13 +75,13 @@ module vec_queue #(
   assign head = entry[read_ptr];
 
   // Command rules
-  gather_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  gather_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     pop |-> (count != '0));
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     write |-> ((count != (PTR_BITS + 1)'(DEPTH)) || pop));
 
-  push_with_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  push_with_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     push |-> write);
 
 endmodule

@@ -7,6 +7,8 @@
 module all_gather (
   input  logic          clk,
   input  logic          rst_n,
+  // Synchronizer output, for the checks only
+  input  logic          core_rst_n,
   input  logic          scan_en,
   input  logic          cfg_virus,
   input  logic [7:0]    gather_out_valid,
@@ -163,20 +165,20 @@ module all_gather (
   end
 
   spine_input_held: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (spine_loaded && !gather_valid) |-> (gather_data == spine_data)
   );
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
     column_input_held: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
       (column_loaded[c] && !spine_valid) |-> (spine_data == column_data[c])
     );
   end
 
   // Every slice answers exactly when the command says
   gather_out_on_time: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     gather_out_valid == {SLICES{expect_valid}}
   );
 

@@ -294,12 +294,12 @@ module ctrl_regs
   end
 
   tile_events_apart: assert property (
-    @(posedge clk) disable iff (status_rst_n !== 1'b1)
+    @(posedge clk) disable iff (status_rst_n !== 1'b1 || core_rst_n !== 1'b1)
     tile_ended |=> !tile_ended
   );
 
   result_events_apart: assert property (
-    @(posedge clk) disable iff (status_rst_n !== 1'b1)
+    @(posedge clk) disable iff (status_rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_sent |=> !result_sent
   );
 

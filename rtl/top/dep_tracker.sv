@@ -12,6 +12,8 @@ module dep_tracker
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  // Synchronizer output, for the checks only
+  input  logic                  core_rst_n,
 
   input  logic                  tile_start,
   input  logic                  tile_abort,
@@ -282,17 +284,17 @@ module dep_tracker
   assign idle = stopped || (in_flight == '0 && !apply_valid && !apply_finish);
 
   in_flight_never_wraps: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     apply_finish |-> (in_flight != '0 || l1_start)
   );
 
   counts_before_release: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (count_valid || count_write != '0) |-> !release_active && !apply_valid
   );
 
   consumer_push_with_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     cons_valid |-> (queue_used != (CONS_POINTER + 1)'(CONS_DEPTH) || from_queue)
   );
 

@@ -911,12 +911,12 @@ module desc_ingest
   assign beat_code = queue_code[queue_read];
 
   queue_pop_when_valid: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     beat_pop |-> beat_valid
   );
 
   queue_write_with_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     stage_valid |-> (queue_used != (BEAT_POINTER + 1)'(BEAT_DEPTH) || beat_pop)
   );
 

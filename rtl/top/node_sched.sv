@@ -22,6 +22,8 @@ module node_sched
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  // Synchronizer output, for the checks only
+  input  logic                  core_rst_n,
 
   input  logic                  tile_start,
   output logic                  tile_end,
@@ -734,28 +736,28 @@ module node_sched
 
   // Slice rules
   queue_model_in_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     vq_push |-> (!vq_full || gather_go)
   );
 
   packer_credit_in_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     credits <= CREDIT_BITS'(PACKER_DEPTH)
   );
 
   write_back_model_in_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     wb_push |-> (!wb_full || wb_go)
   );
 
   // Registered flags against the compares they stand for
   position_flags_match: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     cur_valid |-> (cur_at_start == (cur_position == 3'd0)) && (cur_at_end == (cur_position == cur_count))
   );
 
   issue_flags_match: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (!vq_valid[0] || vq_head_ready == (vq_age[0] >= 4'(GATHER_AGE)))
     && (half_free == (!half_full[gather_half] && (half_age[gather_half] >= HALF_AGE_BITS'(REFILL_AGE))))
     && (spacing_ok == (since_dense >= HALF_AGE_BITS'(SPACING_AGE)))
@@ -763,7 +765,7 @@ module node_sched
   );
 
   head_row_when_ready: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     wb_ready |-> wb_head_row == wb_row[wb_read]
   );
 

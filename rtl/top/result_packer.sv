@@ -196,7 +196,7 @@ module result_packer (
   // Checks
   for (genvar k = 0; k < COLUMNS; k++) begin : g_copy_check
     copies_agree: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
       entry_full[k] == entry_full[PORT] && fill_pointer[k] == fill_pointer[PORT]
       && head_pointer[k] == head_pointer[PORT] && beat[k] == beat[PORT]
       && out_valid[k] == out_valid[PORT]
@@ -205,27 +205,27 @@ module result_packer (
 
   // Credits in node_sched keep every entry free until it is written
   result_into_free_entry: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_in[PORT] |-> !entry_full[PORT][fill_pointer[PORT]]
   );
 
   tag_into_free_entry: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     tag_valid |-> !entry_tagged[tag_pointer]
   );
 
   result_has_tag: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_in[PORT] |-> (entry_tagged[fill_pointer[PORT]] || (tag_valid && tag_pointer == fill_pointer[PORT]))
   );
 
   slices_in_step: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_valid == '0 || result_valid == '1
   );
 
   beat_held_until_taken: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     m_axis_emb_tvalid && !m_axis_emb_tready |=> !core_rst_n
     || (m_axis_emb_tvalid && $stable(m_axis_emb_tdata) && $stable(m_axis_emb_tuser) && $stable(m_axis_emb_tlast))
   );

@@ -64,6 +64,7 @@ module risnjak_agg (
   logic gather_rst_n;
   logic packer_rst_n;
   logic [COLUMNS-1:0] slice_rst_n;
+  logic [COLUMNS-1:0] slice_pin_rst_n;
 
   // Register access
   logic        req_toggle;
@@ -263,10 +264,23 @@ module risnjak_agg (
     packer_rst_n <= core_rst_n;
   end
 
+  // Each slice pin is its copy gated by core_rst_n. A slice then enters reset
+  // with the pin even when its copy starts high, and its checks, which also
+  // watch the pin, never see the state from before reset. The copy still sets
+  // the release edge, so only the asynchronous assertion passes the gate, as
+  // at the ports.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_slice_rst
     always_ff @(posedge clk) begin
       slice_rst_n[c] <= core_rst_n;
     end
+
+    assign slice_pin_rst_n[c] = slice_rst_n[c] && core_rst_n;
+
+    // The gate's path from core_rst_n is untimed, because the copy is still
+    // low whenever core_rst_n rises
+    slice_copy_low_at_release: assert property (
+      @(posedge clk) $rose(core_rst_n) |-> !slice_rst_n[c]
+    );
   end
 
   // Control port and registers
@@ -459,6 +473,7 @@ module risnjak_agg (
   dep_tracker u_dep_tracker (
     .clk             (clk),
     .rst_n           (tracker_rst_n),
+    .core_rst_n      (core_rst_n),
     .tile_start      (tile_start),
     .tile_abort      (tile_abort),
     .count_valid     (count_valid),
@@ -484,6 +499,7 @@ module risnjak_agg (
   node_sched u_node_sched (
     .clk               (clk),
     .rst_n             (sched_rst_n),
+    .core_rst_n        (core_rst_n),
     .tile_start        (tile_start),
     .tile_end          (tile_end),
     .tile_abort        (tile_abort),
@@ -562,6 +578,7 @@ module risnjak_agg (
   all_gather u_all_gather (
     .clk               (clk),
     .rst_n             (gather_rst_n),
+    .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
     .cfg_virus         (cfg_virus),
     .gather_out_valid  (gather_out_valid),
@@ -595,7 +612,7 @@ module risnjak_agg (
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     agg_slice u_slice (
       .clk                   (clk),
-      .rst_n                 (slice_rst_n[s % COLUMNS]),
+      .rst_n                 (slice_pin_rst_n[s % COLUMNS]),
       .bcast_agg_valid       (bcast_agg_valid[s]),
       .bcast_agg_first       (bcast_agg_first[s]),
       .bcast_agg_last        (bcast_agg_last[s]),
