@@ -658,4 +658,14 @@ module risnjak_agg (
     );
   end
 
+  // Fixed address latency: every slice port gets an aggregation beat
+  // BCAST_TO_PORT edges after issue, the port register being the slice's own
+  for (genvar s = 0; s < SLICES; s++) begin : g_address_latency
+    address_on_time: assert property (
+      @(posedge clk) disable iff (core_rst_n !== 1'b1 || bcast_rst_n !== 1'b1)
+      bcast_agg_valid[s] == $past(issue_agg_valid, agg_pkg::SPINE_STAGES)
+        && (!bcast_agg_valid[s] || bcast_agg_row[9*s +: 9] == $past(issue_agg_row, agg_pkg::SPINE_STAGES))
+    );
+  end
+
 endmodule
