@@ -8,8 +8,10 @@ concern ordinary operation, E1 to E5 limits, errors and mode changes, and B1 to
 B5 the budgets. R1 to R6 come from a second review. Every fix is now part of
 the plan or the interface specification.
 
-No covering test or run has been made yet, so every one below is marked
-planned. A row gets its result when the run has been made.
+The bench results below are from the twelve runs of the top-level
+testbench on the RTL of this commit, all passing. A row that rests on a layout
+run names its record in runs/, and a row whose run is missing or misses its
+target says open.
 
 .. list-table::
    :header-rows: 1
@@ -30,15 +32,16 @@ planned. A row gets its result when the run has been made.
        it is not read. The plan derives the excess that the queue absorbs
        (``VQ_DEPTH`` P - 9 cycles). The sustained workload keeps within it, and
        the loss under an unbounded spread is measured and stated.
-     - ``+test=sustained`` at 2048/L, ``+test=spread`` for the stated loss
-       (planned)
+     - ``+test=sustained``: 64.00 cycles per node at 32 lanes, 2,048 as
+       required. ``+test=spread`` (exponential, mean 64): 68.96 cycles per node,
+       the stated loss
    * - O2
      - An operand-buffer credit taken at issue allowed only two nodes in
        flight, and the dense array idled 13 cycles per node.
      - serious
      - Issue takes only a vector-queue credit. A gather starts when an
        operand half is free and the packer has room.
-     - ``+test=sustained`` (planned)
+     - ``+test=sustained``: 64.00 cycles per node
    * - O3
      - A layer-2 item placed right after its last input waits for that input's
        write, and the dense array idles as long. With every layer-2 item placed
@@ -46,8 +49,8 @@ planned. A row gets its result when the run has been made.
      - serious
      - The interface specification states the least spacing ``S_MIN`` (4 at
        L = 32, derived in the plan). A closer item is legal and only slower.
-     - ``+test=spacing`` at ``S_MIN`` with the rate checked, and closer with the
-       results checked (planned)
+     - ``+test=spacing``: 64.00 cycles per node at ``S_MIN``, 74.29 closer,
+       results checked in both
    * - O4
      - Counted with the read-data register, the address path had seven
        registers and the gather path five, so the two fixed latencies were
@@ -55,20 +58,21 @@ planned. A row gets its result when the run has been made.
      - minor
      - Both count edges after the source register, with every stage listed
        (``ADDR_LATENCY`` = 6, ``GATHER_LATENCY`` = 5).
-     - RTL assertions on both latencies in every slice (planned)
+     - RTL assertions ``address_on_time`` (top) and ``gather_out_on_time``
+       (``all_gather``) in every slice, holding in every bench run
    * - O5
      - 128 tile nodes and 384 halo nodes fill all 512 rows and leave none for
        two-hop nodes.
      - minor
      - Tile, halo and two-hop nodes together are at most 512.
-     - ``+test=sustained`` on a largest tile within that bound (planned)
+     - ``+test=sustained`` on a tile of 128 tile nodes within that bound, passes
    * - O6
      - The stuck check could fire while the decrements of a written node were
        still pending.
      - minor
      - A layer-1 node stays in flight until its last decrement is applied.
-     - ``+test=tracker`` with a node of 128 consumers, Murphi models
-       (``make model``) (planned)
+     - ``+test=tracker`` with a node of 128 consumers, passes. Murphi models
+       (``make model``) pass
    * - E1
      - A node of degree 0 sent nothing to the slices, so every later result
        moved up one node. A list over 4,096 entries wrapped the 20-bit sums
@@ -76,15 +80,15 @@ planned. A row gets its result when the run has been made.
      - serious
      - A degree-0 node takes one beat marked last, with no read, and gives a
        zero sum. A degree over 4,096 is a descriptor error.
-     - ``+test=degrees`` with nodes of degree 0 and 1 and an oversized list
-       (planned)
+     - ``+test=degrees`` with nodes of degree 0 and 1 and an oversized list,
+       passes
    * - E2
      - With every clock gate forced open, configuration, pointer and credit
        registers loaded on every edge, and the virus run corrupted state.
      - serious
      - Clock gates only save power. Every gated register also keeps its enable
        in its next-state logic.
-     - ``+test=virus``, checked bit for bit against the model (planned)
+     - ``+test=virus``, checked bit for bit against the model, passes
    * - E3
      - A core reset alone dropped an access already passed on and left the
        AXI4-Lite master waiting. A lite reset alone left the request toggle out
@@ -95,7 +99,7 @@ planned. A row gets its result when the run has been made.
        The lite reset also clears the request and response flip-flops of
        ``ctrl_regs``.
      - ``+test=core_reset`` and ``+test=lite_reset``, each in mid-access, with
-       an access in the first cycle after the reset (planned)
+       an access in the first cycle after the reset, pass
    * - E4
      - Ports kept handshaking for up to three edges after the reset pin fell.
      - serious
@@ -103,15 +107,15 @@ planned. A row gets its result when the run has been made.
        edge, and every handshake output is gated by it. Reset entry is the
        pin's falling edge.
      - ``+test=core_reset`` and ``+test=lite_reset``, checked from the pin's
-       edge (planned)
+       edge and to the exact edge of the first transfer, pass
    * - E5
      - A long stall of the result stream made the stuck check stop a legal
        tile.
      - serious
      - A tile stops only when the waiting layer-2 item has a nonzero count and
        no layer-1 node is in flight. Waiting for packer room is not stuck.
-     - ``+test=stall``, a long ``m_axis_emb`` stall that ends without error
-       (planned)
+     - ``+test=stall``, a 5,000-cycle ``m_axis_emb`` stall that ends without
+       error, passes
    * - B1
      - A 25 um spine had 910 tracks on M4 and M6, fewer than the all-gather's
        1,024 wires alone.
@@ -119,8 +123,8 @@ planned. A row gets its result when the run has been made.
      - Stream data is mapped by column, so loads and results run north and
        south. The spine is sized from its bus count to 60 um, the slice becomes
        161 x 140 um and the die 680 x 340 um.
-     - global route of the top with no overflow, and its congestion map
-       (planned)
+     - global route of the top: 6 tracks of overflow on 6 edges, M6 at most
+       46% used (record risnjak_agg_cts1). Open until the overflow is 0
    * - B2
      - The top's flip-flops were clocked 300 ps ahead of the slices', so every
        path between the levels carried 300 ps of skew and the slice inputs
@@ -128,30 +132,35 @@ planned. A row gets its result when the run has been made.
      - serious
      - The top's sinks are clocked inside the slices' window at 550 to 600 ps,
        and the slice pins are reached at about 300 ps.
-     - insertion and skew report of the flat timing script over both levels
-       (planned)
+     - flat timing script over both levels: not written yet. The top's tree
+       put the slice clock pins at 272 to 293 ps and the top's registers at
+       about 541 ps (record risnjak_agg_cts1). Open
    * - B3
      - About 1,161 stream pins did not fit the 36 um of edge at the three
        channel mouths at one pin per two tracks.
      - serious
      - The stream pins are spread along the south edge under their columns on
        M7, one per four tracks, and run north over the lower slices.
-     - pin-side check of the placed top, and its port paths within the budgets
-       (planned)
+     - pins placed by ``flow/risnjak_agg/floorplan.py`` on the planned sides;
+       the port paths are not yet within budget, since the placed top misses
+       setup. Open
    * - B4
      - With checkerboard bumps, one M9 strap under a bump column would join VDD
        and VSS.
      - minor
      - A VDD and a VSS strap run side by side under every bump column, and each
        bump feeds its own net's strap.
-     - IR run of the top with one source per bump (planned)
+     - IR run of the top with one source per bump: not run yet, the top is
+       not routed. Open
    * - B5
      - The top's flip-flops alone come to about 11,000, so its estimate of
        28,000 cells looked low.
      - minor
      - None to the target, because the figure is an estimate. The count at
        first synthesis replaces it.
-     - first synthesis counts of both levels (planned)
+     - first synthesis: slice 92,913 cells, top 55,043 of its own. After
+       revision the slice is 38,770 to 39,892 cells at L = 32 and the top
+       about 50,000 (records agg_slice_synth1, risnjak_agg_place1)
    * - R1
      - The tracker could mark a layer-1 row done, and decrement its consumers,
        while the row still waited in the write-back buffer. A released layer-2
@@ -159,28 +168,30 @@ planned. A row gets its result when the run has been made.
      - serious
      - The done bit and the decrements come only from the write-back command
        itself.
-     - ``+test=tracker``, ``+test=wb_full``, Murphi models (planned)
+     - ``+test=tracker``, ``+test=wb_full`` and the Murphi models pass; the
+       broken model with the write taken at the dense result fails
    * - R2
      - A tile header could be taken before the features were loaded. The tile
        then started, closed the load stream and ran on old rows.
      - serious
      - The load beat with ``tlast`` ends a tile's load, and a header is taken
        only once that load is written (``load_done``).
-     - ``+test=load_order`` (planned)
+     - ``+test=load_order``, passes
    * - R3
      - A full write-back buffer could take a macro cycle from a read of the
        address stream, which cannot stall.
      - serious
      - ``node_sched`` models the write-back buffer, and a forced write takes a
        one-cycle bubble at issue.
-     - ``+test=wb_full``, Murphi models (planned)
+     - ``+test=wb_full`` and the Murphi models pass
    * - R4
      - The load and descriptor streams stayed open while memory BIST owned the
        macros, so a load write could land in the middle of the march test.
      - serious
      - Load and descriptor ``tready`` stay low during BIST, and BIST starts only
        after the load writes already accepted have drained.
-     - ``+test=bist``, with and without an injected fault (planned)
+     - ``+test=bist``, with and without injected faults and both streams
+       offering data, passes
    * - R5
      - A reset that asserts asynchronously was sampled by a single flip-flop in
        the other domain while that domain's clock ran, so the sample could go
@@ -190,8 +201,8 @@ planned. A row gets its result when the run has been made.
        synchronizer, and the pin must be held low for at least four
        ``s_axil_aclk`` cycles. An access accepted before a core reset is
        answered with SLVERR.
-     - ``+test=core_reset``, ``+test=lite_reset``, and the clock-domain
-       crossing check of sign-off (planned)
+     - ``+test=core_reset`` and ``+test=lite_reset`` pass. The sign-off
+       crossing check has not been run on the top's final netlist yet
    * - R6
      - After a tile stopped on an error, the rest of its descriptors had no
        defined fate, and the next tile could be parsed from the middle of the
@@ -199,5 +210,5 @@ planned. A row gets its result when the run has been made.
      - serious
      - ``tuser[0]`` marks each tile header. After an error or a core reset,
        beats are dropped up to the next header.
-     - ``+test=tracker`` and ``+test=degrees`` for errors in mid-tile,
-       ``+test=core_reset`` for the reset (planned)
+     - ``+test=tracker`` and ``+test=degrees`` for errors in mid-tile and
+       ``+test=core_reset`` for the reset, each followed by a good tile, pass
