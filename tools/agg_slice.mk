@@ -4,11 +4,12 @@ SLICE := $(BUILD)/agg_slice
 SLICE_SYNTH := $(BUILD)/synth/agg_slice
 SLICE_RTL ?= $(RTL_COMMON) $(RTL_SLICE)
 SLICE_SDC := constraints/agg_slice_func.sdc
+SLICE_FLOW_SDC := constraints/agg_slice_flow.sdc
 SLICE_FLOW_DIR := flow/agg_slice
 SLICE_WORK := $(CURDIR)/$(SLICE)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/agg_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/agg_slice/base
-SLICE_ORFS = $(ROUTER_FLOW) DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW_DIR)/config.mk WORK_HOME=$(SLICE_WORK)
+SLICE_ORFS = $(ROUTER_FLOW) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW_DIR)/config.mk WORK_HOME=$(SLICE_WORK)
 
 # The stage CI runs up to: floorplan, place, cts, grt or route
 SLICE_CI_STAGE ?= route
@@ -35,7 +36,7 @@ $(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.key
 # settings and scripts of its own stage, so a run starts again where
 # something changed
 SLICE_COMMON := $(SLICE_FLOW_DIR)/config.mk flow/common/platform.mk flow/common/parasitics.tcl \
-    flow/common/stage_report.tcl
+    flow/common/stage_report.tcl $(SLICE_SDC) $(SLICE_FLOW_SDC)
 $(eval $(call content_key,$(SLICE)/floorplan.key,$(SLICE_SYNTH)/synth.v $(SLICE_COMMON) \
     $(SLICE_FLOW_DIR)/floorplan.mk $(SLICE_FLOW_DIR)/floorplan.tcl $(SLICE_FLOW_DIR)/pins.tcl \
     $(SLICE_FLOW_DIR)/pin_order.txt $(SLICE_FLOW_DIR)/macros.tcl $(SLICE_FLOW_DIR)/pdn.tcl \
@@ -68,7 +69,7 @@ $(SLICE)/2_floorplan.def: $(SLICE)/floorplan.key
 	$(SLICE_LOCK); \
 	rm -rf $(SLICE_WORK) && mkdir -p $(SLICE_RESULTS); \
 	cp $(SLICE_SYNTH)/synth.v $(SLICE_RESULTS)/1_2_yosys.v; \
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; \
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc; \
 	$(call slice_stage,2_floorplan,do-1_synth do-floorplan,2_floorplan,placement,ideal); \
 	grep -h "^slice \|^scan swap" $(SLICE)/2_floorplan.log
 
@@ -101,7 +102,10 @@ SLICE_VIEWS := $(SLICE)/views
 .PHONY: slice-views
 slice-views: $(SLICE_VIEWS)/agg_slice.lef
 
-$(SLICE_VIEWS)/agg_slice.lef: $(SLICE)/6_final.def
+$(eval $(call content_key,$(SLICE)/views.key,$(SLICE)/final.key $(SLICE_SDC) constraints/agg_slice_shift.sdc \
+    flow/common/write_views.tcl))
+
+$(SLICE_VIEWS)/agg_slice.lef: $(SLICE)/views.key | $(SLICE)/6_final.def
 	mkdir -p $(SLICE_VIEWS)
 	grep -v "set_driving_cell" $(SLICE_SDC) > $(SLICE_VIEWS)/agg_slice_views.sdc
 	for corner in slow typical fast; do \
@@ -137,7 +141,7 @@ SLICE_CI_DEF := $(SLICE)/$(SLICE_CI_NAME).def
 slice-ci: slice-early slice-floorplan-check slice-slack slice-drc slice-equivalence
 
 slice-early: $(SLICE_CI_DEF)
-	$(SLICE_LOCK); $(SIGNOFF) run signoff/agg_slice.toml --early $(SLICE_CI_DEF)
+	$(SLICE_LOCK); $(SIGNOFF) run signoff/agg_slice.toml --early $(SLICE_CI_DEF) --out $(BUILD)/signoff/agg_slice.early
 
 slice-floorplan-check: $(SLICE_CI_DEF)
 	$(SLICE_LOCK); python3 scripts/check_floorplan.py $(SLICE_CI_DEF)
