@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
-THREADS := 6
+THREADS := 8
 BUILD := build
 EMPTY :=
 SPACE := $(EMPTY) $(EMPTY)
@@ -35,6 +35,7 @@ include flow/common/platform.mk
 include tools/tools.mk
 include tools/agg_slice.mk
 -include tools/risnjak_agg.mk
+include scripts/checks.mk
 
 SIGNOFF := signoff
 
@@ -55,11 +56,16 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.key
 	$(call synthesize,risnjak_agg,$(TOP_SYNTH),$(TOP_SYNTH_SDC),$(TOP_SYNTH_RTL),\
 	    $(TOP_SLICE_VIEW),$(if $(TOP_SLICE_VIEW),,agg_slice))
 
-# Checks of the sources alone
+# Checks of the sources alone, each level in a folder of its own so that the
+# whole sign-off run of a level is kept
+SOURCE_CHECKS := lock,design,bench,mutants
+
 .PHONY: check-sources
 check-sources:
-	$(SIGNOFF) run signoff/agg_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/risnjak_agg.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/agg_slice.toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/agg_slice.sources
+	$(SIGNOFF) run signoff/risnjak_agg.toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/risnjak_agg.sources
 
 # Formal models of the release protocol, outside CI
 .PHONY: model
@@ -75,7 +81,7 @@ test: check-sources slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-early)
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/agg_slice
 	$(MAKE) slice-views
-	$(SIGNOFF) run signoff/agg_slice.toml
+	$(SIGNOFF) run signoff/agg_slice.toml -j $(THREADS)
 	$(MAKE) slice-floorplan-check slice-equivalence SLICE_CI_STAGE=final
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-signoff)
 

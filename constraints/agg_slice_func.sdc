@@ -7,6 +7,11 @@ create_clock -name clk -period 709 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Mode
+# Scan enable is held low in functional operation. Its switching is timed in
+# shift mode, at the 10 ns shift clock.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -21,17 +26,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Spine ports
-# Every port is registered on both sides, so the cycle from a spine register
-# to a slice register is split in half and each side keeps 354.5 ps.
+# Every port is registered on both sides. The top's registers run from 25 ps
+# early to 45 ps late against the slice's mean arrival. The top keeps 314 ps of
+# an input's cycle and 334 ps of an output's, and at least 40 ps of its own
+# delay on each for hold.
 set spine_inputs [all_inputs -no_clocks]
-set_input_delay {*}[at_mean_arrival clk] -max 354.5 $spine_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $spine_inputs
-set_output_delay {*}[at_mean_arrival clk] -max 354.5 [all_outputs]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
-
-# Scan enable
-# scan_en changes only between shift and capture, and the tester holds it
-# for at least one 10 ns shift cycle before the launch edge, so its paths
-# get four core cycles (2.8 ns) to settle into 12,000 flip-flops.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold 3 -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 359 $spine_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 15 $spine_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 359 [all_outputs]
+set_output_delay {*}[at_mean_arrival clk] -min -5 [all_outputs]

@@ -7,10 +7,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Shift holds the enable high. Capture is timed in the functional mode, where
-# scan_en is left free.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -24,9 +20,14 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Tester ports, half the shift period on each side
-set tester_inputs [all_inputs -no_clocks]
-set_input_delay {*}[at_mean_arrival clk] -max 5000 $tester_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $tester_inputs
+# Ports
+# Shift reaches the slice's ports through the top's registers on the same
+# tree, so only the period differs from the functional mode. Each side takes
+# half the shift period, and hold keeps the functional minimums. scan_en has
+# no case analysis here, so its switching into every SE pin is timed at this
+# clock.
+set spine_inputs [all_inputs -no_clocks]
+set_input_delay {*}[at_mean_arrival clk] -max 5000 $spine_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 15 $spine_inputs
 set_output_delay {*}[at_mean_arrival clk] -max 5000 [all_outputs]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
+set_output_delay {*}[at_mean_arrival clk] -min -5 [all_outputs]

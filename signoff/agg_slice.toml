@@ -29,19 +29,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL drives scan_out low"
 
-# Spine ports. Every slice port is registered on both sides, so a spine
-# register and a slice register share one cycle and each side takes half.
+# Spine ports, from the clock budget between the levels: an input arrives 15 to
+# 359 ps and an output may change from 5 ps before to 359 ps after the slice's
+# mean clock arrival.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_ns = [0.015, 0.359]
+output_ns = [-0.005, 0.359]
 
+# In shift mode each side takes half the shift period, and hold keeps the
+# functional minimums.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_ns = [0.015, 5.0]
+output_ns = [-0.005, 5.0]
 
 # The spine's drivers and the load of a spine wire and register
 [[timing.port]]

@@ -13,7 +13,7 @@ export ASAP7_USE_VT = $(CELL_VT)
 
 # The netlist comes from our own synthesis, copied in as 1_2_yosys.v
 export VERILOG_FILES = $(PROJECT)/rtl/common/agg_pkg.sv
-export SDC_FILE = $(PROJECT)/constraints/agg_slice_func.sdc
+export SDC_FILE = $(PROJECT)/constraints/agg_slice_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(SRAM_LEFS)

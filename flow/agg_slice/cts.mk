@@ -8,5 +8,8 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 # The tree builder trades skew for timing unless it is bounded
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
     -max_skew 40 -sink_clustering_enable -repair_clock_nets
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Sign-off picks its own reference register for the port budgets, and port
+# hold slack there came out up to 8 ps below the global route's estimate.
+export HOLD_SLACK_MARGIN = 10

@@ -7,9 +7,9 @@ export SLICE_CELL_GROWTH = 1.08
 export SLICE_ASPECT = 1.15
 export SLICE_CORE_MARGIN = 1.08
 
-# Core width and height in um once the outline is frozen; empty while the
-# outline follows the synthesized area
-export SLICE_CORE_SIZE =
+# Core width and height in um, frozen so that the top can be planned around
+# the slice. The estimate above no longer sets the outline.
+export SLICE_CORE_SIZE = 169.884 147.960
 
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl

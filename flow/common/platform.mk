@@ -27,3 +27,9 @@ SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(ASAP7_LEF)/$(m).lef)
 # DFFHQx4 has no scan twin, so every flip-flop must map to DFFHQN. The rest
 # is the platform's own list, which a command-line setting replaces.
 CELL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The layout may use the kit's delay cells (HB1xp67 to HB4xp67) for hold
+# repair. The stock pattern *xp* bars them along with the weak cells, so the
+# layout names the other xp families by their first letters.
+LAYOUT_DONT_USE := $(filter-out *xp*_ASAP7*,$(CELL_DONT_USE)) \
+    A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
