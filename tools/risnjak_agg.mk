@@ -6,7 +6,7 @@ TOP_SDC := constraints/risnjak_agg_func.sdc
 TOP_FLOW_DIR := flow/risnjak_agg
 TOP_WORK = $(CURDIR)/$(TOP)/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/risnjak_agg/base
-TOP_THREADS ?= 3
+TOP_THREADS ?= 4
 
 # Slice views from the slice's flow
 TOP_SLICE_VIEWS ?= $(BUILD)/agg_slice/views
@@ -14,7 +14,7 @@ TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/agg_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/agg_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/agg_slice_fast.lib
 
-TOP_ORFS = $(ROUTER_FLOW) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
+TOP_ORFS = $(ROUTER_FLOW) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
     WORK_HOME=$(TOP_WORK) PROJECT_ROOT=$(CURDIR) TOP_BUILD_DIR=$(CURDIR)/$(TOP) \
     SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
     SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SKIP_REPORT_METRICS=1
@@ -26,14 +26,16 @@ top-cts: $(TOP)/4_cts.def
 top-grt: $(TOP)/5_1_grt.def
 
 # Layout stages
-TOP_COMMON := $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/set_rc.tcl flow/common/platform.mk \
+TOP_COMMON := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/set_rc.tcl flow/common/platform.mk \
     tools/tools.mk tools/risnjak_agg.mk
 $(eval $(call content_key,$(TOP)/floorplan.key,$(TOP_SYNTH)/synth.v $(TOP_COMMON) \
     $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST) \
     $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/pins.tcl $(TOP_FLOW_DIR)/slices.tcl \
     $(TOP_FLOW_DIR)/channel_rows.tcl $(TOP_FLOW_DIR)/pdn.tcl \
     $(TOP_FLOW_DIR)/scan_swap.tcl))
-TOP_CTS_SCRIPTS := $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/balance_lite_clock.tcl $(TOP_FLOW_DIR)/clock_report.tcl
+TOP_CTS_SCRIPTS := $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/balance_lite_clock.tcl $(TOP_FLOW_DIR)/clock_report.tcl \
+    $(TOP_FLOW_DIR)/hold_report.tcl $(TOP_FLOW_DIR)/scan_leaf_order.tcl \
+    $(TOP_FLOW_DIR)/slice_clock_pins.tcl
 $(eval $(call content_key,$(TOP)/place.key,$(TOP)/floorplan.key $(TOP_FLOW_DIR)/scan_stitch.tcl \
     $(TOP_FLOW_DIR)/place_repair.tcl $(TOP_FLOW_DIR)/planned_latency.tcl $(TOP_FLOW_DIR)/report_timing.tcl \
     $(TOP_FLOW_DIR)/spine_columns.tcl $(TOP_FLOW_DIR)/picture.tcl))
@@ -89,9 +91,21 @@ $(TOP)/5_1_grt.def: $(TOP)/grt.key | $(TOP)/4_cts.def
 	$(call top_stage,5_1_grt,do-5_1_grt,5_1_grt,propagated)
 	grep -h "GRT-9038\|GRT-9014\|GRT-9011" $(TOP)/5_1_grt.log | tail -3
 
-# Early sign-off on the placed DEF
-top-early: $(TOP)/3_place.def
-	$(SIGNOFF) run signoff/risnjak_agg.toml --early $(TOP)/3_place.def
+# Early sign-off on the placed DEF, and the placed slack, which fails unless signoff/pending lists it
+TOP_EARLY_OUT ?= $(BUILD)/signoff/risnjak_agg.early
+TOP_PENDING ?= signoff/pending
+.PHONY: top-slack
+top-early: $(TOP)/3_place.def top-slack
+	$(SIGNOFF) run signoff/risnjak_agg.toml --early $(TOP)/3_place.def -j $(TOP_THREADS) --out $(TOP_EARLY_OUT)
+
+top-slack: $(TOP)/3_place.def
+	wns=$$(awk '$$1 == "worst" && $$2 == "slack" && $$3 == "max" {print $$4}' $(TOP)/reports/3_place.timing); \
+	echo "risnjak_agg 3_place: wns $$wns ps"; \
+	[ -n "$$wns" ] || { echo "no worst slack in $(TOP)/reports/3_place.timing"; exit 1; }; \
+	if awk -v w="$$wns" 'BEGIN {exit !(w < 0)}'; then \
+	    grep -q "^risnjak_agg_flow_slack " $(TOP_PENDING) \
+	        || { echo "negative slack that $(TOP_PENDING) does not list"; exit 1; }; \
+	fi
 
 # The top is not routed yet, so this fails until the routed DEF and GDS exist.
 top-signoff: $(TOP)/3_place.def
