@@ -49,6 +49,9 @@ set_input_delay {*}$core -max 355 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The tester reads scan_out only in shift mode, where the shift constraints time it at 10 ns. Before the
+# stitch, the slice's own scan output drives the port here with its whole clock tree in front of it.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # AXI4-Lite
 set lite [at_mean_arrival s_axil_aclk]
@@ -67,6 +70,16 @@ set_output_delay {*}$lite -min 0 [get_ports irq]
 # still holds its ready registers low until core_rst_seen_n, a s_axil_aclk register, follows two lite cycles
 # later, so the release never reaches the ports, and only the reset's asynchronous assertion does.
 set_false_path -from [get_cells {u_core_rst.rst_n*}] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+
+# The core reset also gates the three stream handshakes. Its release on a clk edge never reaches these ports,
+# because the gated handshake registers are held at 0 by their unit's own reset copy when the synchronizer
+# output rises (an RTL assertion checks this in every simulation), so only the asynchronous assertion does.
+set_false_path -from [get_cells {u_core_rst.rst_n*}] -to [get_ports {s_axis_load_tready s_axis_desc_tready m_axis_emb_tvalid}]
+
+# Each slice's rst_n pin is its column's reset copy gated by the core reset in the same way. The copy is
+# still low whenever the synchronizer output rises (an RTL assertion checks it), so the release never passes
+# the gate.
+set_false_path -from [get_cells {u_core_rst.rst_n*}] -to [get_pins {g_slice*.u_slice/rst_n}]
 
 # Reset pins
 # Each reset pin only clears its own two-stage synchronizer, which asserts at once and releases on a clock edge,

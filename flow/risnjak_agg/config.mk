@@ -38,8 +38,13 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Clock tree
 # The slices' timing views carry their internal insertion delay, which the tree builder balances the top's own
-# registers against, so these land inside the window of the slices' registers.
-export CTS_ARGS = -apply_ndr half
+# registers against. It lands them some 20 ps ahead of the slices' register window, and moving them later
+# into the window cost more hold cells on the paths out of the slices than it saved anywhere.
+export SLICE_PIN_SPREAD = 15
+# The tree is built from LVT buffers. Left to choose, the tree builder took RVT ones on the current netlist,
+# and the whole tree came out about 100 ps later, past the 640 ps insertion limit at the slice registers.
+export CTS_ARGS = -apply_ndr half -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M6

@@ -34,7 +34,7 @@ proc driver_register {net {depth 3}} {
     if {[is_register $inst]} {
       return [list $inst]
     }
-    if {$depth > 0 && [is_repeater $inst]} {
+    if {$depth > 0 && [is_repeater $inst] && [llength [pins_of $inst 0]]} {
       return [driver_register [[lindex [pins_of $inst 0] 0] getNet] [expr {$depth - 1}]]
     }
   }
@@ -49,7 +49,7 @@ proc load_registers {net {depth 3}} {
     set inst [$iterm getInst]
     if {[is_register $inst]} {
       lappend found $inst
-    } elseif {$depth > 0 && [is_repeater $inst]} {
+    } elseif {$depth > 0 && [is_repeater $inst] && [llength [pins_of $inst 1]]} {
       lappend found {*}[load_registers [[lindex [pins_of $inst 1] 0] getNet] [expr {$depth - 1}]]
     }
   }
