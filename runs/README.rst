@@ -1,0 +1,137 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+gives its main figures, all at SS with 5% OCV derates (10% on the SRAMs) and
+25 ps of setup uncertainty unless the record says otherwise. WNS and TNS are
+setup, hold is the worst hold slack, overflow is global-route overflow in
+tracks, DRC is the router's violation count, and area is the standard-cell
+area without macros, fill, taps or decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 10 10 8 18
+
+   * - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area and cells
+   * - ``agg_slice_synth1``
+     - synthesis
+     - -3 (estimate)
+     -
+     -
+     -
+     -
+     - 20,637 um2 with macros, 92,913 cells
+   * - ``agg_slice_pdn1``
+     - floorplan (stopped in the grid)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``agg_slice_place1``
+     - placement (stopped in legalization)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``agg_slice_place2``
+     - placement
+     - -251.5, then +14.4 after repair
+     - -362, then 0
+     -
+     -
+     -
+     - 52,506 synthesized cells
+   * - ``agg_slice_cts1``
+     - global route
+     - 0.0 (+3.0 on the worst path)
+     - 0
+     - +30.8
+     - 0 (7 edges over adjusted capacity)
+     -
+     - 63.7% utilization
+   * - ``agg_slice_route1``
+     - detailed route, sign-off timing
+     - +20.0 (extracted)
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+   * - ``agg_slice_hold1``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 6,743 hold buffers before, see record
+   * - ``agg_slice_signoff1``
+     - whole sign-off
+     - +20.0
+     - 0
+     - +6.3
+     -
+     - 0
+     - 62.6% utilization, 39,886 synthesized cells
+   * - ``risnjak_agg_place1``
+     - placement
+     - -245.1
+     - -141.9
+     -
+     -
+     -
+     - 64,978 cells (49,984 synthesized)
+   * - ``risnjak_agg_fences``
+     - placement, with and without fences
+     - -398 against -240
+     - -420 against -184
+     -
+     -
+     -
+     - 55,914 synthesized cells
+   * - ``risnjak_agg_cts1``
+     - global route
+     - -314.9
+     - -345.7
+     - +14.7
+     - 6
+     -
+     - 93,807 cells
+   * - ``agg_slice_signoff2``
+     - whole sign-off, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +7.3
+     -
+     - 0
+     - 6,930 um2, 47,166 placed cells, IR 0.68%
+   * - ``risnjak_agg_cts2``
+     - global route
+     - -42.2 placed, -87.7 tree, -112.4 global route
+     - -0.74, -10.0, -48.8
+     - +18.2
+     - 5
+     -
+     - 79,857 cells (50,350 synthesized)
+   * - ``own_checks``
+     - own checks on the routed slice
+     -
+     -
+     -
+     -
+     -
+     - SLVT 0.00%, power ratio 1.234
+
+The figures of the sign-off command's last whole run of each level are kept in
+``runs/signoff.csv`` once that run is clean enough to record.
