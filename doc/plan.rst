@@ -130,6 +130,16 @@ estimate in the formula above, and the outline is recomputed only if it falls
 outside this window. The project's utilization script measures the routed
 figure.
 
+The first synthesis replaced the estimate. The slice synthesizes to about
+40,450 cells, and after placement, the clock tree and hold repair its cells
+take 6,930 um2 (47,166 placed cells), more than the estimate, so the outline
+was recomputed from that area. The frozen slice core is 169.884 x 147.960 um
+in a die of 172.044 x 150.120 um, which gives 62.6% utilization on the routed
+slice (whole sign-off of agg_slice, commit 26a0fb5). With channels of 11.988
+um, on a grid that keeps the slice pins on the top's tracks, the die is
+4 x 172.044 + 3 x 11.988 = 724.14 um wide, and at 2:1 it is 362.07 um tall,
+which leaves a spine of 61.83 um (record risnjak_agg first placement).
+
 The macros stand along the far edge and the sides with their pin edges (M4)
 facing the logic. One arrangement that fits is the two feature macros as a
 pair at one far corner and the two embedding macros at the other. Each pair is
