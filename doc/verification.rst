@@ -43,7 +43,7 @@ Test cases
 ``python3 tests/cases/gen_cases.py`` writes every run in about three seconds.
 ``--seed`` changes all of them, and run names on the command line limit it to
 those runs. The files are ``$readmemh`` text with a comment line on top.
-Feature rows and weights come from one random image shared by all runs
+Feature rows and weights come from one random image common to all runs
 (``tests/cases/image.hex``, 128 rows and all 128 weight words), and a load line
 can point at a run of image beats, which keeps the files at about 500 KB in all.
 

@@ -162,7 +162,7 @@ begin
   return total;
 end;
 
--- Channel helpers
+-- Channel procedures
 
 procedure push_item(entry : Item);
 begin

@@ -76,7 +76,7 @@ def gain_q(gain, relu=0):
 
 
 class Image:
-    """Random feature rows and weights shared by every run; load beats point into it."""
+    """Random feature rows and weights common to every run; load beats point into it."""
 
     def __init__(self, seed):
         rng = random.Random(seed)
@@ -483,7 +483,7 @@ def write_hex(path, values):
             out.write(f"{value:x}\n")
 
 
-# Graph helpers
+# Graph building
 
 def paired_degrees(spread=32, mean=None):
     """Degrees by item kind: item 0 at the mean, then pairs mean-d, mean+d.
