@@ -39,11 +39,14 @@ include scripts/checks.mk
 
 SIGNOFF := signoff
 
-# Top synthesis, with the slice as its timing view once the slice is routed
+# Top synthesis, with the routed slice as its timing view
 TOP_SYNTH := $(BUILD)/synth/risnjak_agg
 TOP_SYNTH_SDC := constraints/risnjak_agg_func.sdc
 TOP_SYNTH_RTL := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
-TOP_SLICE_VIEW := $(wildcard $(BUILD)/agg_slice/views/agg_slice_slow.lib)
+TOP_SLICE_VIEW := $(SLICE_VIEWS)/agg_slice_slow.lib
+
+# The slice's views are written together with its LEF
+$(TOP_SLICE_VIEW): $(SLICE_VIEWS)/agg_slice.lef ;
 
 .PHONY: synth-top
 synth-top: $(TOP_SYNTH)/synth.v
