@@ -210,7 +210,9 @@ faulty beat is undefined.
 Descriptor stream format
 ------------------------
 
-Every descriptor beat carries its type in ``tdata[127:124]``. A tile is a
+The descriptor stream takes at most one beat every other cycle, so
+``s_axis_desc_tready`` is never high in two cycles running. Every descriptor
+beat carries its type in ``tdata[127:124]``. A tile is a
 header, its count beats, and then work items, the last beat having
 ``tlast = 1``. Only the header's first beat has ``tuser[0] = 1``.
 

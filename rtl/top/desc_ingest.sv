@@ -1,10 +1,11 @@
-// Descriptor parser. Beats pass a three-slot input buffer into a head
-// register, where their type is already decoded, and are parsed one per cycle into neighbor beats for node_sched and into counts and consumer
-// lists for dep_tracker. Between tiles we hold the load stream closed, check
-// that it is idle and only then raise tready for the header beat. A fault puts
-// an error marker into the beat queue in stream order and drops the rest of
-// the tile up to the next tuser beat, which the port then takes only as it
-// would take a header.
+// Descriptor parser. Beats are registered at the port, pass a three-slot input
+// buffer into a head register, where their type is already decoded, and are
+// parsed one per cycle into neighbor beats for node_sched and into counts and
+// consumer lists for dep_tracker. Between tiles we hold the load stream
+// closed, check that it is idle and only then raise tready for the header
+// beat. A fault puts an error marker into the beat queue in stream order and
+// drops the rest of the tile up to the next tuser beat, which the port then
+// takes only as it would take a header.
 module desc_ingest
   import agg_pkg::DESC_CONS;
   import agg_pkg::DESC_COUNTS;
@@ -88,12 +89,14 @@ module desc_ingest
     CLAIM_FREE,
     CLAIM_CLOSE,
     CLAIM_GRANT,
+    CLAIM_SETTLE,
     CLAIM_HELD,
     CLAIM_START
   } claim_t;
 
-  // Input buffer. With the head register it holds four beats, as many as
-  // a fault can find accepted behind it.
+  // Input buffer. The ready logic keeps the slots and the port register at
+  // three beats between them, so with the head register at most four beats
+  // are accepted behind a fault.
   localparam int SLOTS = 3;
 
   logic [127:0]     slot_data [SLOTS];
@@ -117,10 +120,17 @@ module desc_ingest
   logic             expect_taken;
   logic             held_rest;
   logic             grant_next;
-  logic             ready_idle;
-  logic             ready_taken;
+  logic             ready_room;
   logic             offered;
   logic             expect_after;
+
+  // Port register
+  logic [127:0]     port_data;
+  logic             port_valid;
+  logic             port_ready;
+  logic             port_user;
+  logic             port_last;
+  logic             port_granted;
   logic             error_drop;
   logic             take;
   logic             pop;
@@ -227,43 +237,62 @@ module desc_ingest
 
   logic [71:0]  head_rows;
 
-  // Port
-  assign take = s_axis_desc_tvalid && s_axis_desc_tready;
+  // Port register
+  // Every descriptor input is captured on every edge with no logic in front,
+  // because the port wires arrive late from the south edge. A beat moves on
+  // only when the registered tready shows it was taken.
   assign s_axis_desc_tready = in_ready && core_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_valid <= s_axis_desc_tvalid;
+    port_data <= s_axis_desc_tdata;
+    port_user <= s_axis_desc_tuser;
+    port_last <= s_axis_desc_tlast;
+    port_granted <= expect_header;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= s_axis_desc_tready;
+    end
+  end
+
+  assign take = port_valid && port_ready;
+  assign offered = port_valid && !port_ready;
 
   assign head_load = (!head_valid || pop) && (in_count != '0);
   assign in_count_next = take ? in_count + 3'd1 - 3'(head_load) : in_count - 3'(head_load);
 
   // After a fault the rest of the tile is taken like a header, one beat per
   // claim, unless a header of the next tile is already in or entering the
-  // buffer, whose beats must flow behind it. Both outcomes of the port are
-  // formed first, so that the late tvalid only picks one.
+  // buffer, whose beats must flow behind it.
   assign error_drop = (push && push_kind == KIND_ERROR && state_next == SEEK)
                       || (tile_abort && state != SEEK && state != WAIT);
   assign held_rest = (head_valid && head_user && !head_granted && !pop)
                      || |(slot_full & slot_user & ~slot_granted);
   assign expect_idle = expect_header || (error_drop && !held_rest);
-  assign expect_taken = s_axis_desc_tlast || (expect_header && !s_axis_desc_tuser)
-                        || (error_drop && !held_rest && !(s_axis_desc_tuser && !expect_header));
+  assign expect_taken = port_last || (expect_header && !port_user)
+                        || (error_drop && !held_rest && !(port_user && !expect_header));
   assign expect_after = take ? expect_taken : expect_idle;
   assign grant_next = (claim == CLAIM_CLOSE) && start_ok && !parse_request;
-  assign ready_idle = (in_count < 3'(SLOTS)) && (!expect_idle || grant_next);
-  assign ready_taken = (in_count < 3'(SLOTS - 1)) && (!expect_taken || grant_next);
+  assign ready_room = (in_count + 3'(take)) < 3'(SLOTS);
 
-  // Ready ignores the parser's pop, so that it does not wait for the parse,
-  // and the slot under the write pointer takes the port's data whenever
-  // ready is high, so that tvalid only moves the pointer. BIST closes the
-  // port from the edge of its start, which bist_request announces one cycle
-  // ahead.
+  // Ready is high at most every other cycle. A beat taken while it is high is
+  // seen only on the next edge, and if that beat carries tlast the port must
+  // already be closed in the cycle after it, to avoid taking the next header
+  // without a grant. Ready ignores the parser's pop, so that it does not wait
+  // for the parse. BIST closes the port from the edge of its start, which
+  // bist_request announces one cycle ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
       in_ready <= 1'b0;
-      offered <= 1'b0;
     end else begin
       expect_header <= expect_after;
-      in_ready <= (take ? ready_taken : ready_idle) && !bist_running && !bist_request;
-      offered <= s_axis_desc_tvalid && !s_axis_desc_tready;
+      in_ready <= !in_ready && ready_room && (!expect_after || grant_next)
+                  && !bist_running && !bist_request;
     end
   end
 
@@ -297,11 +326,11 @@ module desc_ingest
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (in_ready && slot_write == 2'(i)) begin
-        slot_data[i] <= s_axis_desc_tdata;
-        slot_user[i] <= s_axis_desc_tuser;
-        slot_last[i] <= s_axis_desc_tlast;
-        slot_granted[i] <= expect_header;
+      if (take && slot_write == 2'(i)) begin
+        slot_data[i] <= port_data;
+        slot_user[i] <= port_user;
+        slot_last[i] <= port_last;
+        slot_granted[i] <= port_granted;
       end
     end
   end
@@ -354,13 +383,13 @@ module desc_ingest
 
   // A tuser beat taken inside a tile waits in the buffer for its own start
   assign held_header = (head_valid && head_user && !head_granted)
-                       || |(slot_full & slot_user & ~slot_granted);
+                       || |(slot_full & slot_user & ~slot_granted)
+                       || (take && port_user && !port_granted);
 
   // Header claim
   assign start_ok = load_done && !tile_running && !bist_running && !load_busy;
   // A header claim starts from a beat offered and not taken in the previous
-  // cycle, which the stream rules keep on offer, so tvalid itself stays off
-  // this path
+  // cycle, which the stream rules keep on offer
   assign port_request = expect_header && offered && (in_count != 3'(SLOTS))
                         && !held_header && state != WAIT;
   assign parse_request = (state == WAIT);
@@ -383,6 +412,9 @@ module desc_ingest
         end
       end
       CLAIM_GRANT: begin
+        claim_next = CLAIM_SETTLE;
+      end
+      CLAIM_SETTLE: begin
         claim_next = take ? CLAIM_HELD : CLAIM_FREE;
       end
       CLAIM_HELD: begin
@@ -405,6 +437,7 @@ module desc_ingest
       CLAIM_FREE: load_hold_next = (port_request || parse_request) && start_ok;
       CLAIM_CLOSE: load_hold_next = start_ok;
       CLAIM_GRANT: load_hold_next = 1'b1;
+      CLAIM_SETTLE: load_hold_next = 1'b1;
       CLAIM_HELD: load_hold_next = !granted_popped;
       default: load_hold_next = !start_now;
     endcase
@@ -918,6 +951,16 @@ module desc_ingest
   queue_write_with_room: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
     stage_valid |-> (queue_used != (BEAT_POINTER + 1)'(BEAT_DEPTH) || beat_pop)
+  );
+
+  buffer_write_with_room: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    take |-> (in_count != 3'(SLOTS) || head_load)
+  );
+
+  closed_after_tlast: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    take && port_last |-> !in_ready
   );
 
   // tready is gated by core_rst_n, whose rise is timed as a false path. That
