@@ -124,6 +124,14 @@ area without macros, fill, taps or decap.
      - 5
      -
      - 79,857 cells (50,350 synthesized)
+   * - ``risnjak_agg_place2``
+     - placement, clean build in CI
+     - -54.35
+     - -0.60
+     -
+     -
+     -
+     - 65,697 cells (50,262 synthesized)
    * - ``own_checks``
      - own checks on the routed slice
      -
