@@ -125,11 +125,11 @@ area without macros, fill, taps or decap.
      -
      - 79,857 cells (50,350 synthesized)
    * - ``risnjak_agg_place2``
-     - placement, clean build in CI
-     - -54.35
-     - -0.60
-     -
-     -
+     - placement (clean build in CI), then global route
+     - -54.35 placed, -119.2 tree, -97.8 global route
+     - -0.60, -3.45, -14.70
+     - +5.9
+     - 2 gcell edges
      -
      - 65,697 cells (50,262 synthesized)
    * - ``own_checks``
