@@ -252,6 +252,16 @@ half of the 145 control pins) takes about 84 of its 161 um. Each pin's wire
 runs straight north on M7 over the lower slice to the spine. The 136 west pins
 at one per four M4 tracks (0.192 um) take 26 um of the spine's 60 um end.
 
+Since each south pin's wire spends some 150 um over the slice before its
+first cell, no logic stands between a stream pin and its flip-flop. The inputs
+of the load and descriptor streams go straight into flip-flops, and a beat is
+taken when the registered ``tvalid`` meets the registered state of ``tready``.
+The result stream's ``tready`` reaches one flip-flop, which marks the beat
+taken and drops ``tvalid`` in the next cycle; the packer's control copies at
+the four columns read that flip-flop, not the pin. The three ``tready``
+outputs and the result stream's outputs leave flip-flops through at most one
+gate, the core reset's.
+
 Clocks
 ------
 
@@ -873,8 +883,11 @@ Memory BIST
 
 ``mbist_ctrl`` starts a march test in all eight slices at once and collects the
 six fail bits of each into ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. A start is
-taken only while the engine is idle, and the load and descriptor streams keep
-``tready`` low while BIST runs. The test also waits until the load writes
+taken only while the engine is idle. The idle check comes in the cycle after
+the write of ``CMD``, when a load beat or descriptor header taken in the
+write's cycle has reached its register, so no stream pin reaches the check.
+The load and descriptor streams keep ``tready`` low from the cycle after the
+write until BIST ends, or for two cycles if the start is refused. The test also waits until the load writes
 already accepted by ``load_dist`` have reached the slices, so no write can meet
 BIST in a macro.
 

@@ -91,6 +91,8 @@ module ctrl_regs
   logic        tile_done;
   logic        tile_error;
   logic        bist_done;
+  logic        bist_command;
+  logic        bist_command_q;
   logic        load_error;
   logic [3:0]  status_clear;
   logic        error_capture;
@@ -191,9 +193,12 @@ module ctrl_regs
     end
   end
 
-  // A start command in this cycle, before the idle check. The streams close
-  // on it one edge ahead of bist_start.
-  assign bist_request = write_access && word == ADDR_CMD && request_strobe[0] && request_data[0];
+  // A start command in this cycle. The idle check comes one cycle later, when a
+  // load beat or a descriptor header taken in this cycle has reached its
+  // register, so no stream pin reaches bist_start. bist_request closes the
+  // streams over both cycles, and bist_running from bist_start on.
+  assign bist_command = write_access && word == ADDR_CMD && request_strobe[0] && request_data[0];
+  assign bist_request = bist_command || bist_command_q;
 
   // Status, error and counters
   always_ff @(posedge clk) begin
@@ -229,6 +234,7 @@ module ctrl_regs
       error_item_q <= '0;
       tiles <= '0;
       results <= '0;
+      bist_command_q <= 1'b0;
       bist_start <= 1'b0;
       irq_core <= 1'b0;
     end else begin
@@ -259,7 +265,8 @@ module ctrl_regs
         end
       end
 
-      bist_start <= bist_request && engine_idle;
+      bist_command_q <= bist_command;
+      bist_start <= bist_command_q && engine_idle;
       irq_core <= |({load_error, bist_done, tile_error, tile_done} & irq_enable);
     end
   end

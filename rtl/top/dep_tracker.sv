@@ -71,6 +71,7 @@ module dep_tracker
 
   // Release pipeline
   logic [9:0]            written_pending;
+  logic                  pending_nonzero;
   logic [9:0]            in_flight;
   logic [9:0]            pending_up;
   logic [9:0]            pending_down;
@@ -149,7 +150,7 @@ module dep_tracker
   end
 
   // Walk the oldest written item's entries
-  assign release_active = !stopped && (written_pending != '0) && head_valid;
+  assign release_active = !stopped && pending_nonzero && head_valid;
   assign entry_done = (head_count == 4'd0) || ({1'b0, position} == head_count - 4'd1);
   assign queue_pop = release_active && entry_done;
   assign item_finish = queue_pop && head_end;
@@ -162,15 +163,25 @@ module dep_tracker
     end
   end
 
+  // pending_nonzero keeps written_pending != 0 in a register of its own, so
+  // the release decision needs no zero test of the count
   always_ff @(posedge clk) begin
     if (clear || tile_abort) begin
       written_pending <= '0;
+      pending_nonzero <= 1'b0;
     end else if (!stopped && written_valid && !item_finish) begin
       written_pending <= pending_up;
+      pending_nonzero <= 1'b1;
     end else if (!stopped && !written_valid && item_finish) begin
       written_pending <= pending_down;
+      pending_nonzero <= (written_pending != 10'd1);
     end
   end
+
+  pending_flag_matches: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    pending_nonzero == (written_pending != '0)
+  );
 
   always_ff @(posedge clk) begin
     if (clear || tile_abort) begin

@@ -284,7 +284,7 @@ module desc_ingest
   // already be closed in the cycle after it, to avoid taking the next header
   // without a grant. Ready ignores the parser's pop, so that it does not wait
   // for the parse. BIST closes the port from the edge of its start, which
-  // bist_request announces one cycle ahead.
+  // bist_request announces two cycles ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_header <= 1'b1;

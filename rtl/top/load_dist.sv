@@ -25,7 +25,6 @@ module load_dist
   input  logic          clear_load_done,
   output logic          load_done,
   output logic          load_error_set,
-  output logic          busy,
   output logic          packet_busy,
   output logic          drained,
 
@@ -51,7 +50,8 @@ module load_dist
     DROP
   } mode_t;
 
-  logic               beat_taken;
+  logic               valid_seen;
+  logic               open_seen;
   logic               in_valid;
   logic               in_last;
   logic [511:0]       in_data;
@@ -97,20 +97,25 @@ module load_dist
   end
 
   assign s_axis_load_tready = ready && core_rst_n;
-  assign beat_taken = s_axis_load_tvalid && s_axis_load_tready;
 
+  // The stream's inputs go straight into flip-flops beside their pins. The
+  // beat was taken at the last edge if tvalid was high and tready was open
+  // then, which open_seen holds.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      open_seen <= 1'b0;
     end else begin
-      in_valid <= beat_taken;
+      open_seen <= s_axis_load_tready;
     end
   end
 
   always_ff @(posedge clk) begin
+    valid_seen <= s_axis_load_tvalid;
     in_data <= s_axis_load_tdata;
     in_last <= s_axis_load_tlast;
   end
+
+  assign in_valid = valid_seen && open_seen;
 
   // Header check
   assign header_kind = in_data[3:0];
@@ -198,9 +203,13 @@ module load_dist
       end
     end
 
+    // The column data loads on every beat in the input register, header
+    // beats too, and load_valid alone marks a write. The gate's enable thus
+    // comes from two flip-flops and not from the header and count logic,
+    // which would not reach the far columns' gates in time.
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (write),
+      .enable     (in_valid),
       .force_open (cfg_virus),
       .scan_en    (scan_en),
       .gclk       (column_clk[c])
@@ -209,7 +218,7 @@ module load_dist
     logic [COLUMN_WIDTH-1:0] data;
 
     always_ff @(posedge column_clk[c]) begin
-      if (write) begin
+      if (in_valid) begin
         data <= in_data[COLUMN_WIDTH*c +: COLUMN_WIDTH];
       end
     end
@@ -246,10 +255,9 @@ module load_dist
 
   assign drained = !in_valid && !(|load_valid) && !port_written && !done_spine && !done_port;
 
-  // A header taken in this cycle counts as well, because a BIST start is
-  // decided in the same cycle.
+  // A beat in the input register counts. A BIST start is decided in the cycle
+  // after its request, when a header taken in the request's cycle is there.
   assign packet_busy = in_valid || (mode != HEADER);
-  assign busy = beat_taken || packet_busy;
 
   // tready is gated by core_rst_n, whose rise is timed as a false path. That
   // holds because ready is still cleared by this unit's reset copy then.

@@ -3,10 +3,11 @@
 // own result_valid, and the tile node comes from node_sched into the same
 // entry before or with it. The beats move from the head entry into the
 // output register, beat 0 (slices 0 to 3) and then beat 1 (slices 4 to 7), so
-// slices k and k+4 both leave at column k. The output register loads only
-// while it is empty, so the late tready reaches nothing but the valid flag of
-// each control copy, one per column and one for the port signals. A beat can
-// therefore leave at most every other cycle.
+// slices k and k+4 both leave at column k. The late tready reaches one flip-flop
+// beside its pin, sent, which marks the beat taken at that edge and drops tvalid
+// in the next cycle. Every control copy, one per column and one for the port
+// signals, reads sent from a register and loads the next beat in that cycle.
+// A beat can therefore leave at most every other cycle.
 module result_packer (
   input  logic          clk,
   input  logic          rst_n,
@@ -45,7 +46,7 @@ module result_packer (
   logic [COPIES-1:0]       result_in;
   logic [COPIES-1:0]       head_full;
   logic [COPIES-1:0]       move;
-  logic [COPIES-1:0]       taken;
+  logic                    sent;
 
   logic [SLICE_WIDTH-1:0]  entry_data [DEPTH][SLICES];
   logic [6:0]              entry_node [DEPTH];
@@ -61,7 +62,7 @@ module result_packer (
   endfunction
 
   // Stream outputs
-  assign m_axis_emb_tvalid = out_valid[PORT] && core_rst_n;
+  assign m_axis_emb_tvalid = out_valid[PORT] && !sent && core_rst_n;
   assign m_axis_emb_tuser = out_user;
   assign m_axis_emb_tlast = out_last;
 
@@ -69,8 +70,7 @@ module result_packer (
   for (genvar k = 0; k < COPIES; k++) begin : g_copy
     assign result_in[k] = result_valid[(k == PORT) ? 0 : k];
     assign head_full[k] = entry_full[k][head_pointer[k]];
-    assign move[k] = head_full[k] && !out_valid[k];
-    assign taken[k] = out_valid[k] && core_rst_n && m_axis_emb_tready;
+    assign move[k] = head_full[k] && (!out_valid[k] || sent);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -96,7 +96,7 @@ module result_packer (
           if (beat[k]) begin
             head_pointer[k] <= next_pointer(head_pointer[k]);
           end
-        end else if (taken[k]) begin
+        end else if (sent) begin
           out_valid[k] <= 1'b0;
         end
       end
@@ -156,14 +156,25 @@ module result_packer (
     end
   end
 
+  // The handshake, taken beside the tready pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= m_axis_emb_tvalid && m_axis_emb_tready;
+    end
+  end
+
+  // The last beat of a node was taken at the last edge. out_last still holds
+  // that beat's flag in this cycle, since the next beat loads at its end.
+  assign node_sent = sent && out_last;
+
   // Port flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_user <= '0;
       out_last <= 1'b0;
-      node_sent <= 1'b0;
     end else begin
-      node_sent <= taken[PORT] && out_last;
       if (move[PORT]) begin
         out_user <= entry_node[head_pointer[PORT]];
         out_last <= beat[PORT];

@@ -124,7 +124,6 @@ module risnjak_agg (
   logic        engine_idle;
   logic        load_done;
   logic        load_error_set;
-  logic        load_busy;
   logic        load_packet_busy;
   logic        load_drained;
   logic        load_hold;
@@ -318,7 +317,7 @@ module risnjak_agg (
   );
 
   // A header claim keeps BIST from starting beside a tile
-  assign engine_idle = !tile_running && !bist_running && !load_busy && !load_hold;
+  assign engine_idle = !tile_running && !bist_running && !load_packet_busy && !load_hold;
 
   ctrl_regs u_ctrl_regs (
     .clk                   (clk),
@@ -400,7 +399,8 @@ module risnjak_agg (
   );
 
   // Load stream. A tile starts only under a header claim, and BIST runs from
-  // the edge after its request, so these terms cover the next cycle.
+  // the second edge after its command, which bist_request covers, so these
+  // terms cover the next cycle.
   assign load_open_next = !tile_running && !load_hold && !load_hold_next
                           && !bist_running && !bist_request;
 
@@ -418,7 +418,6 @@ module risnjak_agg (
     .clear_load_done    (tile_start || bist_start),
     .load_done          (load_done),
     .load_error_set     (load_error_set),
-    .busy               (load_busy),
     .packet_busy        (load_packet_busy),
     .drained            (load_drained),
     .load_valid         (load_valid),
