@@ -48,8 +48,12 @@ export CTS_ARGS = -apply_ndr half -root_buf BUFx24_ASAP7_75t_L \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M6
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GDS: the slice's layout holds its SRAMs, whose cells are empty in the kit
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

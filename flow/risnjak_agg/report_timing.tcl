@@ -9,14 +9,24 @@ read_db $::env(LAYOUT_ODB)
 if {$::env(REPORT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TOP_SDC_FILE)
+# The parasitics come before the constraints, because the port budgets pick
+# their reference register by the clock arrivals at the time the SDC is read.
 source $::env(SET_RC_TCL)
+switch $::env(REPORT_PARASITICS) {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
+  default { error "unknown parasitics $::env(REPORT_PARASITICS)" }
+}
+read_sdc $::env(TOP_SDC_FILE)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
   source [file join [file dirname [info script]] planned_latency.tcl]
 }
-estimate_parasitics -placement
 
 # Own cells
 set cells 0
