@@ -13,17 +13,20 @@ TOP_SLICE_VIEWS ?= $(BUILD)/agg_slice/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/agg_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/agg_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/agg_slice_fast.lib
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/agg_slice.gds
 
 TOP_ORFS = $(ROUTER_FLOW) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
     WORK_HOME=$(TOP_WORK) PROJECT_ROOT=$(CURDIR) TOP_BUILD_DIR=$(CURDIR)/$(TOP) \
     SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
-    SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SKIP_REPORT_METRICS=1
+    SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) SKIP_REPORT_METRICS=1
 
-.PHONY: top-floorplan top-place top-cts top-grt top-early top-signoff
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-early top-signoff
 top-floorplan: $(TOP)/2_floorplan.def
 top-place: $(TOP)/3_place.def
 top-cts: $(TOP)/4_cts.def
 top-grt: $(TOP)/5_1_grt.def
+top-route: $(TOP)/5_route.def
+top-final: $(TOP)/final.def
 
 # Layout stages
 TOP_COMMON := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/set_rc.tcl flow/common/platform.mk \
@@ -41,9 +44,12 @@ $(eval $(call content_key,$(TOP)/place.key,$(TOP)/floorplan.key $(TOP_FLOW_DIR)/
     $(TOP_FLOW_DIR)/spine_columns.tcl $(TOP_FLOW_DIR)/picture.tcl))
 $(eval $(call content_key,$(TOP)/cts.key,$(TOP)/place.key $(TOP_CTS_SCRIPTS)))
 $(eval $(call content_key,$(TOP)/grt.key,$(TOP)/cts.key))
+$(eval $(call content_key,$(TOP)/route.key,$(TOP)/grt.key))
+$(eval $(call content_key,$(TOP)/final.key,$(TOP)/route.key $(TOP_SLICE_GDS)))
 
-# $(call top_stage,NAME,ORFS TARGETS,ODB,CLOCKS) runs the stock flow's steps, then writes the DEF and the
-# slow-corner timing of the stage, with ideal or propagated clocks
+# $(call top_stage,NAME,ORFS TARGETS,ODB,CLOCKS,PARASITICS) runs the stock flow's steps, then writes the DEF
+# and the slow-corner timing of the stage, with ideal or propagated clocks and parasitics estimated from the
+# placement or the global route, or extracted
 define top_stage
 	mkdir -p $(TOP)/reports
 	$(TOP_ORFS) $(2) > $(TOP)/$(1).log 2>&1 || { tail -40 $(TOP)/$(1).log; exit 1; }
@@ -52,6 +58,7 @@ define top_stage
 	    > $(TOP)/reports/$(1).def.log 2>&1 || { tail -20 $(TOP)/reports/$(1).def.log; exit 1; }
 	LAYOUT_ODB=$(TOP_RESULTS)/$(3).odb REPORT_LIBS='$(SLOW_CELL_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))' \
 	TOP_SDC_FILE=$(TOP_SDC) SET_RC_TCL=$(TOP_FLOW_DIR)/set_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) REPORT_CLOCKS=$(4) \
+	REPORT_PARASITICS=$(5) \
 	$(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl \
 	    > $(TOP)/reports/$(1).timing 2>&1 || { tail -20 $(TOP)/reports/$(1).timing; exit 1; }
 	grep -E "^(top cells|worst slack|tns)" $(TOP)/reports/$(1).timing
@@ -75,21 +82,33 @@ $(TOP)/2_floorplan.def: $(TOP)/floorplan.key
 	    --tcl $(TOP)/floorplan.tcl --make $(TOP)/floorplan.mk --sources $(TOP)/power_sources.toml
 	cp $(TOP_SYNTH)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call top_stage,2_floorplan,do-1_synth do-floorplan,2_floorplan,ideal)
+	$(call top_stage,2_floorplan,do-1_synth do-floorplan,2_floorplan,ideal,placement)
 	grep -h "^channel rows\|^scan swap" $(TOP)/2_floorplan.log
 
 $(TOP)/3_place.def: $(TOP)/place.key | $(TOP)/2_floorplan.def
-	$(call top_stage,3_place,do-place,3_place,ideal)
+	$(call top_stage,3_place,do-place,3_place,ideal,placement)
 	grep -h "^scan stitch\|^spine columns" $(TOP)/3_place.log
 	$(call top_picture,3_place)
 
 $(TOP)/4_cts.def: $(TOP)/cts.key | $(TOP)/3_place.def
-	$(call top_stage,4_cts,do-cts,4_cts,propagated)
+	$(call top_stage,4_cts,do-cts,4_cts,propagated,placement)
 	grep -h "^clock tree\|^lite clock" $(TOP)/4_cts.log
 
 $(TOP)/5_1_grt.def: $(TOP)/grt.key | $(TOP)/4_cts.def
-	$(call top_stage,5_1_grt,do-5_1_grt,5_1_grt,propagated)
+	$(call top_stage,5_1_grt,do-5_1_grt,5_1_grt,propagated,global_routing)
 	grep -h "GRT-9038\|GRT-9014\|GRT-9011" $(TOP)/5_1_grt.log | tail -3
+
+$(TOP)/5_route.def: $(TOP)/route.key | $(TOP)/5_1_grt.def
+	$(call top_stage,5_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,propagated,extraction)
+	grep -h "DRT-0199\|Number of violations" $(TOP)/5_route.log | tail -2
+
+# The final DEF, GDS and netlist under the names that the sign-off configuration reads
+$(TOP)/final.def: $(TOP)/final.key | $(TOP)/5_route.def
+	$(call top_stage,6_final,do-finish do-gds,6_final,propagated,extraction)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/6_final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/6_final.spef
+	cp $(TOP)/6_final.def $@
 
 # Early sign-off on the placed DEF, and the placed slack, which fails unless signoff/pending lists it
 TOP_EARLY_OUT ?= $(BUILD)/signoff/risnjak_agg.early
@@ -107,6 +126,5 @@ top-slack: $(TOP)/3_place.def
 	        || { echo "negative slack that $(TOP_PENDING) does not list"; exit 1; }; \
 	fi
 
-# The top is not routed yet, so this fails until the routed DEF and GDS exist.
-top-signoff: $(TOP)/3_place.def
-	$(SIGNOFF) run signoff/risnjak_agg.toml
+top-signoff: $(TOP)/final.def
+	$(SIGNOFF) run signoff/risnjak_agg.toml -j $(TOP_THREADS)
