@@ -8,7 +8,7 @@ TOP_FINAL_NETLIST ?= $(BUILD)/risnjak_agg/6_final.v
 
 .PHONY: own-checks own-checks-top check-slvt check-slvt-top check-xreset check-scan-slice check-scan-top check-power
 own-checks: check-slvt check-xreset check-scan-slice check-power
-own-checks-top: check-slvt-top check-scan-top
+own-checks-top: check-slvt-top check-scan-top check-flat-timing
 
 # SLVT share
 check-slvt:
