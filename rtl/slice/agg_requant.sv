@@ -31,6 +31,15 @@ module agg_requant #(
   output logic                  vec_push
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 
   logic [30:0]           round [2];
@@ -187,7 +196,7 @@ module agg_requant #(
   assign vec_push = valid3 & (group3 == LAST_GROUP);
 
   // Command rules
-  requant_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  requant_free: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     sum_valid |-> (!feeding || (feed_group == LAST_GROUP)));
 
 endmodule

@@ -35,6 +35,15 @@ module dense_requant #(
   output logic [127:0]        wb_head
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int PTR_BITS = (WB_DEPTH > 1) ? $clog2(WB_DEPTH) : 1;
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 
@@ -252,10 +261,10 @@ module dense_requant #(
   assign wb_head = wb_entry[wb_read_ptr];
 
   // Command rules
-  wb_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  wb_when_ready: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     wb_pop |-> (wb_count != '0));
 
-  wb_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  wb_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     wb_push |-> ((wb_count != (PTR_BITS + 1)'(WB_DEPTH)) || wb_pop));
 
 endmodule

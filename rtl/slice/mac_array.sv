@@ -47,6 +47,15 @@ module mac_array #(
   output logic signed [31:0]    acc [16]
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic                         fetch;
   logic                         running;
   logic [STEP_BITS-1:0]         step;
@@ -245,7 +254,7 @@ module mac_array #(
   end
 
   // Command rules
-  dense_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  dense_when_idle: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     dense_valid |-> !running);
 
 endmodule

@@ -45,6 +45,15 @@ module nbr_agg (
   output logic signed [19:0] sum [16]
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic              read;
   logic              load_feature;
   logic              valid1;
@@ -144,14 +153,14 @@ module nbr_agg (
   end
 
   // Command rules
-  wb_beside_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  wb_beside_read: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     !(wb_valid && read && agg_layer && (wb_row[8] == agg_row[8])));
 
-  load_outside_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  load_outside_tile: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     !(load_valid && (agg_valid || wb_valid)));
 
   for (genvar k = 1; k < agg_pkg::AGG_SPACING; k++) begin : g_spacing
-    last_beat_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+    last_beat_spacing: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
       (agg_valid && agg_last) |-> !$past(agg_valid && agg_last, k));
   end
 

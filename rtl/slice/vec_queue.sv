@@ -21,6 +21,15 @@ module vec_queue #(
   output logic [127:0]           head
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int PTR_BITS = $clog2(DEPTH);
 
   logic [127:0]        entry [DEPTH];
@@ -75,13 +84,13 @@ module vec_queue #(
   assign head = entry[read_ptr];
 
   // Command rules
-  gather_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  gather_when_ready: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     pop |-> (count != '0));
 
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     write |-> ((count != (PTR_BITS + 1)'(DEPTH)) || pop));
 
-  push_with_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || slice_rst_n !== 1'b1)
+  push_with_write: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || slice_rst_n !== 1'b1)
     push |-> write);
 
 endmodule

@@ -20,6 +20,15 @@ module all_gather (
   output logic [8191:0] gather_in_data
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int COLUMNS = 4;
   localparam int SLICES = 8;
   localparam int WIDTH = 1024;
@@ -165,20 +174,20 @@ module all_gather (
   end
 
   spine_input_held: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (spine_loaded && !gather_valid) |-> (gather_data == spine_data)
   );
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
     column_input_held: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
       (column_loaded[c] && !spine_valid) |-> (spine_data == column_data[c])
     );
   end
 
   // Every slice answers exactly when the command says
   gather_out_on_time: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     gather_out_valid == {SLICES{expect_valid}}
   );
 

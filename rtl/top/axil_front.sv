@@ -39,6 +39,15 @@ module axil_front (
   output logic        irq
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge s_axil_aclk) begin
+    if (!lite_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic        arready_q;
   logic        awready_q;
   logic        pending;
@@ -141,7 +150,7 @@ module axil_front (
   // registers low for two more edges, so the path from the core synchronizer
   // to awready, wready and arready is a false path. This checks that premise.
   ready_low_at_core_release: assert property (
-    @(posedge s_axil_aclk) disable iff (lite_rst_n !== 1'b1)
+    @(posedge s_axil_aclk) disable iff (!checks_on || lite_rst_n !== 1'b1)
     $rose(core_rst_n) |-> !arready_q && !awready_q
   );
 

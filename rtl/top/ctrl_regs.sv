@@ -56,6 +56,15 @@ module ctrl_regs
   input  logic        result_sent
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Word offsets
   localparam logic [5:0] ADDR_CTRL = 6'h00;
   localparam logic [5:0] ADDR_CMD = 6'h01;
@@ -301,12 +310,12 @@ module ctrl_regs
   end
 
   tile_events_apart: assert property (
-    @(posedge clk) disable iff (status_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || status_rst_n !== 1'b1 || core_rst_n !== 1'b1)
     tile_ended |=> !tile_ended
   );
 
   result_events_apart: assert property (
-    @(posedge clk) disable iff (status_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || status_rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_sent |=> !result_sent
   );
 

@@ -41,6 +41,15 @@ module dep_tracker
   output logic [9:0]            underflow_index
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int CONS_DEPTH = 16;
   localparam int CONS_POINTER = $clog2(CONS_DEPTH);
   localparam int COUNT_BITS = 10;
@@ -179,7 +188,7 @@ module dep_tracker
   end
 
   pending_flag_matches: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     pending_nonzero == (written_pending != '0)
   );
 
@@ -295,17 +304,17 @@ module dep_tracker
   assign idle = stopped || (in_flight == '0 && !apply_valid && !apply_finish);
 
   in_flight_never_wraps: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     apply_finish |-> (in_flight != '0 || l1_start)
   );
 
   counts_before_release: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (count_valid || count_write != '0) |-> !release_active && !apply_valid
   );
 
   consumer_push_with_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     cons_valid |-> (queue_used != (CONS_POINTER + 1)'(CONS_DEPTH) || from_queue)
   );
 

@@ -67,6 +67,15 @@ module desc_ingest
   input  logic          cons_ready
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int BEAT_DEPTH = 8;
   localparam int BEAT_POINTER = $clog2(BEAT_DEPTH);
 
@@ -944,29 +953,29 @@ module desc_ingest
   assign beat_code = queue_code[queue_read];
 
   queue_pop_when_valid: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     beat_pop |-> beat_valid
   );
 
   queue_write_with_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     stage_valid |-> (queue_used != (BEAT_POINTER + 1)'(BEAT_DEPTH) || beat_pop)
   );
 
   buffer_write_with_room: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     take |-> (in_count != 3'(SLOTS) || head_load)
   );
 
   closed_after_tlast: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     take && port_last |-> !in_ready
   );
 
   // tready is gated by core_rst_n, whose rise is timed as a false path. That
   // holds because in_ready is still cleared by this unit's reset copy then.
   ready_low_at_core_release: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_on)
     $rose(core_rst_n) |-> !in_ready
   );
 

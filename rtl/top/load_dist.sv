@@ -34,6 +34,15 @@ module load_dist
   output logic [1023:0] load_data
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int COLUMNS = 4;
   localparam int SLICES = 8;
   localparam int COLUMN_WIDTH = 128;
@@ -262,7 +271,7 @@ module load_dist
   // tready is gated by core_rst_n, whose rise is timed as a false path. That
   // holds because ready is still cleared by this unit's reset copy then.
   ready_low_at_core_release: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_on)
     $rose(core_rst_n) |-> !ready
   );
 

@@ -75,6 +75,15 @@ module node_sched
   output logic [9:0]            error_item
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int P = DENSE_CYCLES;
 
   // Waits are ages in issue-register edges. An age is read in the cycle
@@ -736,28 +745,28 @@ module node_sched
 
   // Slice rules
   queue_model_in_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     vq_push |-> (!vq_full || gather_go)
   );
 
   packer_credit_in_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     credits <= CREDIT_BITS'(PACKER_DEPTH)
   );
 
   write_back_model_in_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     wb_push |-> (!wb_full || wb_go)
   );
 
   // Registered flags against the compares they stand for
   position_flags_match: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     cur_valid |-> (cur_at_start == (cur_position == 3'd0)) && (cur_at_end == (cur_position == cur_count))
   );
 
   issue_flags_match: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     (!vq_valid[0] || vq_head_ready == (vq_age[0] >= 4'(GATHER_AGE)))
     && (half_free == (!half_full[gather_half] && (half_age[gather_half] >= HALF_AGE_BITS'(REFILL_AGE))))
     && (spacing_ok == (since_dense >= HALF_AGE_BITS'(SPACING_AGE)))
@@ -765,7 +774,7 @@ module node_sched
   );
 
   head_row_when_ready: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     wb_ready |-> wb_head_row == wb_row[wb_read]
   );
 

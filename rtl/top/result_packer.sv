@@ -28,6 +28,15 @@ module result_packer (
   output logic          node_sent
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = agg_pkg::PACKER_DEPTH;
   localparam int POINTER_BITS = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
   localparam int SLICES = 8;
@@ -207,7 +216,7 @@ module result_packer (
   // Checks
   for (genvar k = 0; k < COLUMNS; k++) begin : g_copy_check
     copies_agree: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
       entry_full[k] == entry_full[PORT] && fill_pointer[k] == fill_pointer[PORT]
       && head_pointer[k] == head_pointer[PORT] && beat[k] == beat[PORT]
       && out_valid[k] == out_valid[PORT]
@@ -216,27 +225,27 @@ module result_packer (
 
   // Credits in node_sched keep every entry free until it is written
   result_into_free_entry: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_in[PORT] |-> !entry_full[PORT][fill_pointer[PORT]]
   );
 
   tag_into_free_entry: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     tag_valid |-> !entry_tagged[tag_pointer]
   );
 
   result_has_tag: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_in[PORT] |-> (entry_tagged[fill_pointer[PORT]] || (tag_valid && tag_pointer == fill_pointer[PORT]))
   );
 
   slices_in_step: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     result_valid == '0 || result_valid == '1
   );
 
   beat_held_until_taken: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
     m_axis_emb_tvalid && !m_axis_emb_tready |=> !core_rst_n
     || (m_axis_emb_tvalid && $stable(m_axis_emb_tdata) && $stable(m_axis_emb_tuser) && $stable(m_axis_emb_tlast))
   );
@@ -244,7 +253,7 @@ module result_packer (
   // tvalid is gated by core_rst_n, whose rise is timed as a false path. That
   // holds because out_valid is still cleared by this unit's reset copy then.
   valid_low_at_core_release: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_on)
     $rose(core_rst_n) |-> !out_valid[PORT]
   );
 

@@ -46,6 +46,15 @@ module risnjak_agg (
   output logic [15:0]   scan_out
 );
 
+  // The checks start at the unit's first reset, since nothing is known before it
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int SLICES = agg_pkg::SLICES;
   localparam int COLUMNS = 4;
 
@@ -278,7 +287,7 @@ module risnjak_agg (
     // The gate's path from core_rst_n is untimed, because the copy is still
     // low whenever core_rst_n rises
     slice_copy_low_at_release: assert property (
-      @(posedge clk) $rose(core_rst_n) |-> !slice_rst_n[c]
+      @(posedge clk) disable iff (!checks_on) $rose(core_rst_n) |-> !slice_rst_n[c]
     );
   end
 
@@ -661,7 +670,7 @@ module risnjak_agg (
   // BCAST_TO_PORT edges after issue, the port register being the slice's own
   for (genvar s = 0; s < SLICES; s++) begin : g_address_latency
     address_on_time: assert property (
-      @(posedge clk) disable iff (core_rst_n !== 1'b1 || bcast_rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_on || core_rst_n !== 1'b1 || bcast_rst_n !== 1'b1)
       bcast_agg_valid[s] == $past(issue_agg_valid, agg_pkg::SPINE_STAGES)
         && (!bcast_agg_valid[s] || bcast_agg_row[9*s +: 9] == $past(issue_agg_row, agg_pkg::SPINE_STAGES))
     );
