@@ -79,7 +79,7 @@ set_false_path -from [get_cells {u_core_rst.rst_n*}] -to [get_ports {s_axis_load
 # Each slice's rst_n pin is its column's reset copy gated by the core reset in the same way. The copy is
 # still low whenever the synchronizer output rises (an RTL assertion checks it), so the release never passes
 # the gate.
-set_false_path -from [get_cells {u_core_rst.rst_n*}] -to [get_pins {g_slice*.u_slice/rst_n}]
+set_false_path -from [get_cells {u_core_rst.rst_n*}] -through [get_pins {g_slice*.u_slice/rst_n}]
 
 # Reset pins
 # Each reset pin only clears its own two-stage synchronizer, which asserts at once and releases on a clock edge,

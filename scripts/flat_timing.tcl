@@ -68,10 +68,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# The SDC ends the core reset's false path at the slice rst_n pins, which are
-# no endpoints once the slices are flat, so it is given again through them.
-set_false_path -from [get_cells {u_core_rst.rst_n*}] -through [get_pins {g_slice*.u_slice/rst_n}]
-
 # The macros have a typical view only. The slice's own constraints derate
 # them by 10%, and the top's never see them, so the derate is repeated here.
 set sram_cells [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]

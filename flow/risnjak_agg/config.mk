@@ -54,6 +54,11 @@ export HOLD_SLACK_MARGIN = 8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The sign-off run measures the drop from the bumps, so the flow's own analysis, which stops on the
+# platform's M8 and M9 without resistance, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # GDS: the slice's layout holds its SRAMs, whose cells are empty in the kit
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*

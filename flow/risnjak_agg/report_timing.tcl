@@ -17,7 +17,7 @@ switch $::env(REPORT_PARASITICS) {
   global_routing { estimate_parasitics -global_routing }
   extraction {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   }
   default { error "unknown parasitics $::env(REPORT_PARASITICS)" }
 }
