@@ -89,7 +89,7 @@ signoff:
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-signoff)
 
 .PHONY: views
-views: slice-views
+views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views)
 
 .PHONY: clean
 clean:

@@ -20,12 +20,13 @@ TOP_ORFS = $(ROUTER_FLOW) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT
     SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB_SLOW)) \
     SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) SKIP_REPORT_METRICS=1
 
-.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-early top-signoff
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early top-signoff
 top-floorplan: $(TOP)/2_floorplan.def
 top-place: $(TOP)/3_place.def
 top-cts: $(TOP)/4_cts.def
 top-grt: $(TOP)/5_1_grt.def
 top-route: $(TOP)/5_route.def
+top-eco: $(TOP)/5_eco.def
 top-final: $(TOP)/final.def
 
 # Layout stages
@@ -45,7 +46,8 @@ $(eval $(call content_key,$(TOP)/place.key,$(TOP)/floorplan.key $(TOP_FLOW_DIR)/
 $(eval $(call content_key,$(TOP)/cts.key,$(TOP)/place.key $(TOP_CTS_SCRIPTS)))
 $(eval $(call content_key,$(TOP)/grt.key,$(TOP)/cts.key))
 $(eval $(call content_key,$(TOP)/route.key,$(TOP)/grt.key))
-$(eval $(call content_key,$(TOP)/final.key,$(TOP)/route.key $(TOP_SLICE_GDS)))
+$(eval $(call content_key,$(TOP)/eco.key,$(TOP)/route.key $(TOP_FLOW_DIR)/eco.tcl))
+$(eval $(call content_key,$(TOP)/final.key,$(TOP)/eco.key $(TOP_SLICE_GDS)))
 
 # $(call top_stage,NAME,ORFS TARGETS,ODB,CLOCKS,PARASITICS) runs the stock flow's steps, then writes the DEF
 # and the slow-corner timing of the stage, with ideal or propagated clocks and parasitics estimated from the
@@ -101,14 +103,52 @@ $(TOP)/5_1_grt.def: $(TOP)/grt.key | $(TOP)/4_cts.def
 $(TOP)/5_route.def: $(TOP)/route.key | $(TOP)/5_1_grt.def
 	$(call top_stage,5_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,propagated,extraction)
 	grep -h "DRT-0199\|Number of violations" $(TOP)/5_route.log | tail -2
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+
+# Timing repair on the routed database, which the final stage then reads as 5_route.odb
+$(TOP)/5_eco.def: $(TOP)/eco.key | $(TOP)/5_route.def
+	cp $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(call top_stage,5_eco,run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route,propagated,extraction)
+	grep -h "^eco\|DRT-0199" $(TOP)/5_eco.log | tail -4
+	grep -q "^eco: done" $(TOP)/5_eco.log
 
 # The final DEF, GDS and netlist under the names that the sign-off configuration reads
-$(TOP)/final.def: $(TOP)/final.key | $(TOP)/5_route.def
+$(TOP)/final.def: $(TOP)/final.key | $(TOP)/5_eco.def
 	$(call top_stage,6_final,do-finish do-gds,6_final,propagated,extraction)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/6_final.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP)/6_final.spef
 	cp $(TOP)/6_final.def $@
+
+# Hand-off views of the routed top: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+TOP_VIEWS := $(TOP)/views
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/risnjak_agg.lef
+
+$(eval $(call content_key,$(TOP)/views.key,$(TOP)/final.key $(TOP_SDC) constraints/risnjak_agg_shift.sdc \
+    flow/common/write_views.tcl))
+
+$(TOP_VIEWS)/risnjak_agg.lef: $(TOP)/views.key | $(TOP)/final.def
+	mkdir -p $(TOP_VIEWS)
+	grep -v "set_driving_cell" $(TOP_SDC) > $(TOP_VIEWS)/risnjak_agg_views.sdc
+	for corner in slow typical fast; do \
+	    case $$corner in \
+	        slow) libs='$(SLOW_CELL_LIBS)'; lef=$(TOP_VIEWS)/risnjak_agg.lef.tmp;; \
+	        typical) libs='$(TYPICAL_CELL_LIBS)'; lef=;; \
+	        fast) libs='$(FAST_CELL_LIBS)'; lef=;; \
+	    esac; \
+	    VIEW_LIBS="$$libs $(abspath $(TOP_SLICE_VIEWS))/agg_slice_$$corner.lib" VIEW_LEF=$$lef \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEWS)/risnjak_agg_views.sdc \
+	    VIEW_SPEF=$(TOP)/6_final.spef VIEW_LIB=$(TOP_VIEWS)/risnjak_agg_$$corner.lib \
+	    FLOW_PARASITICS=$(TOP_FLOW_DIR)/set_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
+	    $(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) flow/common/write_views.tcl \
+	        > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(TOP)/final.gds $(TOP_VIEWS)/risnjak_agg.gds
+	cp $(TOP)/6_final.v $(TOP_VIEWS)/risnjak_agg.v
+	cp $(TOP)/6_final.spef $(TOP_VIEWS)/risnjak_agg.spef
+	cp constraints/risnjak_agg_func.sdc constraints/risnjak_agg_shift.sdc $(TOP_VIEWS)/
+	mv $(TOP_VIEWS)/risnjak_agg.lef.tmp $@
 
 # Early sign-off on the placed DEF, and the placed slack, which fails unless signoff/pending lists it
 TOP_EARLY_OUT ?= $(BUILD)/signoff/risnjak_agg.early
