@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# The new wires come out a few ps slower than the repair estimates them, so it
+# aims 10 ps past zero.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
