@@ -3,22 +3,22 @@ agg_slice,bench_bist_cycles,5137
 agg_slice,bench_lone_node_latency_cycles,210
 agg_slice,bench_mac_lanes,32
 agg_slice,bench_spacing_close_node_cycles,74.29
-agg_slice,bench_spacing_close_window_end_ns,4159
-agg_slice,bench_spacing_close_window_start_ns,3421
+agg_slice,bench_spacing_close_window_end_ns,4172
+agg_slice,bench_spacing_close_window_start_ns,3434
 agg_slice,bench_spacing_node_cycles,64
-agg_slice,bench_spacing_window_end_ns,3257
-agg_slice,bench_spacing_window_start_ns,1896
+agg_slice,bench_spacing_window_end_ns,3270
+agg_slice,bench_spacing_window_start_ns,1908
 agg_slice,bench_spread_node_cycles,68.96
-agg_slice,bench_spread_window_end_ns,5858
-agg_slice,bench_spread_window_start_ns,2191
+agg_slice,bench_spread_window_end_ns,5863
+agg_slice,bench_spread_window_start_ns,2196
 agg_slice,bench_sustained_drain_cycles,235
-agg_slice,bench_sustained_fill_cycles,575
+agg_slice,bench_sustained_fill_cycles,593
 agg_slice,bench_sustained_node_cycles,64
-agg_slice,bench_sustained_window_end_ns,14503
-agg_slice,bench_sustained_window_start_ns,3341
+agg_slice,bench_sustained_window_end_ns,14516
+agg_slice,bench_sustained_window_start_ns,3353
 agg_slice,bench_virus_node_cycles,64
-agg_slice,bench_virus_window_end_ns,4486
-agg_slice,bench_virus_window_start_ns,1854
+agg_slice,bench_virus_window_end_ns,4489
+agg_slice,bench_virus_window_start_ns,1857
 agg_slice,cell_area_um2,6930.43
 agg_slice,core_area_um2,25136
 agg_slice,die_area_um2,25827.2
@@ -26,7 +26,7 @@ agg_slice,excepted_endpoints,0
 agg_slice,exceptions,1
 agg_slice,hold_slack_ns,0.007342
 agg_slice,period_ns,0.709
-agg_slice,power_mw,66.1864
+agg_slice,power_mw,66.1619
 agg_slice,setup_slack_ns,0.023479
 agg_slice,synth_cells,40449
 agg_slice,timed_endpoints,47592
