@@ -41,18 +41,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flip-flops are swapped to scan cells and stitched into the chains after placement"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers only OKAY (00) and SLVERR (10)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
+reason = "no register has a field in these bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_desc_tdata[30]", "s_axis_desc_tdata[31]", "s_axis_desc_tdata[42]", "s_axis_desc_tdata[43]", "s_axis_desc_tdata[44]", "s_axis_desc_tdata[45]", "s_axis_desc_tdata[46]", "s_axis_desc_tdata[47]", "s_axis_desc_tdata[58]", "s_axis_desc_tdata[59]", "s_axis_desc_tdata[60]", "s_axis_desc_tdata[61]", "s_axis_desc_tdata[62]", "s_axis_desc_tdata[63]", "s_axis_desc_tdata[74]", "s_axis_desc_tdata[75]", "s_axis_desc_tdata[76]", "s_axis_desc_tdata[77]", "s_axis_desc_tdata[78]", "s_axis_desc_tdata[79]", "s_axis_desc_tdata[90]", "s_axis_desc_tdata[91]", "s_axis_desc_tdata[92]", "s_axis_desc_tdata[93]", "s_axis_desc_tdata[94]", "s_axis_desc_tdata[95]", "s_axis_desc_tdata[106]", "s_axis_desc_tdata[107]", "s_axis_desc_tdata[108]", "s_axis_desc_tdata[109]", "s_axis_desc_tdata[110]", "s_axis_desc_tdata[111]", "s_axis_desc_tdata[122]", "s_axis_desc_tdata[123]"]
+reason = "descriptor bits outside every beat type's fields are ignored"
+
 # Crossings
+# Each synchronized reset also enters the other domain through a sync_2ff. The two clocks are related,
+# so the SDC times that path and it is no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func", "shift"]
 reason = "each reset pin clears only its own rst_sync, which asserts at once and releases on its clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_rst.rst_n*", "u_lite_rst.rst_n*"]
-modes = ["func", "shift"]
-reason = "a synchronized reset falls with its pin, at no clock edge, and sync_2ff carries it into the other domain"
 
 # Supply: one feed point a bump, on the M9 strap of the bump's own net. The points follow the die, which
 # follows the slice's outline: flow/risnjak_agg/floorplan.py writes them with --sources.
