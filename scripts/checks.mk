@@ -47,3 +47,16 @@ check-power:
 	    --sdc constraints/agg_slice_func.sdc --lefs $(POWER_LEFS) --libs $(SLOW_CELL_LIBS) $(SRAM_LIBS) \
 	    --simulate '$(CHECK_SIMULATE)' --simulate-dump '$(CHECK_SIMULATE_DUMP)' --router '$(CHECK_ROUTER)' \
 	    --out $(CHECKS)/power
+
+# Maps of the sign-off IR runs, one a supply net and level
+IR_LEVELS ?= agg_slice risnjak_agg
+
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(CHECKS)/ir
+	for level in $(IR_LEVELS); do \
+	    for net in VDD VSS; do \
+	        python3 scripts/ir_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv $(CHECKS)/ir/$${level}_$$net.png \
+	            --pixel $$([ $$level = agg_slice ] && echo 0.5 || echo 1.0) --title "$$level $$net"; \
+	    done; \
+	done
