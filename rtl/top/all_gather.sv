@@ -159,7 +159,8 @@ module all_gather (
 
   // Stage input equal to its output while the enable is low. A stage holds
   // nothing that is read until its first load after reset, so each check
-  // starts there.
+  // starts there. The compare is four-state, because a row that was never
+  // written reads as X in simulation and is held like any other value.
   logic spine_loaded;
   logic [COLUMNS-1:0] column_loaded;
 
@@ -175,13 +176,13 @@ module all_gather (
 
   spine_input_held: assert property (
     @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
-    (spine_loaded && !gather_valid) |-> (gather_data == spine_data)
+    (spine_loaded && !gather_valid) |-> (gather_data === spine_data)
   );
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
     column_input_held: assert property (
       @(posedge clk) disable iff (!checks_on || rst_n !== 1'b1 || core_rst_n !== 1'b1)
-      (column_loaded[c] && !spine_valid) |-> (spine_data == column_data[c])
+      (column_loaded[c] && !spine_valid) |-> (spine_data === column_data[c])
     );
   end
 
