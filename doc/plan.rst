@@ -136,9 +136,13 @@ take 6,930 um2 (47,166 placed cells), more than the estimate, so the outline
 was recomputed from that area. The frozen slice core is 169.884 x 147.960 um
 in a die of 172.044 x 150.120 um, which gives 62.6% utilization on the routed
 slice (whole sign-off of agg_slice, commit 26a0fb5). With channels of 11.988
-um, on a grid that keeps the slice pins on the top's tracks, the die is
-4 x 172.044 + 3 x 11.988 = 724.14 um wide, and at 2:1 it is 362.07 um tall,
-which leaves a spine of 61.83 um (record risnjak_agg first placement).
+um, on a grid that keeps the slice pins on the top's tracks, the rows of slices
+are 4 x 172.044 + 3 x 11.988 = 724.14 um wide. A strip of six rows (1.62 um)
+lies between each row of slices and the die edge, because over a slice the top
+has only M7 and a stream wire needs M6 under its pin to step onto the pin's
+track. The die is therefore 727.38 x 363.69 um at 2:1, which leaves a spine of
+60.21 um against the 58.8 um that its buses need (record
+``risnjak_agg_grid2``). This is the outline that 63% slice utilization gives.
 
 The macros stand along the far edge and the sides with their pin edges (M4)
 facing the logic. One arrangement that fits is the two feature macros as a
@@ -852,14 +856,24 @@ Bumps
 ~~~~~
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
-block. On the 680 x 340 um die that is 14 columns (x = 15 to 665 um) and 7 rows
-(y = 20 to 320 um), 98 bumps, 49 of each net. A checkerboard column holds both
-nets, so a single strap under it would join them. A VDD and a VSS strap on M9
-therefore run side by side under every bump column, and each bump is a feed
-point on its own net's strap. Along one strap the feeds of its net lie 100 um
-apart, and the nearest feed of the same net in the next column lies
-70.7 um away on the diagonal. A slice lies under about nine bumps, four or five
-of each net. The IR run places one source at each bump.
+block. On the 727.38 x 363.69 um die that is 15 columns and 8 rows, 120 bumps,
+60 of each net. A checkerboard column holds both nets, so a single strap under
+it would join them. Under every bump column a bundle of VDD fingers on M9 lies
+west of the column's centre line and a bundle of VSS fingers east of it (nine
+fingers of 1.5 um at 2.5 um each), and each bump is a feed point on the
+innermost finger of its own net. M8 runs as a mesh of 1.5 um pairs on a 5 um
+pitch, which divides the bump pitch, so a strap of the bump's net passes under
+every feed point. Along one finger the feeds of its net lie 100 um apart, and
+the nearest feed of the same net in the next column lies 70.7 um away on the
+diagonal. The IR run places one source at each bump.
+
+The kit allows M8 and M9 at most 2 um wide with 1 um between long edges, hence
+the fingers. A bump feeds about 15 mA at the virus power. The first grid, one
+1.6 um strap a net under each column, three M6 pairs in the spine and M5 straps
+on the M7 pitch, read 9.4% in the first whole sign-off of the top. In the spine
+the top's cells hang on thin M1 and M2 rails, so M5 straps now stand four to
+each M7 pitch there (2.9 um) and six M6 pairs cross the spine (record
+``risnjak_agg_grid2``).
 
 Test
 ----

@@ -71,115 +71,131 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["func", "shift"]
 reason = "each reset pin clears only its own rst_sync, which asserts at once and releases on its clock"
 
-# Supply: one feed point a bump, on the M9 strap of the bump's own net. The points follow the die, which
-# follows the slice's outline: flow/risnjak_agg/floorplan.py writes them with --sources.
+# Supply: one feed point a bump, on the innermost M9 finger of the bump's own net where an M8 strap of
+# that net crosses it, inside the bump's footprint. The points follow the die, which follows the slice's
+# outline: flow/risnjak_agg/floorplan.py writes them with --sources.
 [power]
 sources.VDD = [
-  ["M9", 10.770, 31.035],
-  ["M9", 10.770, 131.035],
-  ["M9", 10.770, 231.035],
-  ["M9", 10.770, 331.035],
-  ["M9", 60.770, 81.035],
-  ["M9", 60.770, 181.035],
-  ["M9", 60.770, 281.035],
-  ["M9", 110.770, 31.035],
-  ["M9", 110.770, 131.035],
-  ["M9", 110.770, 231.035],
-  ["M9", 110.770, 331.035],
-  ["M9", 160.770, 81.035],
-  ["M9", 160.770, 181.035],
-  ["M9", 160.770, 281.035],
-  ["M9", 210.770, 31.035],
-  ["M9", 210.770, 131.035],
-  ["M9", 210.770, 231.035],
-  ["M9", 210.770, 331.035],
-  ["M9", 260.770, 81.035],
-  ["M9", 260.770, 181.035],
-  ["M9", 260.770, 281.035],
-  ["M9", 310.770, 31.035],
-  ["M9", 310.770, 131.035],
-  ["M9", 310.770, 231.035],
-  ["M9", 310.770, 331.035],
-  ["M9", 360.770, 81.035],
-  ["M9", 360.770, 181.035],
-  ["M9", 360.770, 281.035],
-  ["M9", 410.770, 31.035],
-  ["M9", 410.770, 131.035],
-  ["M9", 410.770, 231.035],
-  ["M9", 410.770, 331.035],
-  ["M9", 460.770, 81.035],
-  ["M9", 460.770, 181.035],
-  ["M9", 460.770, 281.035],
-  ["M9", 510.770, 31.035],
-  ["M9", 510.770, 131.035],
-  ["M9", 510.770, 231.035],
-  ["M9", 510.770, 331.035],
-  ["M9", 560.770, 81.035],
-  ["M9", 560.770, 181.035],
-  ["M9", 560.770, 281.035],
-  ["M9", 610.770, 31.035],
-  ["M9", 610.770, 131.035],
-  ["M9", 610.770, 231.035],
-  ["M9", 610.770, 331.035],
-  ["M9", 660.770, 81.035],
-  ["M9", 660.770, 181.035],
-  ["M9", 660.770, 281.035],
-  ["M9", 710.770, 31.035],
-  ["M9", 710.770, 131.035],
-  ["M9", 710.770, 231.035],
-  ["M9", 710.770, 331.035],
+  ["M9", 11.790, 6.845],
+  ["M9", 11.790, 106.845],
+  ["M9", 11.790, 206.845],
+  ["M9", 11.790, 306.845],
+  ["M9", 61.790, 56.845],
+  ["M9", 61.790, 156.845],
+  ["M9", 61.790, 256.845],
+  ["M9", 61.790, 356.845],
+  ["M9", 111.790, 6.845],
+  ["M9", 111.790, 106.845],
+  ["M9", 111.790, 206.845],
+  ["M9", 111.790, 306.845],
+  ["M9", 161.790, 56.845],
+  ["M9", 161.790, 156.845],
+  ["M9", 161.790, 256.845],
+  ["M9", 161.790, 356.845],
+  ["M9", 211.790, 6.845],
+  ["M9", 211.790, 106.845],
+  ["M9", 211.790, 206.845],
+  ["M9", 211.790, 306.845],
+  ["M9", 261.790, 56.845],
+  ["M9", 261.790, 156.845],
+  ["M9", 261.790, 256.845],
+  ["M9", 261.790, 356.845],
+  ["M9", 311.790, 6.845],
+  ["M9", 311.790, 106.845],
+  ["M9", 311.790, 206.845],
+  ["M9", 311.790, 306.845],
+  ["M9", 361.790, 56.845],
+  ["M9", 361.790, 156.845],
+  ["M9", 361.790, 256.845],
+  ["M9", 361.790, 356.845],
+  ["M9", 411.790, 6.845],
+  ["M9", 411.790, 106.845],
+  ["M9", 411.790, 206.845],
+  ["M9", 411.790, 306.845],
+  ["M9", 461.790, 56.845],
+  ["M9", 461.790, 156.845],
+  ["M9", 461.790, 256.845],
+  ["M9", 461.790, 356.845],
+  ["M9", 511.790, 6.845],
+  ["M9", 511.790, 106.845],
+  ["M9", 511.790, 206.845],
+  ["M9", 511.790, 306.845],
+  ["M9", 561.790, 56.845],
+  ["M9", 561.790, 156.845],
+  ["M9", 561.790, 256.845],
+  ["M9", 561.790, 356.845],
+  ["M9", 611.790, 6.845],
+  ["M9", 611.790, 106.845],
+  ["M9", 611.790, 206.845],
+  ["M9", 611.790, 306.845],
+  ["M9", 661.790, 56.845],
+  ["M9", 661.790, 156.845],
+  ["M9", 661.790, 256.845],
+  ["M9", 661.790, 356.845],
+  ["M9", 711.790, 6.845],
+  ["M9", 711.790, 106.845],
+  ["M9", 711.790, 206.845],
+  ["M9", 711.790, 306.845],
 ]
 sources.VSS = [
-  ["M9", 13.370, 81.035],
-  ["M9", 13.370, 181.035],
-  ["M9", 13.370, 281.035],
-  ["M9", 63.370, 31.035],
-  ["M9", 63.370, 131.035],
-  ["M9", 63.370, 231.035],
-  ["M9", 63.370, 331.035],
-  ["M9", 113.370, 81.035],
-  ["M9", 113.370, 181.035],
-  ["M9", 113.370, 281.035],
-  ["M9", 163.370, 31.035],
-  ["M9", 163.370, 131.035],
-  ["M9", 163.370, 231.035],
-  ["M9", 163.370, 331.035],
-  ["M9", 213.370, 81.035],
-  ["M9", 213.370, 181.035],
-  ["M9", 213.370, 281.035],
-  ["M9", 263.370, 31.035],
-  ["M9", 263.370, 131.035],
-  ["M9", 263.370, 231.035],
-  ["M9", 263.370, 331.035],
-  ["M9", 313.370, 81.035],
-  ["M9", 313.370, 181.035],
-  ["M9", 313.370, 281.035],
-  ["M9", 363.370, 31.035],
-  ["M9", 363.370, 131.035],
-  ["M9", 363.370, 231.035],
-  ["M9", 363.370, 331.035],
-  ["M9", 413.370, 81.035],
-  ["M9", 413.370, 181.035],
-  ["M9", 413.370, 281.035],
-  ["M9", 463.370, 31.035],
-  ["M9", 463.370, 131.035],
-  ["M9", 463.370, 231.035],
-  ["M9", 463.370, 331.035],
-  ["M9", 513.370, 81.035],
-  ["M9", 513.370, 181.035],
-  ["M9", 513.370, 281.035],
-  ["M9", 563.370, 31.035],
-  ["M9", 563.370, 131.035],
-  ["M9", 563.370, 231.035],
-  ["M9", 563.370, 331.035],
-  ["M9", 613.370, 81.035],
-  ["M9", 613.370, 181.035],
-  ["M9", 613.370, 281.035],
-  ["M9", 663.370, 31.035],
-  ["M9", 663.370, 131.035],
-  ["M9", 663.370, 231.035],
-  ["M9", 663.370, 331.035],
-  ["M9", 713.370, 81.035],
-  ["M9", 713.370, 181.035],
-  ["M9", 713.370, 281.035],
+  ["M9", 15.590, 59.345],
+  ["M9", 15.590, 159.345],
+  ["M9", 15.590, 259.345],
+  ["M9", 15.590, 359.345],
+  ["M9", 65.590, 9.345],
+  ["M9", 65.590, 109.345],
+  ["M9", 65.590, 209.345],
+  ["M9", 65.590, 309.345],
+  ["M9", 115.590, 59.345],
+  ["M9", 115.590, 159.345],
+  ["M9", 115.590, 259.345],
+  ["M9", 115.590, 359.345],
+  ["M9", 165.590, 9.345],
+  ["M9", 165.590, 109.345],
+  ["M9", 165.590, 209.345],
+  ["M9", 165.590, 309.345],
+  ["M9", 215.590, 59.345],
+  ["M9", 215.590, 159.345],
+  ["M9", 215.590, 259.345],
+  ["M9", 215.590, 359.345],
+  ["M9", 265.590, 9.345],
+  ["M9", 265.590, 109.345],
+  ["M9", 265.590, 209.345],
+  ["M9", 265.590, 309.345],
+  ["M9", 315.590, 59.345],
+  ["M9", 315.590, 159.345],
+  ["M9", 315.590, 259.345],
+  ["M9", 315.590, 359.345],
+  ["M9", 365.590, 9.345],
+  ["M9", 365.590, 109.345],
+  ["M9", 365.590, 209.345],
+  ["M9", 365.590, 309.345],
+  ["M9", 415.590, 59.345],
+  ["M9", 415.590, 159.345],
+  ["M9", 415.590, 259.345],
+  ["M9", 415.590, 359.345],
+  ["M9", 465.590, 9.345],
+  ["M9", 465.590, 109.345],
+  ["M9", 465.590, 209.345],
+  ["M9", 465.590, 309.345],
+  ["M9", 515.590, 59.345],
+  ["M9", 515.590, 159.345],
+  ["M9", 515.590, 259.345],
+  ["M9", 515.590, 359.345],
+  ["M9", 565.590, 9.345],
+  ["M9", 565.590, 109.345],
+  ["M9", 565.590, 209.345],
+  ["M9", 565.590, 309.345],
+  ["M9", 615.590, 59.345],
+  ["M9", 615.590, 159.345],
+  ["M9", 615.590, 259.345],
+  ["M9", 615.590, 359.345],
+  ["M9", 665.590, 9.345],
+  ["M9", 665.590, 109.345],
+  ["M9", 665.590, 209.345],
+  ["M9", 665.590, 309.345],
+  ["M9", 715.590, 59.345],
+  ["M9", 715.590, 159.345],
+  ["M9", 715.590, 259.345],
+  ["M9", 715.590, 359.345],
 ]

@@ -15,7 +15,10 @@ TRACK = {"M4": (0.012, 0.048), "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
 
 COLUMNS = 4
 CHANNEL_MAX = 12.0
-EDGE_MARGIN = 0.0
+# A strip of six rows between the slices and the die's north and south edges. Over a slice the top has only
+# M7, so a stream wire that reached its pin on a neighbouring track had nowhere to step across (some 225
+# router violations where the slices met the edge); the strip gives it M6 under the pins.
+EDGE_MARGIN = 1.62
 
 # Spine capacity: east-west signals run on M4 and M6 only, and we count on 60% of their tracks
 # being free for long buses once the spine's own cells, straps and pin escapes have taken theirs.
@@ -24,13 +27,26 @@ SPINE_USABLE = 0.60
 
 PIN_STEP_TRACKS = {"M7": 4, "M4": 4}
 
-# Supply
+# Supply. A bump feeds about 15 mA (the virus power over 52 bumps a net), and M8 and M9 have about
+# 0.4 ohm a square, so one 1.6 um strap a net under a bump column drops some 40 mV along its 50 um to
+# the next crossing bump. The kit's rules stop M8 and M9 at 2 um wide with 1 um between long edges, so
+# each net's strap under a bump column is a bundle of fingers, and M8 runs as a dense mesh in pairs
+# whose pitch divides the bump pitch, with a strap of the bump's own net under each feed point.
 BUMP_PITCH = 50.0
-M9_WIDTH = 1.6
-M9_GAP = 1.0
-M8_WIDTH = 1.6
+M9_WIDTH = 1.5
+# The grid generator drops a finger that stands exactly the least spacing from its neighbour, so the
+# fingers keep a little more.
+M9_SPACE = 1.1
+M9_FINGERS = 9
+M8_WIDTH = 1.5
+M8_PAIR_PITCH = 5.0
+SOUTH_PIN_CLEAR = 2.0
+# A south pin is 0.16 um wide, and its centre keeps this far from an M7 strap.
+PIN_CLEAR = 0.2
 M7_WIDTH = 0.544
-STRAPS_PER_COLUMN = 16
+# Two M7 pairs to each 11.5 um: a slice's current reaches the M7 straps along its 0.288 um M6 pins, and
+# with one pair it ran up to 3 um on them.
+STRAPS_PER_COLUMN = 32
 
 
 def snap_up(value, grid):
@@ -169,13 +185,14 @@ def main():
     # Supply straps on M7 repeat with the columns, so every slice sees the same pattern.
     m7_pitch = column_pitch / STRAPS_PER_COLUMN
     m7_offset = west + m7_pitch / 4
-    m7_spacing = m7_pitch / 2 - M7_WIDTH
+    # A hair under half the pitch, which the grid generator takes as the least pitch
+    m7_spacing = m7_pitch / 2 - M7_WIDTH - 0.002
     # Strap offsets are to the centre line of the first strap, as the grid generator takes them.
     m7_blocked = []
     position = m7_offset
     while position < width:
         for centre in (position, position + M7_WIDTH + m7_spacing):
-            m7_blocked.append((centre - M7_WIDTH / 2 - 0.1, centre + M7_WIDTH / 2 + 0.1))
+            m7_blocked.append((centre - M7_WIDTH / 2 - PIN_CLEAR, centre + M7_WIDTH / 2 + PIN_CLEAR))
         position += m7_pitch
 
     # Bumps: a checkerboard over the whole block, VDD where row and column indices add up even.
@@ -187,16 +204,37 @@ def main():
         bump_rows -= 1
     bump_x0 = (width - (bump_columns - 1) * BUMP_PITCH) / 2
     bump_y0 = (height - (bump_rows - 1) * BUMP_PITCH) / 2
-    strap_shift = (M9_WIDTH + M9_GAP) / 2
+    # M9: the VDD bundle lies west of each bump column's centre line and the VSS bundle east of it.
+    finger_pitch = M9_WIDTH + M9_SPACE
+    # The two innermost fingers keep more room between them than the fingers of a bundle, since the grid
+    # generator dropped one of them at 1.1 and 1.3 um.
+    strap_shift = (M9_WIDTH + M9_SPACE) / 2 + 0.6
+    # Each bundle is one call of the grid generator, which keeps only every other finger when they come
+    # from calls of their own.
+    m9_bundles = []
+    for i in range(bump_columns):
+        for net, sign in (("VDD", -1), ("VSS", 1)):
+            centres = [bump_x0 + i * BUMP_PITCH + sign * (strap_shift + k * finger_pitch) for k in range(M9_FINGERS)]
+            centres = sorted(c for c in centres if c - M9_WIDTH / 2 >= 0 and c + M9_WIDTH / 2 <= width)
+            m9_bundles.append((net, centres[0], len(centres)))
+    # M8: a VDD strap through each VDD bump's row, and VSS half a pair pitch north, through the VSS feed.
+    if abs(BUMP_PITCH / M8_PAIR_PITCH - round(BUMP_PITCH / M8_PAIR_PITCH)) > 1e-9:
+        sys.exit("the M8 pair pitch must divide the bump pitch")
+    # The south pins reach 1.2 um into the die. With an M8 strap over them the router reached them through
+    # M6 and left 225 violations there, so the first pair stands clear of them.
+    m8_offset = bump_y0 % M8_PAIR_PITCH
+    if m8_offset - M8_WIDTH / 2 < SOUTH_PIN_CLEAR:
+        m8_offset += M8_PAIR_PITCH
     bumps = []
     for i in range(bump_columns):
         for j in range(bump_rows):
             x = bump_x0 + i * BUMP_PITCH
             y = bump_y0 + j * BUMP_PITCH
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            feed = x - strap_shift if net == "VDD" else x + strap_shift
-            bumps.append((net, x, y, feed))
-    m9_offset = bump_x0 - strap_shift
+            if net == "VDD":
+                bumps.append((net, x, y, x - strap_shift, y))
+            else:
+                bumps.append((net, x, y, x + strap_shift, y + M8_PAIR_PITCH / 2))
 
     # Stream pins on the south edge, each column's data under the slice pins that it feeds or leaves.
     south = Edge("M7", 1.0, width - 1.0, m7_blocked)
@@ -249,9 +287,10 @@ def main():
         out.write("set ::fp_columns {" + " ".join(f"{{{a:.3f} {b:.3f}}}" for a, b in columns) + "}\n")
         out.write("set ::fp_slices {" + " ".join(f"{{{k} {o} {x:.3f} {y:.3f}}}" for k, o, x, y in sites) + "}\n")
         out.write(f"set ::fp_m7 {{{M7_WIDTH} {m7_spacing:.3f} {m7_pitch:.3f} {m7_offset:.3f}}}\n")
-        out.write(f"set ::fp_m8 {{{M8_WIDTH} {m7_pitch / 2 - M8_WIDTH:.3f} {m7_pitch:.3f} {m7_pitch / 4:.3f}}}\n")
-        out.write(f"set ::fp_m9 {{{M9_WIDTH} {M9_GAP} {BUMP_PITCH} {m9_offset:.3f}}}\n")
-        out.write("set ::fp_bumps {" + " ".join(f"{{{n} {x:.3f} {y:.3f} {f:.3f}}}" for n, x, y, f in bumps) + "}\n")
+        out.write(f"set ::fp_m8 {{{M8_WIDTH} {M8_PAIR_PITCH / 2 - M8_WIDTH:.3f} {M8_PAIR_PITCH:.3f} {m8_offset:.3f}}}\n")
+        out.write(f"set ::fp_m9 {{{M9_WIDTH} {finger_pitch:.3f}}}\n")
+        out.write("set ::fp_m9_bundles {" + " ".join(f"{{{n} {c:.3f} {k}}}" for n, c, k in m9_bundles) + "}\n")
+        out.write("set ::fp_bumps {" + " ".join(f"{{{n} {x:.3f} {y:.3f} {fx:.3f} {fy:.3f}}}" for n, x, y, fx, fy in bumps) + "}\n")
         out.write("set ::fp_pins {\n")
         for name in sorted(placed):
             layer, x, y = placed[name]
@@ -266,7 +305,7 @@ def main():
     if args.sources:
         with open(args.sources, "w") as out:
             for net in ("VDD", "VSS"):
-                points = ", ".join(f'["M9", {f:.3f}, {y:.3f}]' for n, x, y, f in bumps if n == net)
+                points = ", ".join(f'["M9", {fx:.3f}, {fy:.3f}]' for n, x, y, fx, fy in bumps if n == net)
                 out.write(f"sources.{net} = [{points}]\n")
 
     print(f"spine: {wires} wires over {tracks_per_um():.1f} tracks/um at {SPINE_USABLE:.0%} "
