@@ -166,5 +166,97 @@ top-slack: $(TOP)/3_place.def
 	        || { echo "negative slack that $(TOP_PENDING) does not list"; exit 1; }; \
 	fi
 
+# CI on the routed top after its timing ECO: early sign-off of the placement, the floorplan and scan check,
+# slack, router violations, unrouted nets, supply connections and equivalence. Slack and router violations
+# fail unless signoff/pending lists them. The ECO writes its database back as 5_route.odb.
+TOP_CI_DEF := $(TOP)/5_eco.def
+TOP_CI_ODB = $(TOP_RESULTS)/5_route.odb
+TOP_LOGS = $(TOP_WORK)/logs/asap7/risnjak_agg/base
+TOP_CI_CHECKS := top-early top-floorplan-check top-eco-slack top-drc top-routed-nets top-supply top-equivalence
+.PHONY: top-ci $(TOP_CI_CHECKS)
+top-ci: $(TOP_CI_CHECKS)
+
+top-floorplan-check: $(TOP_CI_DEF)
+	python3 scripts/check_top_floorplan.py $(TOP_CI_DEF) --floorplan $(TOP)/floorplan.tcl \
+	    --floorplan-mk $(TOP)/floorplan.mk --slice-lef $(TOP_SLICE_LEF) --flow $(TOP_FLOW_DIR)
+
+# Negative setup or hold slack of the ECO stage fails unless signoff/pending lists it
+top-eco-slack: $(TOP_CI_DEF)
+	status=0; \
+	for item in "max setup risnjak_agg_flow_slack" "min hold risnjak_agg_flow_hold"; do \
+	    set -- $$item; \
+	    slack=$$(awk -v kind=$$1 '$$1 == "worst" && $$2 == "slack" && $$3 == kind {print $$4}' $(TOP)/reports/5_eco.timing); \
+	    echo "risnjak_agg 5_eco: worst $$2 slack $${slack:-missing} ps"; \
+	    if [ -z "$$slack" ]; then \
+	        echo "no worst slack $$1 in $(TOP)/reports/5_eco.timing"; status=1; \
+	    elif awk -v s="$$slack" 'BEGIN {exit !(s < 0)}' && ! grep -q "^$$3 " $(TOP_PENDING); then \
+	        echo "negative $$2 slack that $(TOP_PENDING) does not list"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Violations left by detailed routing and by the ECO's route, the last count of each log. A log without a
+# count fails.
+top-drc: $(TOP_CI_DEF)
+	status=0; \
+	for log in $(TOP_LOGS)/5_2_route.log $(TOP)/5_eco.log; do \
+	    count=$$(grep -o "Number of violations = [0-9]*" $$log | tail -1 | grep -o "[0-9]*$$" || true); \
+	    echo "risnjak_agg router violations in $$log: $${count:-none reported}"; \
+	    if [ -z "$$count" ]; then \
+	        status=1; \
+	    elif [ "$$count" != 0 ] && ! grep -q "^risnjak_agg_router_drc " $(TOP_PENDING); then \
+	        echo "router violations that $(TOP_PENDING) does not list"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+top-routed-nets: $(TOP_CI_DEF)
+	python3 scripts/check_routed_nets.py $(TOP_CI_DEF)
+
+top-supply: $(TOP_CI_DEF)
+	LAYOUT_ODB=$(TOP_CI_ODB) $(call router_script,scripts/check_supply.tcl,$(TOP)/reports/supply.log)
+	grep "^supply\|^FAIL" $(TOP)/reports/supply.log
+
+# Equivalence of the routed netlist with the RTL. As in synthesis the slices come from their timing view,
+# so the eight of them are compared at their pins alone. Given as black boxes instead, they hid the synthesis
+# stages from the check, which then found no proof within its budget.
+# The top's chains are stitched after placement through its own flip-flops into the slices' scan_in pins,
+# which the RTL wires straight to the scan_in ports. A copy of the netlist puts those pins back on the ports
+# and drops the scan_out ports, which the reference lacks too, so the stitched scan connections are not proved
+# here. The floorplan check traces them instead. With two clocks the control rule is off, which leaves glitches
+# and clock crossings unchecked.
+TOP_EQUIV_LIBS = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))
+
+top-equivalence: $(TOP_CI_DEF)
+	real=$$(realpath $(TOP))/eqcheck; rm -rf $$real; mkdir -p $$real/in; \
+	STAGE_ODB=$(TOP_CI_ODB) STAGE_NETLIST=$$real/layout.v \
+	    $(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) flow/common/write_netlist.tcl \
+	    > $$real/netlist.log 2>&1 || { tail -20 $$real/netlist.log; exit 1; }; \
+	python3 scripts/slice_scan_pins.py $$real/layout.v $$real/scan_ports.v; \
+	python3 tools/eqcheck_netlist.py $$real/scan_ports.v $$real/in/net.v scan_out; \
+	$(SYNTH_TOOL) ref --top risnjak_agg $(foreach lib,$(TOP_EQUIV_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $$real/in/ref.v $(RTL_COMMON) $(RTL_TOP) > $$real/ref.log 2>&1 \
+	    || { tail -20 $$real/ref.log; exit 1; }; \
+	cp -r $(TOP_SYNTH)/stages $$real/in/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: risnjak_agg"; \
+	  echo "verilog_design2_top: risnjak_agg"; \
+	  echo "liberty_files: [$(subst $(SPACE),$(COMMA) ,$(strip $(foreach lib,$(TOP_EQUIV_LIBS),'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, s_axil_aclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(TOP_THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $$real/job.yaml; \
+	cd $$real && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }; \
+	grep "Verdict" $$real/eqcheck.out
+
 top-signoff: $(TOP)/final.def
 	$(SIGNOFF) run signoff/risnjak_agg.toml -j $(TOP_THREADS)
