@@ -61,7 +61,7 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.key
 
 # Checks of the sources alone, each level in a folder of its own so that the
 # whole sign-off run of a level is kept
-SOURCE_CHECKS := lock,design,bench,mutants
+SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: check-sources
 check-sources:
@@ -75,18 +75,24 @@ check-sources:
 model:
 	$(MAKE) -C formal model
 
-# CI
+# CI: source checks, then each level through detailed routing with its gates
 .PHONY: test
-test: check-sources slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-early)
+test: check-sources slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-ci check-ir-sources)
 
-# Sign-off from a clean build
+# Sign-off from a clean build. The sign-off configurations read build/, so no other build folder will do.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/agg_slice
+	[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] \
+	    || { echo "signoff judges build/, not $(BUILD)"; exit 1; }
+	rm -rf $(BUILD)/synth $(BUILD)/agg_slice $(BUILD)/risnjak_agg
 	$(MAKE) slice-views
 	$(SIGNOFF) run signoff/agg_slice.toml -j $(THREADS)
 	$(MAKE) slice-floorplan-check slice-equivalence SLICE_CI_STAGE=final
+	$(MAKE) own-checks
+	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-final)
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-signoff)
+	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-floorplan-check top-routed-nets top-supply top-equivalence)
+	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) own-checks-top)
 
 .PHONY: views
 views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views)

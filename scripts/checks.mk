@@ -5,10 +5,16 @@ include tools/checks.mk
 CHECKS ?= $(BUILD)/checks
 SLICE_FINAL := $(BUILD)/agg_slice
 TOP_FINAL_NETLIST ?= $(BUILD)/risnjak_agg/6_final.v
+TOP_FINAL_DEF ?= $(BUILD)/risnjak_agg/final.def
+TOP_FINAL_SPEF ?= $(BUILD)/risnjak_agg/6_final.spef
+SLICE_FINAL_NETLIST ?= $(SLICE_FINAL)/6_final.v
+SLICE_FINAL_DEF ?= $(SLICE_FINAL)/6_final.def
+SLICE_FINAL_SPEF ?= $(SLICE_FINAL)/views/agg_slice.spef
 
-.PHONY: own-checks own-checks-top check-slvt check-slvt-top check-xreset check-scan-slice check-scan-top check-power
+.PHONY: own-checks own-checks-top check-slvt check-slvt-top check-xreset check-scan-slice check-scan-top check-power \
+    check-bist-top check-power-top
 own-checks: check-slvt check-xreset check-scan-slice check-power
-own-checks-top: check-slvt-top check-scan-top check-flat-timing
+own-checks-top: check-slvt-top check-scan-top check-flat-timing check-bist-top check-power-top
 
 # SLVT share
 check-slvt:
@@ -47,6 +53,25 @@ check-power:
 	    --sdc constraints/agg_slice_func.sdc --lefs $(POWER_LEFS) --libs $(SLOW_CELL_LIBS) $(SRAM_LIBS) \
 	    --simulate '$(CHECK_SIMULATE)' --simulate-dump '$(CHECK_SIMULATE_DUMP)' --router '$(CHECK_ROUTER)' \
 	    --out $(CHECKS)/power
+
+# Virus to sustained power of the routed top, flat with its eight slices
+check-power-top:
+	python3 scripts/power_ratio.py --level top --def $(TOP_FINAL_DEF) --spef $(TOP_FINAL_SPEF) \
+	    --netlists $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --slice-def $(SLICE_FINAL_DEF) \
+	    --slice-spef $(SLICE_FINAL_SPEF) --sdc constraints/risnjak_agg_func.sdc --lefs $(POWER_LEFS) \
+	    --libs $(SLOW_CELL_LIBS) $(SRAM_LIBS) \
+	    --simulate '$(CHECK_SIMULATE)' --simulate-dump '$(CHECK_SIMULATE_DUMP)' --router '$(CHECK_ROUTER)' \
+	    --out $(CHECKS)/power_risnjak_agg
+
+# Memory BIST of the top's bench on the final netlists of both levels
+check-bist-top:
+	python3 scripts/bist_gates.py $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) \
+	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/bist_risnjak_agg
+
+# The sign-off configuration's IR feed points against the ones the top's floorplan wrote
+.PHONY: check-ir-sources
+check-ir-sources:
+	python3 scripts/check_sources.py signoff/risnjak_agg.toml $(BUILD)/risnjak_agg/power_sources.toml
 
 # Maps of the sign-off IR runs, one a supply net and level
 IR_LEVELS ?= agg_slice risnjak_agg
