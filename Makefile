@@ -99,4 +99,4 @@ views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views)
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/agg_slice
+	rm -rf $(BUILD)/synth $(BUILD)/agg_slice $(BUILD)/risnjak_agg

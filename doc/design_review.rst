@@ -123,8 +123,10 @@ target says open.
      - Stream data is mapped by column, so loads and results run north and
        south. The spine is sized from its bus count to 60 um, the slice becomes
        161 x 140 um and the die 680 x 340 um.
-     - global route of the top: 6 tracks of overflow on 6 edges, M6 at most
-       46% used (record risnjak_agg_cts1). Open until the overflow is 0
+     - global route of the top: 2 gcell edges over capacity on the first
+       grid; with the M7 pairs doubled for IR drop, 1,117 tracks over on 1,089
+       edges, tightest at 102% in the spine, while detailed routing ends with 0
+       violations (record ``risnjak_agg_grid2``). Open until the overflow is 0
    * - B2
      - The top's flip-flops were clocked 300 ps ahead of the slices', so every
        path between the levels carried 300 ps of skew and the slice inputs
@@ -132,26 +134,33 @@ target says open.
      - serious
      - The top's sinks are clocked inside the slices' window at 550 to 600 ps,
        and the slice pins are reached at about 300 ps.
-     - flat timing script over both levels: not written yet. The top's tree
-       put the slice clock pins at 272 to 293 ps and the top's registers at
-       about 541 ps (record risnjak_agg_cts1). Open
+     - flat timing over the top's and the eight slices' routed netlists
+       (``make check-flat-timing``, commit 77f7416): insertion 586.0 ps at SS
+       and 375.0 ps at FF against 640 ps, skew 55.1 and 55.8 ps against 120 ps,
+       setup +9.7 ps and hold +31.8 ps at SS, +2.2 ps hold at FF. Closed
    * - B3
      - About 1,161 stream pins did not fit the 36 um of edge at the three
        channel mouths at one pin per two tracks.
      - serious
      - The stream pins are spread along the south edge under their columns on
        M7, one per four tracks, and run north over the lower slices.
-     - pins placed by ``flow/risnjak_agg/floorplan.py`` on the planned sides;
-       the port paths are not yet within budget, since the placed top misses
-       setup. Open
+     - pins placed by ``flow/risnjak_agg/floorplan.py`` on the planned sides,
+       held there by the CI floorplan check on the routed top (1,169 south
+       pins on M7, 136 west pins on M4). In the whole sign-off of the routed
+       top every port path meets its budget but one input,
+       ``s_axis_desc_tdata[53]``, 3.1 ps short (``risnjak_agg_signoff2``).
+       Open
    * - B4
      - With checkerboard bumps, one M9 strap under a bump column would join VDD
        and VSS.
      - minor
      - A VDD and a VSS strap run side by side under every bump column, and each
        bump feeds its own net's strap.
-     - IR run of the top with one source per bump: not run yet, the top is
-       not routed. Open
+     - IR run of the top in its whole sign-off with one source per bump, on
+       the innermost finger of each bump's own net: 3.76% on VDD and 3.95% on
+       VSS against 1.4%, worst where each slice's current enters
+       (``risnjak_agg_signoff2``). The bundles join no two nets. Open until the
+       drop meets 1.4%
    * - B5
      - The top's flip-flops alone come to about 11,000, so its estimate of
        28,000 cells looked low.

@@ -132,6 +132,30 @@ area without macros, fill, taps or decap.
      - 2 gcell edges
      -
      - 65,697 cells (50,262 synthesized)
+   * - ``risnjak_agg_signoff1``
+     - detailed route, ECO, whole sign-off
+     - -36.67 routed, +7.58 after the ECO; -2.1 sign-off
+     - -1.03 routed, 0 after the ECO
+     - +33.99
+     - 2 gcell edges
+     - 0
+     - 84,578 cells, IR 9.4% and 10.6%
+   * - ``risnjak_agg_grid2``
+     - detailed route, ECO (final grid)
+     - -35.86 global route, -52.36 routed, +11.91 after the ECO
+     - -0.23 routed, 0 after the ECO
+     - +34.58
+     - 1,117 tracks on 1,089 edges
+     - 0
+     - die 727.38 x 363.69 um
+   * - ``risnjak_agg_signoff2``
+     - whole sign-off of the routed top
+     - -3.1 (one input port path)
+     - -0.003
+     - met
+     - 
+     - 0
+     - 23 checks pass (DRC, LVS); IR 3.76% and 3.95%
    * - ``own_checks``
      - own checks on the routed slice
      -
@@ -142,4 +166,5 @@ area without macros, fill, taps or decap.
      - SLVT 0.00%, power ratio 1.234
 
 The figures of the sign-off command's last whole run of each level are kept in
-``runs/signoff.csv`` once that run is clean enough to record.
+``runs/signoff.csv``, which ``make signoff-figures`` (``scripts/signoff_figures.py``)
+writes from the two runs' reports.

@@ -73,6 +73,12 @@ check-bist-top:
 check-ir-sources:
 	python3 scripts/check_sources.py signoff/risnjak_agg.toml $(BUILD)/risnjak_agg/power_sources.toml
 
+# Figures of the last whole sign-off of each level, as runs/signoff.csv keeps them
+.PHONY: signoff-figures
+signoff-figures:
+	python3 scripts/signoff_figures.py runs/signoff.csv $(BUILD)/signoff/agg_slice/report.json \
+	    $(BUILD)/signoff/risnjak_agg/report.json
+
 # Maps of the sign-off IR runs, one a supply net and level
 IR_LEVELS ?= agg_slice risnjak_agg
 
