@@ -45,7 +45,7 @@ $(eval $(call content_key,$(TOP)/place.key,$(TOP)/floorplan.key $(TOP_FLOW_DIR)/
     $(TOP_FLOW_DIR)/spine_columns.tcl $(TOP_FLOW_DIR)/picture.tcl))
 $(eval $(call content_key,$(TOP)/cts.key,$(TOP)/place.key $(TOP_CTS_SCRIPTS)))
 $(eval $(call content_key,$(TOP)/grt.key,$(TOP)/cts.key))
-$(eval $(call content_key,$(TOP)/route.key,$(TOP)/grt.key))
+$(eval $(call content_key,$(TOP)/route.key,$(TOP)/grt.key $(TOP_FLOW_DIR)/extract.tcl))
 $(eval $(call content_key,$(TOP)/eco.key,$(TOP)/route.key $(TOP_FLOW_DIR)/eco.tcl))
 $(eval $(call content_key,$(TOP)/final.key,$(TOP)/eco.key $(TOP_SLICE_GDS)))
 
@@ -58,13 +58,25 @@ define top_stage
 	LAYOUT_ODB=$(TOP_RESULTS)/$(3).odb LAYOUT_DEF=$(CURDIR)/$(TOP)/$(1).def.tmp \
 	$(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/write_def.tcl \
 	    > $(TOP)/reports/$(1).def.log 2>&1 || { tail -20 $(TOP)/reports/$(1).def.log; exit 1; }
+	$(if $(filter extraction,$(5)),$(call top_extract,$(1)))
 	LAYOUT_ODB=$(TOP_RESULTS)/$(3).odb REPORT_LIBS='$(SLOW_CELL_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))' \
 	TOP_SDC_FILE=$(TOP_SDC) SET_RC_TCL=$(TOP_FLOW_DIR)/set_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) REPORT_CLOCKS=$(4) \
-	REPORT_PARASITICS=$(5) \
+	REPORT_PARASITICS=$(5) REPORT_SPEF=$(CURDIR)/$(TOP)/$(1).spef \
 	$(ROUTER_TOOL) -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl \
 	    > $(TOP)/reports/$(1).timing 2>&1 || { tail -20 $(TOP)/reports/$(1).timing; exit 1; }
 	grep -E "^(top cells|worst slack|tns)" $(TOP)/reports/$(1).timing
 	mv $(TOP)/$(1).def.tmp $(TOP)/$(1).def
+endef
+
+# Parasitics of a stage's DEF by the open extractor that sign-off runs, in its version: the router's own
+# extraction found about half the coupling capacitance on the stream port wires and read a port path 15 ps
+# better than sign-off. $(call top_extract,NAME)
+TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(CELL_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(abspath $(TOP_SLICE_LEF))
+define top_extract
+	LAYOUT_DEF=$(CURDIR)/$(TOP)/$(1).def.tmp LAYOUT_SPEF=$(CURDIR)/$(TOP)/$(1).spef EXTRACT_LEFS='$(TOP_LEFS)' \
+	PLATFORM_DIR=$(ASAP7_DIR) openroad -exit -no_init -no_splash -threads 1 $(TOP_FLOW_DIR)/extract.tcl \
+	    > $(TOP)/reports/$(1).spef.log 2>&1 || { tail -20 $(TOP)/reports/$(1).spef.log; exit 1; }
 endef
 
 # A picture without the supply mesh: $(call top_picture,NAME)
@@ -108,7 +120,8 @@ $(TOP)/5_route.def: $(TOP)/route.key | $(TOP)/5_1_grt.def
 # Timing repair on the routed database, which the final stage then reads as 5_route.odb
 $(TOP)/5_eco.def: $(TOP)/eco.key | $(TOP)/5_route.def
 	cp $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/5_route.odb
-	$(call top_stage,5_eco,run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route,propagated,extraction)
+	$(call top_stage,5_eco,run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SPEF=$(CURDIR)/$(TOP)/5_route.spef,5_route,propagated,extraction)
 	grep -h "^eco\|DRT-0199" $(TOP)/5_eco.log | tail -4
 	grep -q "^eco: done" $(TOP)/5_eco.log
 
@@ -220,10 +233,10 @@ top-supply: $(TOP_CI_DEF)
 # Equivalence of the routed netlist with the RTL. As in synthesis the slices come from their timing view,
 # so the eight of them are compared at their pins alone. Given as black boxes instead, they hid the synthesis
 # stages from the check, which then found no proof within its budget.
-# The top's chains are stitched after placement through its own flip-flops into the slices' scan_in pins,
-# which the RTL wires straight to the scan_in ports. A copy of the netlist puts those pins back on the ports
-# and drops the scan_out ports, which the reference lacks too, so the stitched scan connections are not proved
-# here. The floorplan check traces them instead. With two clocks the control rule is off, which leaves glitches
+# The slices' scan_in pins stay on the scan_in ports, as the RTL wires them, behind the port buffers. A copy
+# of the netlist puts them on the ports themselves and drops the scan_out ports, which the reference lacks
+# too, so the stitched scan connections after each slice are not proved here. The floorplan check and the
+# scan shift simulation trace them instead. With two clocks the control rule is off, which leaves glitches
 # and clock crossings unchecked.
 TOP_EQUIV_LIBS = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(abspath $(TOP_SLICE_LIB_SLOW))
 
