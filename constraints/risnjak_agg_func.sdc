@@ -52,6 +52,9 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # The tester reads scan_out only in shift mode, where the shift constraints time it at 10 ns. Before the
 # stitch, the slice's own scan output drives the port here with its whole clock tree in front of it.
 set_false_path -to [get_ports {scan_out[*]}]
+# scan_in enters the slices' chains as the RTL connects them and reaches only scan inputs, which a low
+# scan_en deselects; the testbench toggles scan_in through every functional test. The shift mode times it.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # AXI4-Lite
 set lite [at_mean_arrival s_axil_aclk]

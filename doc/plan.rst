@@ -106,7 +106,7 @@ The slice's core area follows from its cell and macro area at 63% utilization:
      - 5,617.9
    * - two ``fakeram7_64x256``, 33.25 x 46.8 um each
      - 3,112.2
-   * - standard cells (estimate until the first synthesis)
+   * - standard cells, as estimated before synthesis
      - 5,500
    * - total
      - 14,230
@@ -130,19 +130,63 @@ estimate in the formula above, and the outline is recomputed only if it falls
 outside this window. The project's utilization script measures the routed
 figure.
 
-The first synthesis replaced the estimate. The slice synthesizes to about
-40,450 cells, and after placement, the clock tree and hold repair its cells
-take 6,930 um2 (47,166 placed cells), more than the estimate, so the outline
-was recomputed from that area. The frozen slice core is 169.884 x 147.960 um
-in a die of 172.044 x 150.120 um, which gives 62.6% utilization on the routed
-slice (whole sign-off of agg_slice, commit 26a0fb5). With channels of 11.988
-um, on a grid that keeps the slice pins on the top's tracks, the rows of slices
-are 4 x 172.044 + 3 x 11.988 = 724.14 um wide. A strip of six rows (1.62 um)
-lies between each row of slices and the die edge, because over a slice the top
-has only M7 and a stream wire needs M6 under its pin to step onto the pin's
-track. The die is therefore 727.38 x 363.69 um at 2:1, which leaves a spine of
-60.21 um against the 58.8 um that its buses need (record
-``risnjak_agg_grid2``). This is the outline that 63% slice utilization gives.
+Synthesis replaced the estimate. The slice synthesizes to 40,449 cells in 5,935
+um2, just above the window, so the outline was recomputed. The floorplan adds
+653 um2 for the swap of its 8,958 flip-flops to scan flip-flops and 8% for the
+clock tree and repair, 7,115 um2 in all, and at 63% this gives a core of
+169.884 x 147.960 um in a die of 172.044 x 150.120 um. That outline is now
+frozen. On the routed slice the cells take 6,930 um2 (47,166 placed cells, with
+fill, decap and taps left out), which gives 62.6% utilization (whole sign-off
+of agg_slice, commit 26a0fb5). With channels of 11.988 um, on a grid that keeps
+the slice pins on the top's tracks, the rows of slices are 4 x 172.044 + 3 x
+11.988 = 724.14 um wide. A strip of six rows (1.62 um) lies between each row of
+slices and the die edge, because over a slice the top has only M7 and a stream
+wire needs M6 under its pin to step onto the pin's track. The die is therefore
+727.38 x 363.69 um at 2:1, which leaves a spine of 60.21 um against the 58.8 um
+that its buses need (record ``risnjak_agg_grid2``). This is the outline that
+63% slice utilization gives.
+
+The number of MAC lanes L sets the size of ``mac_array`` and little else. We
+synthesized the slice at L = 16 with the same script, libraries and
+constraints as the build, with only ``LANES`` changed (record
+``plan_figures``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - L = 16
+     - L = 32
+   * - cells
+     - about 38,000
+     - 35,912
+     - 40,449
+   * - cell area (um2)
+     - 5,500
+     - 5,381
+     - 5,935
+   * - registers
+     -
+     - 8,666
+     - 8,958
+   * - cells of ``mac_array``
+     -
+     - 8,483
+     - 12,994
+   * - dense period P (cycles per node)
+     -
+     - 128
+     - 64
+
+When the slice RTL was revised in commit 7a1134e, L = 32 gave 38,770 cells and
+L = 16 gave 33,361, so L = 32 was the value nearest the estimate, 2% above it
+against 12% below, and we kept it. The frozen RTL has grown since at both
+values, and L = 16 now lies slightly nearer. It is 5.5% below the estimate in
+cells and 2.2% below in area, where L = 32 is 6.4% and 7.9% above. The frozen
+design keeps L = 32. It issues a node every 64 cycles, twice the rate of
+L = 16, for 4,537 more cells a slice, 4,511 of them in ``mac_array``, and the
+outline above is frozen at its area.
 
 The macros stand along the far edge and the sides with their pin edges (M4)
 facing the logic. One arrangement that fits is the two feature macros as a
@@ -200,9 +244,12 @@ per um need 61 um, and we plan 60 um because the M2 tracks, which the count
 leaves out, cover the difference. Any strap added to the spine later comes out
 of the same M4 and M6 tracks, so it is checked against this count.
 
-The top's cells take little of the spine. At the slice estimate's mean of
-0.145 um2 per cell, 28,000 to 35,000 cells come to 4,100 to 5,100 um2 of the
-spine's 40,800 um2. The spine is sized by its wires.
+The top's cells take little of the spine. We planned 28,000 to 35,000 cells,
+4,100 to 5,100 um2 at the slice estimate's mean of 0.145 um2 per cell. The top
+synthesizes to 50,474 cells of its own with 17,044 registers in 7,801 um2 (see
+*Figures and where they come from*). Placed with its clock tree, repeaters and
+hold buffers it has 80,600 cells in 11,894 um2, 27% of the 43,796 um2 of the
+60.21 um spine. The spine is sized by its wires.
 
 Channels
 ~~~~~~~~
@@ -830,22 +877,32 @@ power and the SS corner (0.63 V).
      - At 0.63 V
    * - ``risnjak_agg``
      - bumps through M9, M8 and M7 to the slice pins, and the top's cells
-     - 1.4%
-     - 8.8 mV
+     - 1.6%
+     - 10.1 mV
    * - ``agg_slice``
      - slice pins to the cell rails
-     - 1.0%
-     - 6.3 mV
+     - 0.8%
+     - 5.0 mV
    * - both
      -
      - 2.4%
      - 15.1 mV
 
 The top gets the larger share because it carries the current of all eight slices
-down through its straps, while each slice only spreads its current from pins
-that lie over its whole area. The macros are taken at 3.0 mW for each 256 x 128
-and 3.5 mW for each 64 x 256, 19 mW a slice and 152 mW in all.
-The cell power comes from the virus run's activity.
+from the bumps, while each slice only spreads its current from pins that lie
+over its whole area. The first split was 1.4% and 1.0%. It moved once the first
+whole sign-offs of both levels had measured the slice at 0.68%. The macros are
+taken at 3.0 mW for each 256 x 128 and 3.5 mW for each 64 x 256, 19 mW a slice
+and 152 mW in all. The cell power comes from the virus run's activity.
+
+The sign-off drop analysis of the top treats each slice as one load. It takes
+the slice's whole current in where a line through the slice's centre crosses its
+M6 supply pins, 28 pins of each net, about 2.3 mA on each. The real current
+leaves the top's M7 straps all over the slice, so this is pessimistic, and the
+top's grid is built to meet it anyway. A pair of M7 straps stands on either side
+of each slice's centre line, 0.3 um from it, and every V6 crossing has 28 cuts.
+The worst drop then lies in M8, which carries each slice's current sideways from
+the nearest bump columns to that line.
 
 The hot spots are expected where the MAC array meets the macros, which block M1
 to M4. They are cleared with added straps and vias and by spreading clock
@@ -856,24 +913,40 @@ Bumps
 ~~~~~
 
 VDD and VSS bumps alternate in a checkerboard on a 50 um pitch over the whole
-block. On the 727.38 x 363.69 um die that is 15 columns and 8 rows, 120 bumps,
-60 of each net. A checkerboard column holds both nets, so a single strap under
-it would join them. Under every bump column a bundle of VDD fingers on M9 lies
-west of the column's centre line and a bundle of VSS fingers east of it (nine
-fingers of 1.5 um at 2.5 um each), and each bump is a feed point on the
-innermost finger of its own net. M8 runs as a mesh of 1.5 um pairs on a 5 um
-pitch, which divides the bump pitch, so a strap of the bump's net passes under
-every feed point. Along one finger the feeds of its net lie 100 um apart, and
-the nearest feed of the same net in the next column lies 70.7 um away on the
-diagonal. The IR run places one source at each bump.
+block, 15 columns and 8 rows, 120 bumps, 60 of each net. The grid stands 8 um
+east of the die's centre, so the first column lies at x = 21.69 um and the rows
+at y = 6.845 + 50j um. That brings the bump columns to 15.6 and 17.7 um from the
+centre lines of the slices at the ends of the die, where the drop analysis
+takes their current in, against 23.6 and 25.7 um when centred.
 
-The kit allows M8 and M9 at most 2 um wide with 1 um between long edges, hence
-the fingers. A bump feeds about 15 mA at the virus power. The first grid, one
-1.6 um strap a net under each column, three M6 pairs in the spine and M5 straps
-on the M7 pitch, read 9.4% in the first whole sign-off of the top. In the spine
-the top's cells hang on thin M1 and M2 rails, so M5 straps now stand four to
-each M7 pitch there (2.9 um) and six M6 pairs cross the spine (record
-``risnjak_agg_grid2``).
+M9 runs in fingers of 1.98 um, VDD and VSS in turn, on a 3 um pitch over the
+whole die (242 fingers, the first VDD at x = 2.19 um). Each bump lands on a
+square pad of 25 um, which connects to every finger of its own net under it,
+three or four fingers over the pad's whole width. Every place on the die has
+fingers of both nets within 3 um, so no slice or cell waits for a strap of its
+net. The sign-off configuration feeds each of those fingers at four points over
+the pad's height. The pads of the east column and of the top and bottom rows
+reach past the die's edge and feed only the fingers inside it. The chip's bump
+layer must land each pad on the fingers of its net only.
+
+M8 runs in straps of 1.68 um, one pair to each 5.4 um, VDD over every VDD pin of
+both rows of slices and VSS 2.7 um away. A slice's VDD current then climbs from
+its pin to M8 within the M7 strap's crossing, and its VSS current within 1.5 um
+of M7. M8 is the only horizontal supply layer above the slices and carries their
+current sideways from the bump columns. The kit's deck keeps two long M8 or M9
+edges 1 um apart whatever their width and allows 2 um at most, so neither layer
+can cover more than two thirds of the die. The V8 arrays stand at a 0.3 um
+pitch, about 40 cuts to a crossing.
+
+The first grid read 9.4% and 10.6% in the first whole sign-off of the top, with
+one 1.6 um strap a net under each column and one feed point a bump. The second,
+with bundles of fingers beside each bump column, read 3.76% and 3.95%, half of it
+at the slices' entry lines (record ``risnjak_agg_grid2``). The records
+``risnjak_agg_grid3`` and ``risnjak_agg_signoff3`` give the steps to the present
+grid and its figures.
+
+In the spine the top's cells hang on thin M1 and M2 rails. M5 straps stand one
+pair to each M7 pair (5.75 um) and six M6 pairs cross the spine.
 
 Test
 ----
@@ -885,10 +958,15 @@ Every flip-flop is a scan flip-flop except those of ``rst_sync`` and of the two
 reset crossings. Clock gates take ``scan_en`` as their test enable, so gated
 registers shift. Each slice has two chains, stitched by location after placement
 (``scan_out`` is 0 in the RTL). The top has 16 chains. Chain 2s + c starts at
-``scan_in[2s+c]``, passes through a sixteenth of the top's flip-flops placed
-near slice s, then through chain c of slice s, and ends at ``scan_out[2s+c]``.
-Each chain is half a slice's flip-flops plus a sixteenth of the top's. The
-lengths, and the shift time at 10 ns per bit, come from the first synthesis. The
+``scan_in[2s+c]``, which the RTL wires to scan input c of slice s, runs through
+chain c of slice s, then through a sixteenth of the top's flip-flops placed
+near slice s, and ends on two of the westmost ones at ``scan_out[2s+c]``. So
+the slices' scan pins keep their RTL connections, and only the ``scan_out``
+ports move at layout. In the functional mode ``scan_in`` reaches only scan
+inputs, which a low ``scan_en`` deselects, so the functional SDC takes no
+timing from it, and the testbench toggles it through every functional test.
+Each chain holds 5,543 or 5,544 flip-flops, half a slice's and a sixteenth of the top's
+(1,064 or 1,065), which takes 55 us to shift at 10 ns per bit. The
 modes are ``func`` and ``shift``, and capture runs at the functional clocks. The
 scan shift simulation runs all chains on the final netlists.
 
@@ -926,44 +1004,215 @@ sustained workload (``+test=sustained``), and its activity drives the IR runs.
 Figures and where they come from
 --------------------------------
 
-The design has not been synthesized yet. The figures above that rest on
-estimates are replaced by those of the runs below.
+Both levels are synthesized, placed and routed, and each has had a whole
+sign-off run, so every figure that the plan first estimated is now measured.
+Synthesis figures are of the frozen RTL (commit fd6dbb5), the slice's layout is
+that of commit 26a0fb5 and the top's that of commit 77f7416. A cell count is of
+standard cells, with macros and the slice instances left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Figure
+     - Estimate or target
+     - Measured
+     - Run
+   * - cells of ``agg_slice``
+     - about 38,000 (5,500 um2)
+     - 40,449 synthesized (5,935 um2), 47,166 placed (6,930 um2)
+     - synthesis of the slice, whole sign-off of agg_slice
+       (``agg_slice_signoff2``)
+   * - cells of ``risnjak_agg``'s own logic
+     - about 28,000, possibly nearer 35,000 (11,000 flip-flops, spine
+       repeaters)
+     - 50,474 synthesized with 17,044 registers (7,801 um2), 80,600 placed
+       (11,894 um2)
+     - synthesis of the top, whole sign-off of the top
+       (``risnjak_agg_signoff2``)
+   * - cells of both levels
+     - about 330,000 (specification)
+     - 374,066 synthesized, 457,928 placed
+     - the two rows above, with eight slices
+   * - slice utilization
+     - 63% within 2 points
+     - 62.6%
+     - utilization on the routed slice (``agg_slice_signoff2``)
+   * - spine routing
+     - no overflow at 60 um
+     - 1,117 tracks over capacity on 1,089 edges in global routing (102% at
+       the tightest), 0 router violations after detailed routing, spine
+       60.21 um
+     - ``risnjak_agg_grid2``
+   * - insertion and skew
+     - at most 600 ps and 70 ps
+     - 586.0 ps and 55.1 ps at SS
+     - flat timing script over both levels
+   * - IR drop at virus power
+     - 1.4% top, 1.0% slice
+     - 3.76% on VDD and 3.95% on VSS where the slices' current enters (a miss),
+       0.68% in the slice
+     - IR runs of the whole sign-offs (``risnjak_agg_signoff2``,
+       ``agg_slice_signoff2``)
+   * - virus to sustained cell power
+     - at least 1.2
+     - 1.289 (398.8 mW against 309.5 mW, top and eight slices)
+     - power of ``+test=virus`` and ``+test=sustained`` on the routed top
+   * - cycles per node x lanes
+     - at most 2,048
+     - 64.00 x 32 = 2,048
+     - ``+test=sustained`` in both whole sign-offs
+   * - loss under an exponential spread
+     - measured, stated as a limit
+     - 68.96 cycles per node against 64
+     - ``+test=spread`` in both whole sign-offs
+   * - longest scan chain
+     - from the first synthesis
+     - 4,479 slice and 1,065 top flip-flops, 5,544 bits or 55.4 us of shift
+     - scan stitch of each level's placement
+   * - memory BIST
+     - pass
+     - 9 of 9 runs pass on the final netlists, 8 of them with an injected fault
+     - ``+test=bist`` on the routed top with its slices
+   * - scan shift
+     - pass
+     - 0 mismatches on the slice's 2 chains. On the top the shift stops at a
+       delay cell that the stitch left with no output (a miss)
+     - scan shift simulation on the final netlists (``own_checks``,
+       ``risnjak_agg_grid2``)
+
+The top is 1.8 times its estimate. The estimate counted about 11,000
+flip-flops, and synthesis keeps 17,044. As in the slice, each flip-flop has only
+QN and a register with an enable holds its value through a mux, so most
+register bits come with an inverter and an AO32. The top's 17,044 flip-flops,
+15,857 inverters and 7,607 AO32 cells make up 40,508 of its 50,474 cells.
+
+Cells of the top by unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist of the top is flat. Flip-flops and clock gates keep
+their hierarchy path in their names, so they are counted by unit exactly. The
+other cells have generated names. Each is counted with the unit whose
+registers it feeds through the fewest cells, and the inverters behind
+flip-flops that drive slice pins or output ports go to the unit of their
+flip-flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Estimate or target
-     - Run that gives it
-   * - cells of ``agg_slice``
-     - about 38,000 (5,500 um2)
-     - first synthesis of the slice
-   * - cells of ``risnjak_agg``'s own logic
-     - about 28,000, possibly nearer 35,000 (11,000 flip-flops, spine
-       repeaters)
-     - first synthesis of the top
-   * - slice utilization
-     - 63% within 2 points
-     - utilization script on the routed slice
-   * - spine routing
-     - no overflow at 60 um
-     - global route and congestion map of the top
-   * - insertion and skew
-     - at most 600 ps and 70 ps
-     - flat timing script over both levels
-   * - IR drop at virus power
-     - 1.4% top, 1.0% slice
-     - IR runs with one source per bump
-   * - virus to sustained cell power
-     - at least 1.2
-     - power of ``+test=virus`` and ``+test=sustained``
-   * - cycles per node x lanes
-     - at most 2,048
-     - ``+test=sustained`` (``FIGURE sustained_node_cycles``,
-       ``FIGURE mac_lanes``)
-   * - loss under an exponential spread
-     - measured, stated as a limit
-     - ``+test=spread``
-   * - memory BIST and scan shift
-     - pass
-     - ``+test=bist`` and the scan shift simulation on the final netlists
+   * - Unit
+     - Cells
+     - Registers
+     - Clock gates
+     - Area (um2)
+   * - ``u_all_gather``
+     - 13,393
+     - 6,164
+     - 13
+     - 2,194
+   * - ``u_dep_tracker``
+     - 11,560
+     - 3,286
+     - 0
+     - 1,795
+   * - ``u_result_packer``
+     - 9,513
+     - 2,614
+     - 20
+     - 1,374
+   * - ``u_desc_ingest``
+     - 7,205
+     - 2,270
+     - 0
+     - 1,112
+   * - ``u_node_sched``
+     - 2,981
+     - 538
+     - 0
+     - 430
+   * - ``u_load_dist``
+     - 2,930
+     - 1,108
+     - 4
+     - 454
+   * - ``u_ctrl_regs``
+     - 1,051
+     - 279
+     - 0
+     - 149
+   * - ``u_addr_bcast``
+     - 700
+     - 336
+     - 0
+     - 116
+   * - ``risnjak_agg`` itself (configuration spine stages, unit resets)
+     - 590
+     - 253
+     - 0
+     - 90
+   * - ``u_mbist_ctrl``
+     - 299
+     - 122
+     - 0
+     - 50
+   * - ``u_axil_front``
+     - 234
+     - 66
+     - 0
+     - 33
+   * - reset synchronizers (``u_core_rst``, ``u_lite_rst``,
+       ``u_core_rst_seen``, ``u_lite_rst_seen``)
+     - 18
+     - 8
+     - 0
+     - 3
+   * - total
+     - 50,474
+     - 17,044
+     - 37
+     - 7,801
+
+Synthesis reports 50,482 cells for the top because it counts the eight slice
+instances. The all-gather holds 6,144 of its registers in the 1,024-bit
+vector, once in the gather registers (128 bits from each slice), once in the
+first spine stage and four times in the second, one copy at each column.
+
+Placed totals
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed, fill, decap and taps left out
+     - Placed with taps
+     - Placed with fill, decap and taps
+   * - ``agg_slice``, one
+     - 40,449
+     - 47,166
+     - 49,637
+     - 99,862
+   * - ``agg_slice``, eight
+     - 323,592
+     - 377,328
+     - 397,096
+     - 798,896
+   * - ``risnjak_agg``'s own
+     - 50,474
+     - 80,600
+     - 84,240
+     - 252,160
+   * - both levels
+     - 374,066
+     - 457,928
+     - 481,336
+     - 1,051,056
+
+The placed counts are those of the routed DEF of each level. Against the
+specification's 330,000 cells the synthesized design is 13% larger and the
+placed one 39% larger, fill, decap and taps left out. The plan's own sum was
+8 x 38,000 + 28,000 = 332,000, and of the 42,066 synthesized cells over it
+22,474 are the top's and 19,592 the slices'. The sign-off's size check counts
+with buffers and ties left out, 40,124 in the slice and 50,429 in the top,
+371,421 in all.

@@ -79,15 +79,17 @@ signoff-figures:
 	python3 scripts/signoff_figures.py runs/signoff.csv $(BUILD)/signoff/agg_slice/report.json \
 	    $(BUILD)/signoff/risnjak_agg/report.json
 
-# Maps of the sign-off IR runs, one a supply net and level
-IR_LEVELS ?= agg_slice risnjak_agg
+# Maps of the sign-off IR runs for each rail: the slice alone, and the top with the slice's map laid into
+# every slice over the top's drop at that slice's entry. IR_STAGE=before or after names them for a run record.
+IR_RUNS ?= $(BUILD)/signoff
+IR_STAGE ?=
+IR_MAP = python3 scripts/ir_map.py --runs $(IR_RUNS) --slice-lef $(SLICE_FINAL)/views/agg_slice.lef \
+    --out $(CHECKS)/ir $(if $(IR_STAGE),--$(IR_STAGE))
 
 .PHONY: ir-maps
 ir-maps:
-	mkdir -p $(CHECKS)/ir
-	for level in $(IR_LEVELS); do \
-	    for net in VDD VSS; do \
-	        python3 scripts/ir_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv $(CHECKS)/ir/$${level}_$$net.png \
-	            --pixel $$([ $$level = agg_slice ] && echo 0.5 || echo 1.0) --title "$$level $$net"; \
-	    done; \
+	for net in VDD VSS; do \
+	    $(IR_MAP) agg_slice $$net --pixel 0.54 --limits signoff/agg_slice.limits.toml; \
+	    $(IR_MAP) risnjak_agg $$net --pixel 1.08 --floorplan $(BUILD)/risnjak_agg/floorplan.tcl \
+	        --limits signoff/agg_slice.limits.toml signoff/risnjak_agg.limits.toml; \
 	done

@@ -33,6 +33,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
+# Port buffers are plain buffers. Left to choose, the placer took the weakest delay cell for all 666.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 

@@ -5,13 +5,9 @@ load_design 5_route_pre_eco.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Extraction, read at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_eco_before.spef
-write_spef $spef
+# Parasitics of the routed top as sign-off extracts them, read at each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # The port budgets pick their reference register on the extracted arrivals.
@@ -58,6 +54,84 @@ puts "eco: $buffered scan output port buffers"
 if {$buffered != 16} {
   error "expected 16 scan outputs, found $buffered"
 }
+
+# A port buffer on every input. The timing repair after the clock tree can take out the buffer at an
+# input whose value the functional mode holds, such as scan_en, and leave flip-flops on the port's net.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+      || [$bterm getName] in {clk s_axil_aclk}} {
+    continue
+  }
+  set direct [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  if {![llength $direct]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set loads [odb::dbNet_create $block "port_loads_$name"]
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $loads
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $loads
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + 2000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr rebuffered [llength $direct]
+}
+puts "eco: $rebuffered loads on input ports' own nets moved behind a port buffer"
+
+# Plain buffers on the port paths. The timing repair buffers with the weak delay cells too, and two of
+# them in a row cost the descriptor port 3 ps at sign-off. Hold cells stay, and the hold repair below
+# answers for any path that the swap makes faster.
+proc buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match hold* [$inst getName]]
+      || ![regexp {^HB[0-9]xp67_ASAP7_75t_([RLS]+)$} $master -> flavour]} {
+    return ""
+  }
+  return BUFx2_ASAP7_75t_$flavour
+}
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      set other [lmap pin [$inst getITerms] {
+        expr {($input ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}
+      }]
+      if {[llength $other] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set cell [buffer_cell $inst]
+      if {$cell ne ""} {
+        replace_cell [$inst getName] $cell
+        incr swapped
+      }
+      set next [lindex $other 0]
+    }
+    set net $next
+  }
+}
+puts "eco: $swapped delay cells on port paths swapped for buffers"
 
 # The new wires come out slower than the repair estimates them (up to 19 ps), and the sign-off
 # extraction read the top about 9 ps worse again, so the repair aims 35 ps past zero.

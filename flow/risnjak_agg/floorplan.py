@@ -27,26 +27,41 @@ SPINE_USABLE = 0.60
 
 PIN_STEP_TRACKS = {"M7": 4, "M4": 4}
 
-# Supply. A bump feeds about 15 mA (the virus power over 52 bumps a net), and M8 and M9 have about
-# 0.4 ohm a square, so one 1.6 um strap a net under a bump column drops some 40 mV along its 50 um to
-# the next crossing bump. The kit's rules stop M8 and M9 at 2 um wide with 1 um between long edges, so
-# each net's strap under a bump column is a bundle of fingers, and M8 runs as a dense mesh in pairs
-# whose pitch divides the bump pitch, with a strap of the bump's own net under each feed point.
+# Supply. A bump feeds about 15 mA, and M8 and M9 have about 0.4 ohm a square, so the current must leave
+# a bump over its whole pad. M9 runs in fingers of both nets in turn, and each bump's pad connects to
+# every finger of its own net under it, so every place on the die has both nets on M9 within 3 um. The
+# kit's deck keeps two long M8 or M9 edges 1 um apart whatever their width and allows 2 um at most, so
+# neither layer can cover more than two thirds of the die.
 BUMP_PITCH = 50.0
-M9_WIDTH = 1.5
 # The grid generator drops a finger that stands exactly the least spacing from its neighbour, so the
 # fingers keep a little more.
-M9_SPACE = 1.1
-M9_FINGERS = 9
-M8_WIDTH = 1.5
-M8_PAIR_PITCH = 5.0
+M9_WIDTH = 1.98
+M9_SPACE = 1.02
+PAD_SIZE = 25.0
+# The bump grid stands 8 um east of the die's centre. The drop analysis takes each slice's whole current in
+# on the slice's centre line, and the lines of the end slices then lie 15.6 and 17.7 um from a bump
+# column instead of 23.6 and 25.7. The pads of the east column, like those of the top and bottom rows,
+# reach past the die's edge, and feed only the fingers inside it.
+BUMP_SHIFT = 8.0
+# Feed points along each finger under a pad, spread over the pad's height
+PAD_POINTS = 4
+# M8 in straps of both nets in turn, one pair to each 5.4 um pitch of the slice's M6 pins, with a VDD
+# strap over every VDD pin of both rows of slices. The M7 straps then carry a slice's VDD current only
+# a few tenths of a um, and its VSS current 1.5 um. M8 is the only horizontal supply layer above the
+# slices, and it carries the current of each slice sideways from the bump columns to its centre line.
+M8_WIDTH = 1.68
+M8_PAIR_PITCH = 5.4
 SOUTH_PIN_CLEAR = 2.0
 # A south pin is 0.16 um wide, and its centre keeps this far from an M7 strap.
 PIN_CLEAR = 0.2
 M7_WIDTH = 0.544
-# Two M7 pairs to each 11.5 um: a slice's current reaches the M7 straps along its 0.288 um M6 pins, and
-# with one pair it ran up to 3 um on them.
+M7_SPACE = 0.072
+# Two M7 pairs to each 11.5 um, for the top's own cells in the spine.
 STRAPS_PER_COLUMN = 32
+# The sign-off drop analysis takes a slice's whole current in where the line through its centre crosses
+# its M6 supply pins. A pair of M7 straps stands on either side of that line, so the current climbs
+# to M7 within 0.3 um of where it enters.
+CENTRE_PAIR = True
 
 
 def snap_up(value, grid):
@@ -66,14 +81,19 @@ def read_slice_lef(path):
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
     width, height = float(size.group(1)), float(size.group(2))
     pins = {}
+    supply = {}
     for name, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\b", body, re.S):
         if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+            supply[name] = [tuple(map(float, (y0, y1))) for y0, y1 in
+                            re.findall(r"RECT\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)", pin_body)]
             continue
         rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
         if rect:
             x0, y0, x1, y1 = map(float, rect.groups()[1:])
             pins[name] = (rect.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
-    return width, height, pins
+    if not supply.get("VDD") or not supply.get("VSS"):
+        sys.exit(f"{path}: agg_slice has no VDD or VSS pin shapes")
+    return width, height, pins, supply
 
 
 def read_ports(path):
@@ -154,7 +174,7 @@ def main():
     parser.add_argument("--sources", help="feed points of the bumps, as the sign-off configuration takes them")
     args = parser.parse_args()
 
-    slice_w, slice_h, slice_pins = read_slice_lef(args.slice_lef)
+    slice_w, slice_h, slice_pins, slice_supply = read_slice_lef(args.slice_lef)
     ports = read_ports(args.netlist)
 
     # Outline
@@ -188,12 +208,22 @@ def main():
     # A hair under half the pitch, which the grid generator takes as the least pitch
     m7_spacing = m7_pitch / 2 - M7_WIDTH - 0.002
     # Strap offsets are to the centre line of the first strap, as the grid generator takes them.
-    m7_blocked = []
+    m7_centres = []
     position = m7_offset
     while position < width:
-        for centre in (position, position + M7_WIDTH + m7_spacing):
-            m7_blocked.append((centre - M7_WIDTH / 2 - PIN_CLEAR, centre + M7_WIDTH / 2 + PIN_CLEAR))
+        m7_centres += [position, position + M7_WIDTH + m7_spacing]
         position += m7_pitch
+    centre_pairs = []
+    if CENTRE_PAIR:
+        shift = (M7_WIDTH + M7_SPACE) / 2
+        for left, right in columns:
+            middle = (left + right) / 2
+            centre_pairs += [("VDD", middle - shift), ("VSS", middle + shift)]
+            for net, centre in centre_pairs[-2:]:
+                if any(abs(centre - other) < M7_WIDTH + M7_SPACE for other in m7_centres):
+                    sys.exit(f"centre strap at {centre:.3f} meets a regular strap")
+        m7_centres += [centre for net, centre in centre_pairs]
+    m7_blocked = [(centre - M7_WIDTH / 2 - PIN_CLEAR, centre + M7_WIDTH / 2 + PIN_CLEAR) for centre in m7_centres]
 
     # Bumps: a checkerboard over the whole block, VDD where row and column indices add up even.
     bump_columns = int(width // BUMP_PITCH) + 1
@@ -202,39 +232,46 @@ def main():
         bump_columns -= 1
     if (bump_rows - 1) * BUMP_PITCH > height - BUMP_PITCH / 4:
         bump_rows -= 1
-    bump_x0 = (width - (bump_columns - 1) * BUMP_PITCH) / 2
+    bump_x0 = (width - (bump_columns - 1) * BUMP_PITCH) / 2 + BUMP_SHIFT
     bump_y0 = (height - (bump_rows - 1) * BUMP_PITCH) / 2
-    # M9: the VDD bundle lies west of each bump column's centre line and the VSS bundle east of it.
+    if bump_x0 + (bump_columns - 1) * BUMP_PITCH + M9_WIDTH > width:
+        sys.exit("the last bump column lies off the die")
+
+    # M9: VDD and VSS fingers in turn over the whole die, VDD first
     finger_pitch = M9_WIDTH + M9_SPACE
-    # The two innermost fingers keep more room between them than the fingers of a bundle, since the grid
-    # generator dropped one of them at 1.1 and 1.3 um.
-    strap_shift = (M9_WIDTH + M9_SPACE) / 2 + 0.6
-    # Each bundle is one call of the grid generator, which keeps only every other finger when they come
-    # from calls of their own.
-    m9_bundles = []
-    for i in range(bump_columns):
-        for net, sign in (("VDD", -1), ("VSS", 1)):
-            centres = [bump_x0 + i * BUMP_PITCH + sign * (strap_shift + k * finger_pitch) for k in range(M9_FINGERS)]
-            centres = sorted(c for c in centres if c - M9_WIDTH / 2 >= 0 and c + M9_WIDTH / 2 <= width)
-            m9_bundles.append((net, centres[0], len(centres)))
-    # M8: a VDD strap through each VDD bump's row, and VSS half a pair pitch north, through the VSS feed.
-    if abs(BUMP_PITCH / M8_PAIR_PITCH - round(BUMP_PITCH / M8_PAIR_PITCH)) > 1e-9:
-        sys.exit("the M8 pair pitch must divide the bump pitch")
-    # The south pins reach 1.2 um into the die. With an M8 strap over them the router reached them through
-    # M6 and left 225 violations there, so the first pair stands clear of them.
-    m8_offset = bump_y0 % M8_PAIR_PITCH
+    m9_count = int((width - M9_WIDTH) / finger_pitch) + 1
+    m9_count -= m9_count % 2
+    m9_offset = (width - (m9_count - 1) * finger_pitch) / 2
+    fingers = [("VDD" if k % 2 == 0 else "VSS", m9_offset + k * finger_pitch) for k in range(m9_count)]
+
+    # M8: VDD straps over the lower slices' VDD pins, VSS half a pair pitch north
+    vdd_pin = min(y0 + y1 for y0, y1 in slice_supply["VDD"]) / 2 + EDGE_MARGIN
+    if abs(5.4 / M8_PAIR_PITCH - round(5.4 / M8_PAIR_PITCH)) > 1e-9:
+        sys.exit("the M8 pair pitch must divide the slice's supply pin pitch")
+    m8_offset = vdd_pin
+    while m8_offset - M8_PAIR_PITCH - M8_WIDTH / 2 >= SOUTH_PIN_CLEAR:
+        m8_offset -= M8_PAIR_PITCH
     if m8_offset - M8_WIDTH / 2 < SOUTH_PIN_CLEAR:
         m8_offset += M8_PAIR_PITCH
+
+    # Feed points: every finger of the bump's net under its pad, at PAD_POINTS heights over the pad
     bumps = []
+    feeds = []
     for i in range(bump_columns):
         for j in range(bump_rows):
             x = bump_x0 + i * BUMP_PITCH
             y = bump_y0 + j * BUMP_PITCH
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            if net == "VDD":
-                bumps.append((net, x, y, x - strap_shift, y))
-            else:
-                bumps.append((net, x, y, x + strap_shift, y + M8_PAIR_PITCH / 2))
+            under = [fx for fnet, fx in fingers if fnet == net and abs(fx - x) <= (PAD_SIZE - M9_WIDTH) / 2]
+            if not under:
+                sys.exit(f"no {net} finger under the pad at {x:.3f}")
+            bumps.append((net, x, y, len(under)))
+            step = (PAD_SIZE - M9_WIDTH) / PAD_POINTS
+            for fx in under:
+                for m in range(PAD_POINTS):
+                    fy = y - (PAD_SIZE - M9_WIDTH) / 2 + step * (m + 0.5)
+                    if M9_WIDTH / 2 <= fy <= height - M9_WIDTH / 2:
+                        feeds.append((net, fx, fy))
 
     # Stream pins on the south edge, each column's data under the slice pins that it feeds or leaves.
     south = Edge("M7", 1.0, width - 1.0, m7_blocked)
@@ -288,9 +325,10 @@ def main():
         out.write("set ::fp_slices {" + " ".join(f"{{{k} {o} {x:.3f} {y:.3f}}}" for k, o, x, y in sites) + "}\n")
         out.write(f"set ::fp_m7 {{{M7_WIDTH} {m7_spacing:.3f} {m7_pitch:.3f} {m7_offset:.3f}}}\n")
         out.write(f"set ::fp_m8 {{{M8_WIDTH} {M8_PAIR_PITCH / 2 - M8_WIDTH:.3f} {M8_PAIR_PITCH:.3f} {m8_offset:.3f}}}\n")
-        out.write(f"set ::fp_m9 {{{M9_WIDTH} {finger_pitch:.3f}}}\n")
-        out.write("set ::fp_m9_bundles {" + " ".join(f"{{{n} {c:.3f} {k}}}" for n, c, k in m9_bundles) + "}\n")
-        out.write("set ::fp_bumps {" + " ".join(f"{{{n} {x:.3f} {y:.3f} {fx:.3f} {fy:.3f}}}" for n, x, y, fx, fy in bumps) + "}\n")
+        out.write(f"set ::fp_m9 {{{M9_WIDTH} {M9_SPACE} {2 * finger_pitch:.3f} {m9_offset:.3f} {m9_count // 2}}}\n")
+        out.write("set ::fp_m7_centre {" + " ".join(f"{{{n} {c:.3f}}}" for n, c in centre_pairs) + "}\n")
+        out.write(f"set ::fp_pad {PAD_SIZE:.3f}\n")
+        out.write("set ::fp_bumps {" + " ".join(f"{{{n} {x:.3f} {y:.3f} {k}}}" for n, x, y, k in bumps) + "}\n")
         out.write("set ::fp_pins {\n")
         for name in sorted(placed):
             layer, x, y = placed[name]
@@ -305,13 +343,14 @@ def main():
     if args.sources:
         with open(args.sources, "w") as out:
             for net in ("VDD", "VSS"):
-                points = ", ".join(f'["M9", {fx:.3f}, {fy:.3f}]' for n, x, y, fx, fy in bumps if n == net)
+                points = ", ".join(f'["M9", {fx:.3f}, {fy:.3f}]' for n, fx, fy in feeds if n == net)
                 out.write(f"sources.{net} = [{points}]\n")
 
     print(f"spine: {wires} wires over {tracks_per_um():.1f} tracks/um at {SPINE_USABLE:.0%} "
           f"need {spine_min:.1f} um, given {spine_high - spine_low:.2f} um")
     print(f"slice {slice_w:.3f} x {slice_h:.3f} um, channels {channel:.3f} um, die {width:.3f} x {height:.3f} um")
-    print(f"{len(placed)} pins, {len(bumps)} bumps in {bump_columns} x {bump_rows}")
+    print(f"{len(placed)} pins, {len(bumps)} bumps in {bump_columns} x {bump_rows}, pads {PAD_SIZE:.2f} um, "
+          f"{len(feeds)} feed points, {m9_count} M9 fingers")
 
 
 if __name__ == "__main__":

@@ -13,11 +13,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 straps take the spine's rails up and end at the slices' edges. The rails are thin, so the
-# straps stand two to each M7 pitch (2.9 um).
+# M5 straps take the spine's rails up and end at the slices' edges, a pair to each M7 pair. At twice
+# that density their via stacks down to M2 took enough M4 tracks that global routing overflowed the
+# spine by up to 2 tracks on 1,089 edges.
 lassign $::fp_m7 m7_width m7_spacing m7_pitch m7_offset
-set m5_pitch [expr {$m7_pitch / 2}]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$m5_pitch / 2 - 0.122}] -pitch $m5_pitch \
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$m7_pitch / 2 - 0.122}] -pitch $m7_pitch \
   -offset [expr {$m7_offset + 0.2}]
 
 # Six M6 pairs in the spine take about 6% of its M6 tracks, which the buses need.
@@ -28,29 +28,35 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 
 
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
-# M8: a dense mesh of pairs, VDD through the VDD bumps' rows and VSS half a pair pitch north.
+# A pair on either side of each slice's centre line, drawn as a pair: the grid generator drops a
+# strap that stands this close to one of the other net from another call.
+foreach strap $::fp_m7_centre {
+  lassign $strap net offset
+  if {$net ne "VDD"} { continue }
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.072 -pitch [expr {2 * $m7_pitch}] \
+    -offset $offset -number_of_straps 1 -starts_with POWER
+}
+
+# M8: straps of both nets in turn, VDD over the slices' VDD pins
 lassign $::fp_m8 m8_width m8_spacing m8_pitch m8_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
   -starts_with POWER
 
-# M9: under every bump column a bundle of VDD fingers to the west of its centre line and one of VSS
-# fingers to the east.
-lassign $::fp_m9 m9_width m9_pitch
-foreach bundle $::fp_m9_bundles {
-  lassign $bundle net offset count
-  add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $offset \
-    -spacing [expr {$m9_pitch - $m9_width}] -number_of_straps $count -nets $net \
-    -starts_with [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
-}
+# M9: fingers of both nets in turn; each bump's pad lands on those of its net under it
+lassign $::fp_m9 m9_width m9_spacing m9_pitch m9_offset m9_pairs
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+  -number_of_straps $m9_pairs -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# The default V6 arrays break the via spacing rule, and the default V8 arrays the wire rules above M7.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+# V6 cuts at the least pitch that keeps their spacing, 28 to a crossing of an M7 strap and a slice pin.
+# The default V8 arrays break the wire rules above M7, and with M8 and M9 this dense a few cuts to a
+# crossing serve.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.3 0.3}
 
 # Slices: the M7 straps drop onto their M6 supply pins.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells agg_slice -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -15,10 +15,7 @@ source $::env(SET_RC_TCL)
 switch $::env(REPORT_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-  }
+  extraction { read_spef $::env(REPORT_SPEF) }
   default { error "unknown parasitics $::env(REPORT_PARASITICS)" }
 }
 read_sdc $::env(TOP_SDC_FILE)

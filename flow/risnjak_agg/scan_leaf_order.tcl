@@ -1,7 +1,7 @@
 # Scan chains ordered by clock gate and leaf clock net, once the tree is built
 #
 # Each chain keeps its flip-flops, its two ends by the scan pins and its slice, and only the order of the
-# flip-flops between them changes, so a chain stays on one leaf for many stages and only the steps between
+# flip-flops after the slice changes, so a chain stays on one leaf for many stages and only the steps between
 # leaves can need hold cells.
 
 set block [ord::get_db_block]
@@ -43,20 +43,6 @@ proc chain_back {net} {
     set net [[$inst findITerm SI] getNet]
   }
   return [list $found $inst]
-}
-
-# The pin that a chain's head ends on: the slice's scan input, or the first of a row of buffers that
-# drive only it
-proc head_end {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    set inst [flop_driver $net]
-    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [llength $loads] > 1} {
-      return $iterm
-    }
-    set iterm [lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
-  }
 }
 
 # Leaf centres
@@ -124,8 +110,8 @@ proc leaf_changes {insts} {
   return $changes
 }
 
-# Chain 2s+c runs from scan_in[2s+c] through its head to slice s input c, and from slice output c through
-# its tail to scan_out[2s+c].
+# Chain 2s+c runs from scan_in[2s+c] straight into slice s input c, and from slice output c through its
+# tail to scan_out[2s+c]. The tail's last two flip-flops stand by the scan pins and keep their places.
 set before 0
 set after 0
 set chained 0
@@ -137,26 +123,18 @@ foreach inst [$block getInsts] {
   regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice
   foreach pin {0 1} {
     set chain [expr {2 * $slice + $pin}]
-    set slice_in [head_end [$inst findITerm "scan_in\[$pin\]"]]
-    lassign [chain_back [$slice_in getNet]] head
+    lassign [chain_back [[$inst findITerm "scan_in\[$pin\]"] getNet]] head
     lassign [chain_back [[$block findBTerm "scan_out\[$chain\]"] getNet]] tail source
-    if {[llength $head] < 2 || [llength $tail] < 2 || $source ne $inst} {
-      error "scan chain $chain is not head, slice $slice, tail as the first stitch left it"
+    if {[llength $head] || [llength $tail] < 3 || $source ne $inst} {
+      error "scan chain $chain is not slice $slice and its tail as the first stitch left it"
     }
-    incr before [expr {[leaf_changes $head] + [leaf_changes $tail]}]
-    incr chained [expr {[llength $head] + [llength $tail]}]
-
-    set head [concat [lrange $head 0 0] [by_leaf [lrange $head 1 end] 0]]
-    set last [thread_after [qn_net [lindex $head 0]] [lrange $head 1 end]]
-    if {[$slice_in getNet] ne $last} {
-      $slice_in disconnect
-      $slice_in connect $last
-    }
+    incr before [leaf_changes $tail]
+    incr chained [llength $tail]
 
     set tail_start [[[lindex $tail 0] findITerm SI] getNet]
-    set tail [concat [by_leaf [lrange $tail 0 end-1] 1] [lrange $tail end end]]
+    set tail [concat [by_leaf [lrange $tail 0 end-2] 1] [lrange $tail end-1 end]]
     thread_after $tail_start $tail
-    incr after [expr {[leaf_changes $head] + [leaf_changes $tail]}]
+    incr after [leaf_changes $tail]
   }
 }
 # Repeaters left without loads

@@ -1,9 +1,7 @@
 # Scan stitch at the top, by location after the first global placement
 #
-# Chain 2s+c runs from scan_in[2s+c] through the top's flip-flops near column s%4 to slice s chain c, and
-# back through more of them to scan_out[2s+c]. Every chain starts and ends on one of the westmost
-# flip-flops, next to the scan pins, so the long way to a far column lies between two registers of the
-# chain and not on a port path, whose budget is half the period.
+# Chain 2s+c runs from scan_in[2s+c] into slice s chain c, as the RTL connects them, and from the slice's
+# scan output through the top's flip-flops near column s%4 to scan_out[2s+c].
 
 set block [ord::get_db_block]
 set columns 4
@@ -68,20 +66,31 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Removes a net that nothing reads, with the buffers that drive only it, such as an old port buffer.
+# Removes a net that nothing reads, with every cell that then drives nothing, such as an old port
+# buffer or a delay cell that timing repair had put on the port path.
 proc remove_unread {net} {
   if {[llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]} {
     return
   }
   set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
   odb::dbNet_destroy $net
-  foreach inst $drivers {
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set input [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
-      odb::dbInst_destroy $inst
-      if {$input ne "NULL"} {
-        remove_unread $input
-      }
+  foreach inst [lsort -unique $drivers] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    set read 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set read 1 }
+    }
+    if {$read} {
+      continue
+    }
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    puts "scan stitch: removed [$inst getName] ([$master getName]), which drove nothing"
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] {
+      remove_unread $input
     }
   }
 }
@@ -102,27 +111,11 @@ for {set chain 0} {$chain < 2 * $slices} {incr chain} {
   set pin [expr {$chain % 2}]
   set items [expr {[dict exists $members $chain] ? [dict get $members $chain] : {}}]
 
-  # Head and tail take every other flip-flop of the chain's share, the tail in reverse order
-  set head [list [lindex $ends [expr {2 * $chain}]]]
-  set tail {}
-  set index 0
-  foreach item $items {
-    if {$index % 2} { lappend tail $item } else { lappend head $item }
-    incr index
-  }
-  set tail [lreverse $tail]
-  lappend tail [lindex $ends [expr {2 * $chain + 1}]]
+  # The slice's scan input keeps the port as the RTL has it. The chain then runs from the slice's scan
+  # output through the chain's share of the top's flip-flops and ends on two of the westmost ones, next
+  # to the scan pins, so the long way back lies between two registers of the chain.
+  set tail [concat $items [list [lindex $ends [expr {2 * $chain}]] [lindex $ends [expr {2 * $chain + 1}]]]]
 
-  # Whatever drove the slice's scan input now drives the head, and the head drives the slice.
-  set slice_in [$slice findITerm "scan_in\[$pin\]"]
-  set start [$slice_in getNet]
-  if {$start eq "NULL"} {
-    set start [port_net "scan_in\[$chain\]"]
-  }
-  $slice_in disconnect
-  $slice_in connect [thread $start $head]
-
-  # The tail reads the slice's scan output, and the port moves to the tail's end.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set last [thread [output_net $slice "scan_out\[$pin\]"] $tail]
   set old_out [$out_port getNet]
@@ -133,5 +126,19 @@ for {set chain 0} {$chain < 2 * $slices} {incr chain} {
       remove_unread $old_out
     }
   }
-  puts "scan stitch: chain $chain has [llength $head] + [llength $tail] top flip-flops around slice [expr {$chain / 2}]"
+  # The slice's scan input reaches its port, through the port buffer if there is one.
+  set net [[$slice findITerm "scan_in\[$pin\]"] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $driver] != 1 || ![regexp {^(BUF|HB)} [[[lindex $driver 0] getMaster] getName]]} {
+      break
+    }
+    set net [[lindex [lmap iterm [[lindex $driver 0] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_in\[$chain\]"] < 0} {
+    set seen [expr {$net eq "NULL" ? "no net" : "[$net getName]: [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] }]"}]
+    error "slice [expr {$chain / 2}] scan_in\[$pin\] does not reach scan_in\[$chain\] ($seen)"
+  }
+  puts "scan stitch: chain $chain has slice [expr {$chain / 2}] then [llength $tail] top flip-flops"
 }

@@ -1,0 +1,659 @@
+Risnjak-AGG integration guide
+=============================
+
+Risnjak-AGG is delivered as one hard block, ``risnjak_agg``, of 727.38 x
+363.69 um in ASAP7. It holds eight placed copies of the hardened slice
+``agg_slice`` (172.044 x 150.120 um, six SRAM macros each) in two rows about a
+horizontal spine, where the top's own logic sits. The lower row is placed R0
+and the upper row MX, mirrored about the horizontal axis. The core runs at
+1.41 GHz (``clk``, 0.709 ns) and the AXI4-Lite port at half that rate. What the
+engine does at its ports is defined in the interface specification, and the
+derivation of its sizes in the design plan. This guide gives what the chip
+needs to place, clock, reset, supply, test and feed the block.
+
+The block is not signed off yet. The top's second whole sign-off (run record
+*risnjak_agg second whole sign-off*) passes 23 checks, DRC and LVS among them.
+It misses static IR drop, misses setup by 3.1 ps on one input port path, and
+the scan shift check stops on this layout. Each of these is given below with
+its figure.
+
+Deliverables
+------------
+
+The hand-off views are written by ``make views`` into ``build/risnjak_agg/views``
+for the top and ``build/agg_slice/views`` for the slice. The slice's views exist
+in the present build, and the top's have not been written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - View
+     - Top
+     - Slice
+     - Notes
+   * - GDS
+     - ``risnjak_agg.gds``
+     - ``agg_slice.gds``
+     - the top's GDS holds the slice's layout
+   * - LEF abstract
+     - ``risnjak_agg.lef``
+     - ``agg_slice.lef``
+     - every layer that the block uses is blocked over its whole outline
+   * - Liberty
+     - ``risnjak_agg_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``agg_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the
+       clock insertion inside the arcs
+   * - Netlist
+     - ``risnjak_agg.v``
+     - ``agg_slice.v``
+     - the top instantiates ``agg_slice`` eight times
+   * - SPEF
+     - ``risnjak_agg.spef``
+     - ``agg_slice.spef``
+     - each level's own wires
+   * - SDC
+     - ``risnjak_agg_func.sdc``, ``risnjak_agg_shift.sdc``
+     - ``agg_slice_func.sdc``, ``agg_slice_shift.sdc``
+     - one file per mode, the constraints that the block was closed against
+
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_64x256``. Their GDS
+cells are empty, and their Liberty is a typical view that serves every corner
+with a 10% derate in the slice's constraints. Real macros must be put in their
+place, and the slice's timing and power checked again with them.
+
+The SDC files read the sign-off command's SDC procedures (``at_mean_arrival``), which
+sets every port budget against the mean clock arrival at the block's own
+registers. A chip flow that reads these files needs those procedures, or it can
+replace the reference by the arrivals given under Clocks.
+
+Ports and budgets
+-----------------
+
+The ports are listed in the interface specification, section Ports. The table
+below gives their place and their budgets as the SDC files set them. A delay
+counts from the clock edge as the block's own registers see it (their mean
+arrival). An input's maximum is the time after that edge by which the chip must
+have the signal settled at the pin. An output's maximum is the time that the
+chip's path from the pin to its capturing register needs, setup included. Every
+minimum is 0 ps, so an input must not change before the edge, and the chip's
+capturing register must need no hold beyond it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 12 14 17 17
+
+   * - Ports
+     - Dir
+     - Clock
+     - Pins
+     - ``func``, max (ps)
+     - ``shift``, max (ps)
+   * - ``s_axis_load_tvalid``, ``tdata[511:0]``, ``tlast``
+     - in
+     - ``clk``
+     - south, M7
+     - 285
+     - 5,000
+   * - ``s_axis_load_tready``
+     - out
+     - ``clk``
+     - south, M7
+     - 285
+     - 5,000
+   * - ``s_axis_desc_tvalid``, ``tdata[127:0]``, ``tuser[0]``, ``tlast``
+     - in
+     - ``clk``
+     - south, M7
+     - 355
+     - 5,000
+   * - ``s_axis_desc_tready``
+     - out
+     - ``clk``
+     - south, M7
+     - 355
+     - 5,000
+   * - ``m_axis_emb_tvalid``, ``tdata[511:0]``, ``tuser[6:0]``, ``tlast``
+     - out
+     - ``clk``
+     - south, M7
+     - 285
+     - 5,000
+   * - ``m_axis_emb_tready``
+     - in
+     - ``clk``
+     - south, M7
+     - 285
+     - 5,000
+   * - ``s_axil_awvalid``, ``awaddr``, ``wvalid``, ``wdata``, ``wstrb``,
+       ``bready``, ``arvalid``, ``araddr``, ``rready``
+     - in
+     - ``s_axil_aclk``
+     - west, M4
+     - 640
+     - 5,000
+   * - ``s_axil_awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``,
+       ``rvalid``, ``rdata``, ``rresp``
+     - out
+     - ``s_axil_aclk``
+     - west, M4
+     - 640
+     - 5,000
+   * - ``irq``
+     - out
+     - ``s_axil_aclk``
+     - west, M4
+     - 709
+     - 5,000
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - ``clk``
+     - west, M4
+     - 355, ``scan_en`` held at 0
+     - 5,000, ``scan_en`` held at 1
+   * - ``scan_out[15:0]``
+     - out
+     - ``clk``
+     - west, M4
+     - not timed
+     - 5,000
+   * - ``rst_n``
+     - in
+     - none
+     - west, M4
+     - 709 from the pin, no hold check
+     - 10,000
+   * - ``s_axil_aresetn``
+     - in
+     - none
+     - west, M4
+     - 1,418 from the pin, no hold check
+     - 10,000
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output with
+a 5 fF load, so an output that runs farther must be buffered on the chip's side.
+Both modes carry 25 ps of setup and 10 ps of hold uncertainty and 5% derates
+for on-chip variation. The 1,169 stream pins stand on the south edge between
+x = 41.744 and 716.560 um, one per four M7 tracks (0.256 um), each column's
+data under the slices that use it, and the stream control pins near the middle
+(x = 348.7 to 403.5 um). They reach 1.2 um into the die. The 136 other pins
+stand on the west edge between y = 168.684 and 195.180 um, one per four M4
+tracks (0.192 um), with ``clk`` at y = 172.332 um and ``s_axil_aclk`` next to
+it at 172.716 um. The places are those of the floorplan of the signed-off
+layout, and the top's LEF will hold them.
+
+The one setup miss of the sign-off, -3.1 ps at SS, lies inside the block on
+the path from ``s_axis_desc_tdata[53]`` to its port register, behind the budget
+of 355 ps. The timing repair had used two weak delay cells as buffers there, and
+the next ECO is to put plain buffers in their place.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Relation
+   * - core
+     - ``clk``
+     - 0.709 ns
+     - source of the other
+   * - AXI4-Lite
+     - ``s_axil_aclk``
+     - 1.418 ns
+     - rises with every other rising edge of ``clk``
+   * - shift
+     - both pins
+     - 10 ns
+     - the same tester clock on both, in phase
+
+The two functional clocks are synchronous. The paths between the AXI4-Lite
+front end and the register file are timed at the ``clk`` period, with both
+clocks' edges aligned at the two pins, and the sign-off command treats the pair
+as related. The chip must therefore make ``s_axil_aclk`` by dividing ``clk`` by
+two at a common source and deliver it so that each of its rising edges meets a
+rising edge of ``clk`` at the pins, which stand 0.384 um apart. An offset
+between the two pins adds to the skew of every path between the domains. No
+budget has been set for it, and it has not been measured. Inside the block,
+the ``s_axil_aclk`` tree is delayed at its root to bring its sinks near those of
+``clk``. At SS they land 7 to 10 ps after the latest core sink, and at FF 15 to
+18 ps before the earliest (table below).
+
+The insertion delay and skew below were measured by flat timing across the top
+and its eight slices (``make check-flat-timing``) on the layout of commit
+77f7416, as recorded in *risnjak_agg second whole sign-off*, section Own checks
+on the same layout. The group figures come from the reports of that same run.
+Arrivals are midway between early and late. The limits are 640 ps of insertion
+and 120 ps of skew for ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - ``clk`` insertion, pin to latest sink
+     - 586.0
+     - 375.0
+   * - ``clk`` skew
+     - 55.1
+     - 55.8
+   * - ``clk`` sinks of both levels, least, mean and latest (88,686 pins)
+     - 530.9, 554.2, 586.0
+     - 319.2, 339.5, 375.0
+   * - slice clock pins
+     - 311.1 to 319.4
+     - 199.8 to 213.2
+   * - ``s_axil_aclk`` sinks (70 pins)
+     - 593.1 to 595.9
+     - 301.7 to 304.4
+   * - worst setup and hold slack, flat
+     - +9.7, +31.8
+     - +123.7, +2.2
+
+The port budgets refer to the mean arrival at the top's own registers, which the
+sign-off command measured as 566.4 ps for ``clk`` and 592.4 ps for
+``s_axil_aclk`` at SS, and 362.0 and 302.3 ps at FF (second whole sign-off). A
+chip register that exchanges data with a port should be clocked at about that
+time after the edge at the block's pin.
+
+Resets
+------
+
+Each reset pin drives its own synchronizer. The reset asserts at once on the
+pin's falling edge and releases on the second rising edge of its own clock after
+the pin rises, so the pins may be driven asynchronously. A pin must be held low
+for at least four ``s_axil_aclk`` cycles (eight ``clk`` cycles), and both clocks
+must run while it is low and when it rises, because each domain also sees the
+other's reset through a two-stage synchronizer. From the pin's falling edge
+until the logic behind a port has left reset, that port's ready and valid
+outputs are low, so no transfer completes. At power-up both pins are held low
+together (the testbench holds them for eight ``s_axil_aclk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 24 26
+
+   * - Reset alone
+     - Clears
+     - Keeps
+     - Ports
+   * - ``rst_n`` (core)
+     - the engine, its queues, status, counters, configuration and
+       ``load_done``
+     - the contents of the macros, which need a new load before a tile runs
+     - The stream readies and ``m_axis_emb_tvalid`` are low. An AXI4-Lite
+       access already taken is answered with SLVERR and read data 0 within
+       eight ``s_axil_aclk`` cycles. After the rise, a waiting access is taken
+       on the fifth ``s_axil_aclk`` edge and a waiting load beat on the fifth
+       ``clk`` edge, and descriptor beats are dropped up to the next tile
+       header.
+   * - ``s_axil_aresetn`` (AXI4-Lite)
+     - the AXI4-Lite port and the request and response registers of the
+       register file
+     - configuration, status, a running tile and the streams
+     - The access in flight gets no response, and a write in flight may or may
+       not take effect. After the rise, a waiting access is taken on the fourth
+       ``s_axil_aclk`` edge.
+
+Because a lite reset alone drops the access in flight without a response, the
+chip's AXI4-Lite master should be reset together with ``s_axil_aresetn``. A
+result beat that was offered and not taken when ``rst_n`` falls is lost.
+
+Supply
+------
+
+Bumps
+~~~~~
+
+The block offers its supply on M9 and holds no pad shapes. The bumps are the
+chip's, and the sign-off IR run places one source at each bump's feed point.
+In the signed-off layout VDD and VSS bumps alternate in a checkerboard over the
+whole block, and under every bump column M9 carries a bundle of VDD fingers on
+the west of the column's centre line and a bundle of VSS fingers on the east.
+The pad size and finger assignment are being changed; see the supply section of
+the design plan (Power grid and IR drop).
+
+**Table to be updated with the new pad size and finger assignment.** The rows
+describe the grid of the second whole sign-off (layout of commit 77f7416), with
+places from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Signed-off layout
+   * - pitch
+     - 50 um in both directions
+   * - count
+     - 15 columns by 8 rows, 120 bumps, 60 of each net
+   * - centres
+     - x = 13.69 + 50 i um (i = 0 to 14), y = 6.845 + 50 j um (j = 0 to 7)
+   * - net
+     - VDD where i + j is even, VSS where it is odd
+   * - M9 fingers
+     - Nine VDD fingers lie west and nine VSS fingers east of each column's
+       centre line, 1.5 um wide at a 2.6 um pitch. The die edge cuts the
+       westmost VDD and the eastmost VSS bundle to five, 262 fingers in all.
+   * - feed point of a bump
+     - A VDD bump feeds the innermost VDD finger 1.9 um west of its centre, and
+       a VSS bump the innermost VSS finger 1.9 um east and 2.5 um north of it.
+   * - M8 under the fingers
+     - 1.5 um straps in pairs on a 5 um pitch over the whole die, VDD through
+       the VDD bumps' rows and VSS 2.5 um north of it
+   * - current per bump at the virus power
+     - about 15 mA (566.3 mW at 0.63 V over 60 bumps of each net, sign-off
+       power of the second whole sign-off)
+
+IR drop
+~~~~~~~
+
+The chip allows 3% of static drop per rail at 1.25 times the virus power. The
+drop is linear in the current, so that is 2.4% at the virus power, split between
+the levels as the sign-off limits of both levels hold it. Both shares are taken
+at the virus power and the SS corner (0.63 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - At 0.63 V
+   * - ``risnjak_agg``
+     - bumps through M9, M8 and M7 to the slices' pins, and the top's own cells
+     - 1.6%
+     - 10.1 mV
+   * - ``agg_slice``
+     - the slice's M6 supply pins to its cell rails
+     - 0.8%
+     - 5.0 mV
+   * - both
+     -
+     - 2.4%
+     - 15.1 mV
+
+The top's run takes the whole current of each slice in along one line through
+the slice's centre, across its M6 supply pins, and the slice's own run spreads
+it from those pins. The two drops therefore add. ``make ir-maps`` draws both
+runs for each rail, the slice alone and the top with the slice's own map laid
+into every placed slice over the top's drop at that slice's entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - slice alone
+     - 4.29 mV (0.68%)
+     - 4.05 mV (0.64%)
+     - whole sign-off of ``agg_slice``, layout of commit 26a0fb5, in the
+       present build
+   * - top, at a slice's entry
+     - 23.7 mV (3.76%), slice 0
+     - 24.9 mV (3.95%), slice 3
+     - *risnjak_agg second whole sign-off*
+   * - top, its own cells
+     - 11.2 mV (1.78%)
+     - 11.2 mV (1.78%)
+     - the same run, from the IR maps
+   * - sum of both levels, worst point
+     - 28.0 mV (4.45%) in slice 0
+     - 28.9 mV (4.59%) in slice 3
+     - the IR maps of the same two runs
+
+The slice meets its share. The top misses its own by more than twice, and the
+sum misses 2.4%. Almost all of the sum lies in the top's run, between the bumps
+and the slices' entry lines. The top's own cells miss 1.6% by a little.
+
+Power
+~~~~~
+
+All figures are at SS with the routed parasitics. Those of the project's
+checks come from the activity of the two workloads of the testbench, mapped
+onto the final netlists. The macros' power comes from their typical-only
+Liberty, which has no energy per access, so it is the same in both workloads.
+Every figure is an estimate, since glitches are left out and the activity
+between registers is propagated rather than simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Virus
+     - Sustained
+     - Run
+   * - standard cells, top and eight slices
+     - 398.8 mW
+     - 309.5 mW
+     - ``make check-power-top``, layout of commit 77f7416
+   * - of which the eight slices
+     - 361.1 mW
+     - 290.4 mW
+     - the same run
+   * - of which the top's own cells
+     - 37.7 mW
+     - 19.1 mW
+     - the same run
+   * - SRAM macros
+     - 190.1 mW
+     - 190.2 mW
+     - the same run
+   * - ratio of standard-cell power (at least 1.2)
+     - 1.289
+     -
+     - the same run
+   * - one slice, standard cells (``g_slice[0]``)
+     - 44.93 mW
+     - 36.40 mW
+     - *Own checks on the routed slice*, ratio 1.234
+   * - whole block, the sign-off command's own power
+     - 566.3 mW
+     - not run
+     - *risnjak_agg second whole sign-off*
+   * - one slice, the sign-off command's own power
+     - 66.2 mW
+     - not run
+     - *agg_slice whole sign-off, passed*
+
+Virus workload
+~~~~~~~~~~~~~~
+
+Setting ``CTRL.virus`` (bit 0 of register 0x00) holds every clock gate in the
+block open and enables every macro in every cycle, reading the address already
+on its port. No result changes. The virus run of the testbench
+(``+test=virus``) sets it and runs dense updates in all eight slices on random
+weights and features. Its one tile has 24 tile nodes with 44 layer-1 and 24
+layer-2 items, at degrees about the dense period of 64 cycles, so the
+aggregator reads in every cycle. Every result is checked bit for bit against the reference
+model, and ``CTRL`` is read back. It runs at 64.00 cycles per node, and its
+rate window (``FIGURE virus_window_start_ns`` and ``_end_ns``) runs from 1,857
+to 4,489 ns. *Risnjak-AGG verification*, section Runs, lists it with the other
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Where it runs
+     - How
+     - Activity
+   * - RTL, in the sign-off's bench check
+     - ``make check-sources``, all twelve runs of the testbench
+     - none kept
+   * - RTL, for power
+     - ``make check-power-top`` runs ``+test=virus`` and ``+test=sustained``,
+       dumps the whole design over each rate window and maps the activity onto
+       the final netlists of the top and its slices
+     - ``build/checks/power_risnjak_agg/virus.saif`` and ``sustained.saif``
+   * - the slice's final netlist in the top's RTL
+     - the gate-level simulation of the slice's whole sign-off
+     - none kept
+   * - the top's final netlist with the slices in RTL
+     - the sign-off command's gate-level simulation and its power step, in
+       the whole sign-off (three random starts and all ones, each
+       ``BENCH PASS`` in the present build)
+     - the sign-off command's own, ``build/signoff/risnjak_agg/activity``
+   * - the final netlists of both levels
+     - not run
+     - none
+
+**Not yet available.** No make target writes a VCD or SAIF from a simulation of
+the final netlists for the chip's power and IR analysis, and the target is to
+be added.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flip-flop is a scan flip-flop except those of the two reset synchronizers
+and of the two reset crossings. Clock gates take ``scan_en`` as their test
+enable, so gated registers shift. The block has 16 chains. Chain ``2s + c``
+starts at ``scan_in[2s+c]`` and ends at ``scan_out[2s+c]``. It holds a
+sixteenth of the top's flip-flops, those placed near slice ``s``, half of them
+before chain ``c`` of that slice and half after it. Each slice chain
+holds 4,479 flip-flops, and each top chain 5,543 or 5,544 (1,064 or 1,065 of the
+top's own), 88,700 in all. These lengths are from the scan stitch of the top's
+placement in the present build (layout of commit 77f7416) and from the slice's
+stitch.
+
+In shift, ``scan_en`` is 1 and both clock pins carry the tester's clock at
+10 ns, in phase. Both trees stay balanced, so a chain passes between the
+domains without a lockup latch. Every port then has half the shift period
+(5 ns) on the clock of its domain, and the reset pins 10 ns. A full load of the
+longest chain takes 5,544 cycles, or 55.44 us. Capture runs at the functional
+clocks with ``scan_en`` at 0, which is also its value in functional mode.
+
+The scan shift check (``make check-scan-top``) stops on this layout at a delay
+cell (``rebuffer3194``) that the stitch's clean-up left with no output, so the
+chains of the signed-off layout have not been shifted in simulation. On the
+layout of the first whole sign-off all 16 chains shifted with 0 mismatches
+(*risnjak_agg first whole sign-off*). No test patterns have been generated, and
+no fault coverage is known.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs a March C- test with a solid and a checkerboard background on all 48
+macros at once, through the AXI4-Lite registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Step
+     - Access
+     - Meaning
+   * - 1
+     - read ``STATUS`` (0x08)
+     - wait until ``tile_running`` (bit 0) and ``bist_running`` (bit 2) are
+       0 and the load stream is between packets, since a start is ignored
+       otherwise
+   * - 2
+     - write ``BIST_INJECT`` (0x28)
+     - 0 for a plain test, or bit 31 with a macro number in bits 5:0 to invert
+       bit 0 of every word written into that macro, which the test must report
+   * - 3
+     - write ``CTRL`` (0x00), optional
+     - set bit 3, keeping the other bits, to raise ``irq`` on ``bist_done``
+   * - 4
+     - write ``CMD`` (0x04) = 1
+     - starts the test, sets ``bist_running``, closes the load and
+       descriptor streams and clears ``load_done``
+   * - 5
+     - read ``STATUS`` until bit 10 (``bist_done``) is 1, or wait for ``irq``
+     - the test has ended
+   * - 6
+     - read ``BIST_FAIL_LO`` (0x20) and ``BIST_FAIL_HI`` (0x24, bits 15:0)
+     - one fail bit per macro, macro ``6s + m`` being macro ``m`` of slice ``s``
+   * - 7
+     - write ``STATUS`` = 0x400
+     - clears ``bist_done``
+
+The macros' contents are undefined after the test, so a tile must be loaded
+again. The test takes 5,124 ``clk`` cycles in every slice, and ``bist_done`` is
+set between 5,110 and 5,250 cycles after the write of ``CMD`` (interface
+specification, section Memory BIST), which is 3.6 to 3.7 us at 1.41 GHz. The
+testbench counts from the response of the ``CMD`` write to the first read of
+``bist_done``. It read 5,137 cycles on the RTL in the second whole sign-off,
+and 5,125 to 5,149 cycles over nine runs on the final netlists of both levels
+(``make check-bist-top``, *risnjak_agg second whole sign-off*). Eight of those
+runs had an injected fault, every run reported the expected fail bits, and no
+unknown value was read.
+
+Loads and descriptors
+---------------------
+
+The tiler that feeds the block must keep the order of the interface
+specification (sections Tile protocol, Load stream format and Descriptor stream
+format). The rules that matter for the chip are these.
+
+- A tile's load comes first. Any number of load packets may be sent, and the
+  beat with ``tlast`` ends the load. A tile that needs no new data still needs a
+  load header with count 0 and ``tlast`` set.
+- A tile header is taken only after its load has ended, while no tile and no
+  BIST runs. It waits while a load packet is half sent, and once taken it closes
+  the load stream until the tile's last result has been taken and
+  ``tile_done`` is set. The next tile's load can be offered early, and it waits.
+- A weight word takes four beats and is written into all eight slices at once.
+- The descriptor stream takes at most one beat every other cycle.
+- Work items are issued in stream order and results leave in the order of the
+  layer-2 items. A layer-2 item must follow every layer-1 item that lists its
+  node as a consumer, and a node's pending count must equal the number of those
+  items. A consumer list must not hold a node twice.
+- For full rate, a layer-2 item should stand at least ``S_MIN`` = 4 layer-1
+  items after its last input, and the running excess of the degrees over the
+  dense period of 64 cycles should stay at or below 244 cycles. Closer or more
+  spread items are legal and only slower.
+- Tile nodes, halo and two-hop rows together use at most the 512 rows, and a
+  tile has at most 128 tile nodes. A degree over 4,096 is an error.
+- After an error the rest of the tile is dropped up to the next tile header,
+  whose load must come first. After a core reset the descriptor stream drops
+  beats up to the next tile header.
+
+Routing over the block
+----------------------
+
+The slices route on M1 to M6. The top routes signals up to M7, with only M7
+over the slices, where the stream wires run north from the south pins. M8
+carries pairs of 1.5 um supply straps on a 5 um pitch over the whole die, and
+M9 the finger bundles under the bump columns. No layer from
+M1 to M9 is therefore free over the block, and the abstract blocks them all
+over the outline. The chip reaches the block through its signal pins on M4
+(west) and M7 (south) and through the supply fingers on M9, and places its bumps
+over it. We have not defined a halo around the block.
+
+What was not checked
+--------------------
+
+- The block is not signed off. Static IR drop misses (3.76% and 3.95% at the
+  top, 4.45% and 4.59% with the slices' own drop, against 1.6% and 2.4%), setup
+  misses by 3.1 ps on one port path, and the sign-off command's equivalence
+  checks stop on the 16 slice scan pins that the top's stitch rewires (the CI
+  equivalence of the routed top with the RTL stands in for them).
+- The top's views have not been written in the present build.
+- The chains of the signed-off layout have not been shifted in simulation, and
+  no test patterns or fault coverage exist.
+- The offset between the ``clk`` and ``s_axil_aclk`` pins that the block
+  tolerates has not been measured.
+- IR drop is static only, at the virus power. No dynamic drop was analysed, and
+  the top's run sees each slice only as one entry line.
+- Power is an estimate, the SRAMs are the kit's models with empty layouts and
+  typical-only timing and power, and the virus activity of the final netlists
+  of both levels together has not been simulated.
+- Global routing of the top ends with 1,117 tracks over capacity on 1,089
+  edges, tightest in the spine, while detailed routing ends with 0
+  violations (run record *risnjak_agg_grid2: top power grid, edge strips and
+  the routed ECO*).
+- The reset check from an unknown start runs on the RTL only.
