@@ -96,6 +96,9 @@ signoff:
 
 .PHONY: views
 views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views)
+	python3 scripts/views_manifest.py --level agg_slice $(BUILD)/agg_slice/views \
+	    $(if $(wildcard tools/risnjak_agg.mk),--level risnjak_agg $(BUILD)/risnjak_agg/views) \
+	    --out $(BUILD)/views_manifest.txt
 
 .PHONY: clean
 clean:

@@ -310,45 +310,45 @@ Supply
 Bumps
 ~~~~~
 
-The block offers its supply on M9 and holds no pad shapes. The bumps are the
-chip's, and the sign-off IR run places one source at each bump's feed point.
-In the signed-off layout VDD and VSS bumps alternate in a checkerboard over the
-whole block, and under every bump column M9 carries a bundle of VDD fingers on
-the west of the column's centre line and a bundle of VSS fingers on the east.
-The pad size and finger assignment are being changed; see the supply section of
-the design plan (Power grid and IR drop).
-
-**Table to be updated with the new pad size and finger assignment.** The rows
-describe the grid of the second whole sign-off (layout of commit 77f7416), with
-places from the die's lower left corner.
+The block offers its supply on M9 and holds no pad shapes. The bumps and their
+pads are the chip's. VDD and VSS bumps alternate in a checkerboard on a 50 um
+pitch over the whole block. M9 runs in fingers of both nets in turn over the
+whole die, and each pad must land only on the fingers of its own net under it.
+The sign-off configuration feeds every such finger at four points over the
+pad's height. Places are from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Item
-     - Signed-off layout
+     - Value
    * - pitch
      - 50 um in both directions
    * - count
      - 15 columns by 8 rows, 120 bumps, 60 of each net
    * - centres
-     - x = 13.69 + 50 i um (i = 0 to 14), y = 6.845 + 50 j um (j = 0 to 7)
+     - x = 21.69 + 50 i um (i = 0 to 14), y = 6.845 + 50 j um (j = 0 to 7)
    * - net
      - VDD where i + j is even, VSS where it is odd
+   * - pad
+     - 25 x 25 um, centred on the bump. The pads of the east column and of the
+       top and bottom rows reach past the die's edge, and only the fingers
+       inside the die are fed.
    * - M9 fingers
-     - Nine VDD fingers lie west and nine VSS fingers east of each column's
-       centre line, 1.5 um wide at a 2.6 um pitch. The die edge cuts the
-       westmost VDD and the eastmost VSS bundle to five, 262 fingers in all.
-   * - feed point of a bump
-     - A VDD bump feeds the innermost VDD finger 1.9 um west of its centre, and
-       a VSS bump the innermost VSS finger 1.9 um east and 2.5 um north of it.
+     - 242 fingers of 1.98 um on a 3 um pitch, VDD and VSS in turn, the first
+       a VDD finger centred at x = 2.19 um. A pad covers three or four
+       fingers of its own net, 1,770 feed points in all.
    * - M8 under the fingers
-     - 1.5 um straps in pairs on a 5 um pitch over the whole die, VDD through
-       the VDD bumps' rows and VSS 2.5 um north of it
+     - 1.68 um straps, one pair to each 5.4 um, VDD centred at y = 3.597 +
+       5.4 k um over the slices' VDD pins and VSS 2.7 um north of it
    * - current per bump at the virus power
-     - about 15 mA (566.3 mW at 0.63 V over 60 bumps of each net, sign-off
-       power of the second whole sign-off)
+     - about 15 mA (the virus power of the second whole sign-off, 566.3 mW
+       at 0.63 V, over 60 bumps of each net)
+
+``flow/risnjak_agg/floorplan.py`` writes the bump and feed point list with
+``--sources``, and the check ``make check-ir-sources`` holds the sign-off
+configuration to it.
 
 IR drop
 ~~~~~~~
@@ -520,13 +520,13 @@ Scan
 Every flip-flop is a scan flip-flop except those of the two reset synchronizers
 and of the two reset crossings. Clock gates take ``scan_en`` as their test
 enable, so gated registers shift. The block has 16 chains. Chain ``2s + c``
-starts at ``scan_in[2s+c]`` and ends at ``scan_out[2s+c]``. It holds a
-sixteenth of the top's flip-flops, those placed near slice ``s``, half of them
-before chain ``c`` of that slice and half after it. Each slice chain
-holds 4,479 flip-flops, and each top chain 5,543 or 5,544 (1,064 or 1,065 of the
-top's own), 88,700 in all. These lengths are from the scan stitch of the top's
-placement in the present build (layout of commit 77f7416) and from the slice's
-stitch.
+starts at ``scan_in[2s+c]``, which enters chain ``c`` of slice ``s`` directly,
+then runs through a sixteenth of the top's flip-flops, those placed near slice
+``s``, and ends on two flip-flops by the west pins at ``scan_out[2s+c]``. Each
+slice chain holds 4,479 flip-flops, and each top chain 5,543 or 5,544 (1,064 or
+1,065 of the top's own), 88,700 in all, from the stitch of the present layout.
+In the functional mode ``scan_in`` reaches only scan inputs, which a low
+``scan_en`` deselects, so the functional SDC takes no timing from it.
 
 In shift, ``scan_en`` is 1 and both clock pins carry the tester's clock at
 10 ns, in phase. Both trees stay balanced, so a chain passes between the
@@ -535,12 +535,10 @@ domains without a lockup latch. Every port then has half the shift period
 longest chain takes 5,544 cycles, or 55.44 us. Capture runs at the functional
 clocks with ``scan_en`` at 0, which is also its value in functional mode.
 
-The scan shift check (``make check-scan-top``) stops on this layout at a delay
-cell (``rebuffer3194``) that the stitch's clean-up left with no output, so the
-chains of the signed-off layout have not been shifted in simulation. On the
-layout of the first whole sign-off all 16 chains shifted with 0 mismatches
-(*risnjak_agg first whole sign-off*). No test patterns have been generated, and
-no fault coverage is known.
+The scan shift check (``make check-scan-top``) shifts a random pattern through
+all 16 chains of the final netlists of the top and its slices, with 0
+mismatches on the present layout. No test patterns have been generated, and no
+fault coverage is known.
 
 Memory BIST
 ~~~~~~~~~~~

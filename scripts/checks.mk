@@ -55,6 +55,14 @@ check-power:
 	    --out $(CHECKS)/power
 
 # Virus to sustained power of the routed top, flat with its eight slices
+# The virus workload's activity on the final netlists of the top and its slices, for the integrator's
+# power and IR tools: the SAIF of the power run's window
+.PHONY: virus-activity
+virus-activity: check-power-top
+	test -s $(CHECKS)/power_risnjak_agg/virus.saif
+	grep "^FIGURE virus_window" $(CHECKS)/power_risnjak_agg/virus_bench.log
+	@echo "virus activity: $(CHECKS)/power_risnjak_agg/virus.saif"
+
 check-power-top:
 	python3 scripts/power_ratio.py --level top --def $(TOP_FINAL_DEF) --spef $(TOP_FINAL_SPEF) \
 	    --netlists $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --slice-def $(SLICE_FINAL_DEF) \
