@@ -53,8 +53,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # stitch, the slice's own scan output drives the port here with its whole clock tree in front of it.
 set_false_path -to [get_ports {scan_out[*]}]
 # scan_in enters the slices' chains as the RTL connects them and reaches only scan inputs, which a low
-# scan_en deselects; the testbench toggles scan_in through every functional test. The shift mode times it.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_en deselects; the testbench toggles scan_in through every functional test. The shift mode times it
+# at 10 ns, and here it keeps that mode's bound of half a shift period.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # AXI4-Lite
 set lite [at_mean_arrival s_axil_aclk]

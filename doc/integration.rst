@@ -526,7 +526,8 @@ then runs through a sixteenth of the top's flip-flops, those placed near slice
 slice chain holds 4,479 flip-flops, and each top chain 5,543 or 5,544 (1,064 or
 1,065 of the top's own), 88,700 in all, from the stitch of the present layout.
 In the functional mode ``scan_in`` reaches only scan inputs, which a low
-``scan_en`` deselects, so the functional SDC takes no timing from it.
+``scan_en`` deselects, so the functional SDC bounds it only loosely (5 ns
+from the pin, without clock latency), and the shift mode times it.
 
 In shift, ``scan_en`` is 1 and both clock pins carry the tester's clock at
 10 ns, in phase. Both trees stay balanced, so a chain passes between the

@@ -963,8 +963,9 @@ chain c of slice s, then through a sixteenth of the top's flip-flops placed
 near slice s, and ends on two of the westmost ones at ``scan_out[2s+c]``. So
 the slices' scan pins keep their RTL connections, and only the ``scan_out``
 ports move at layout. In the functional mode ``scan_in`` reaches only scan
-inputs, which a low ``scan_en`` deselects, so the functional SDC takes no
-timing from it, and the testbench toggles it through every functional test.
+inputs, which a low ``scan_en`` deselects, so the functional SDC bounds it
+only loosely (5 ns from the pin), and the testbench toggles it through every
+functional test.
 Each chain holds 5,543 or 5,544 flip-flops, half a slice's and a sixteenth of the top's
 (1,064 or 1,065), which takes 55 us to shift at 10 ns per bit. The
 modes are ``func`` and ``shift``, and capture runs at the functional clocks. The

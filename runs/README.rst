@@ -166,5 +166,8 @@ area without macros, fill, taps or decap.
      - SLVT 0.00%, power ratio 1.234
 
 The figures of the sign-off command's last whole run of each level are kept in
-``runs/signoff.csv``, which ``make signoff-figures`` (``scripts/signoff_figures.py``)
-writes from the two runs' reports.
+``runs/signoff.csv``, which the sign-off command itself writes when a whole run
+is given ``--record``. Its ``record`` check holds every later run to them. Our
+own script that wrote the file before took figures that the command does not
+record as well, and the command's ``record`` check then failed on 108 of them,
+so the script is gone.

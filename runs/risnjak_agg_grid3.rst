@@ -95,9 +95,10 @@ Other changes in this layout
   them, and runs each chain from the slice's scan output through the top's
   flip-flops to two of the westmost ones. Its clean-up removes every cell that
   drives nothing after a port moves, whatever the cell (it had left
-  ``rebuffer3194``). The functional mode takes no timing from ``scan_in``,
-  which reaches only scan inputs, and the testbench now toggles ``scan_in``
-  through every functional test.
+  ``rebuffer3194``). The functional mode bounds ``scan_in`` only loosely (5
+  ns from the pin, as an asynchronous input with a static crossing), since it
+  reaches only scan inputs, and the testbench now toggles ``scan_in`` through
+  every functional test.
 - Port buffers are ``BUFx2`` cells. Left to choose, the placer took the
   weakest delay cell for all 666 inputs. The ECO swaps any delay cell that the
   repairs put on a port path for a buffer (739 in this layout), puts back a

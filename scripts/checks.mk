@@ -81,12 +81,6 @@ check-bist-top:
 check-ir-sources:
 	python3 scripts/check_sources.py signoff/risnjak_agg.toml $(BUILD)/risnjak_agg/power_sources.toml
 
-# Figures of the last whole sign-off of each level, as runs/signoff.csv keeps them
-.PHONY: signoff-figures
-signoff-figures:
-	python3 scripts/signoff_figures.py runs/signoff.csv $(BUILD)/signoff/agg_slice/report.json \
-	    $(BUILD)/signoff/risnjak_agg/report.json
-
 # Maps of the sign-off IR runs for each rail: the slice alone, and the top with the slice's map laid into
 # every slice over the top's drop at that slice's entry. IR_STAGE=before or after names them for a run record.
 IR_RUNS ?= $(BUILD)/signoff

@@ -88,11 +88,11 @@ foreach bterm [$block getBTerms] {
 puts "eco: $rebuffered loads on input ports' own nets moved behind a port buffer"
 
 # Plain buffers on the port paths. The timing repair buffers with the weak delay cells too, and two of
-# them in a row cost the descriptor port 3 ps at sign-off. Hold cells stay, and the hold repair below
-# answers for any path that the swap makes faster.
+# them in a row cost the descriptor port 3 ps at sign-off. Hold cells and the scan outputs' delay cells
+# stay, and the hold repair below answers for any path that the swap makes faster.
 proc buffer_cell {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match hold* [$inst getName]]
+  if {[string match hold* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]
       || ![regexp {^HB[0-9]xp67_ASAP7_75t_([RLS]+)$} $master -> flavour]} {
     return ""
   }
