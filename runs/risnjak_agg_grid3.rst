@@ -117,18 +117,45 @@ Other changes in this layout
 Flow results of the kept layout
 -------------------------------
 
-.. code-block:: text
+The functional SDC first took scan_in out with a full false path, which the
+sign-off's crossing check rejects for an input. With the 5 ns bound that
+replaced it, synthesis gave 50,260 cells instead of 50,474, and the layout
+that followed came out worse at every stage. Both are listed.
 
-   global route     Overflow: 579 tracks on 573 gcell edges, 0 edges short of tracks
-   stage timing     placed +30.94 ps, after the tree +1.46 ps, global route -27.27 ps,
-                    routed -17.22 ps, after the ECO +2.74 ps setup and +32.59 ps hold (SS)
-   router           0 violations after routing and after the ECO
-   scan stitch      16 chains of a slice and 1,064 or 1,065 top flip-flops
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-Global routing overflowed by 1,117 tracks on the second grid and by 579 here,
-all in the spine's east-west buses (M4, M2 and M6), at most 2 tracks over a
-capacity of 15 to 23 on any edge. Detailed routing closes with no violation
-and the ECO's routing too.
+   * - Stage
+     - false path on scan_in (471be28)
+     - 5 ns bound on scan_in (6b7f94f and the ECO of this record)
+   * - placed, after the tree, global route (setup, ps)
+     - +30.94, +1.46, -27.27
+     - +1.74, -31.56, -56.85
+   * - global route overflow
+     - 579 tracks on 573 edges
+     - 8,845 tracks on 8,758 edges (M4 3,664, M6 2,932, M2 2,239)
+   * - routed, then after the ECO (setup, ps)
+     - -17.22, +2.74
+     - -20.90, -2.99
+   * - hold after the ECO, SS (ps)
+     - +32.59
+     - +34.89
+   * - router violations after routing and after the ECO
+     - 0, 0
+     - 4, 0
+   * - sign-off setup (func, SS)
+     - +1.0 ps (a run stopped after its timing)
+     - see ``risnjak_agg_signoff3``
+
+The ECO now swaps the delay cells on port paths twice, before the repairs and
+after them (778 and 149 cells), and then repairs hold again. Its last hold
+repair still put two HB2xp67 slew buffers (112 and 57 ps) on
+``s_axis_desc_tdata[18]``, which is the one path under zero. The flow's timing
+of the routed top read +2.74 ps where the sign-off command read +1.0 ps, so the
+two now agree within 2 ps. Global routing overflows in the spine's east-west
+buses on both layouts, at most 2 tracks over a capacity of 15 to 23 on any
+edge, and detailed routing closes with no violation.
 
 Not done
 --------
@@ -137,4 +164,6 @@ Not done
   The sign-off run gives the kept layout's own figures.
 - The row offset of the bump grid was not tried. It decides which net has two
   bumps in a slice's nearest column.
-- Global routing still overflows. No run tried a narrower spine bus plan.
+- Global routing still overflows, 15 times as much on the kept layout as on
+  the one before, with no change to the spine. No run tried a narrower spine
+  bus plan, and the ECO's last hold repair was not kept off the port paths.

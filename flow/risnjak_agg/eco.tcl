@@ -98,44 +98,54 @@ proc buffer_cell {inst} {
   }
   return BUFx2_ASAP7_75t_$flavour
 }
-set swapped 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
-        continue
-      }
-      set other [lmap pin [$inst getITerms] {
-        expr {($input ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}
-      }]
-      if {[llength $other] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set cell [buffer_cell $inst]
-      if {$cell ne ""} {
-        replace_cell [$inst getName] $cell
-        incr swapped
-      }
-      set next [lindex $other 0]
+proc swap_port_delay_cells {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
     }
-    set net $next
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+          continue
+        }
+        set other [lmap pin [$inst getITerms] {
+          expr {($input ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}
+        }]
+        if {[llength $other] != 1 || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set cell [buffer_cell $inst]
+        if {$cell ne ""} {
+          replace_cell [$inst getName] $cell
+          incr swapped
+        }
+        set next [lindex $other 0]
+      }
+      set net $next
+    }
   }
+
+  return $swapped
 }
-puts "eco: $swapped delay cells on port paths swapped for buffers"
+puts "eco: [swap_port_delay_cells] delay cells on port paths swapped for buffers"
 
 # The new wires come out slower than the repair estimates them (up to 19 ps), and the sign-off
 # extraction read the top about 9 ps worse again, so the repair aims 35 ps past zero.
 repair_timing -setup -setup_margin 35 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The repairs put delay cells on port paths again, so they are swapped once more, and hold cells come
+# back only where hold needs them.
+puts "eco: [swap_port_delay_cells] delay cells on port paths swapped for buffers after the repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Slews with margin. The sign-off timer read eight pins up to 0.338 ns, against 0.32, where our own
