@@ -155,20 +155,21 @@ target says open.
      - pins placed by ``flow/risnjak_agg/floorplan.py`` on the planned sides,
        held there by the CI floorplan check on the routed top (1,169 south
        pins on M7, 136 west pins on M4). In the whole sign-off of the routed
-       top every port path meets its budget but one input,
-       ``s_axis_desc_tdata[53]``, 3.1 ps short (``risnjak_agg_signoff2``).
-       Open
+       top every port path meets its budget but three descriptor inputs,
+       the worst ``s_axis_desc_tdata[18]``, 6.1 ps short, and 28 of 1,136 port
+       registers lie up to 36.8 ps from the mean arrival against 35.45 ps
+       (``risnjak_agg_signoff3``). Open
    * - B4
      - With checkerboard bumps, one M9 strap under a bump column would join VDD
        and VSS.
      - minor
-     - A VDD and a VSS strap run side by side under every bump column, and each
-       bump feeds its own net's strap.
-     - IR run of the top in its whole sign-off with one source per bump, on
-       the innermost finger of each bump's own net: 3.76% on VDD and 3.95% on
-       VSS against 1.4%, worst where each slice's current enters
-       (``risnjak_agg_signoff2``). The bundles join no two nets. Open until the
-       drop meets 1.4%
+     - M9 runs in fingers of both nets in turn, and each bump's 25 um pad
+       lands only on the fingers of its own net under it.
+     - IR run of the top in its third whole sign-off, each pad fed on every
+       finger of its net: 1.54% on VDD and 1.81% on VSS against 1.6%, worst
+       at slice 3's entry line (``risnjak_agg_signoff3``; 3.76% and 3.95% on
+       the second grid). No two nets are joined (grid check). Open until VSS
+       meets 1.6%
    * - B5
      - The top's flip-flops alone come to about 11,000, so its estimate of
        28,000 cells looked low.

@@ -11,11 +11,10 @@ engine does at its ports is defined in the interface specification, and the
 derivation of its sizes in the design plan. This guide gives what the chip
 needs to place, clock, reset, supply, test and feed the block.
 
-The block is not signed off yet. The top's second whole sign-off (run record
-*risnjak_agg second whole sign-off*) passes 23 checks, DRC and LVS among them.
-It misses static IR drop, misses setup by 3.1 ps on one input port path, and
-the scan shift check stops on this layout. Each of these is given below with
-its figure.
+The block is not signed off yet. The top's third whole sign-off (run record
+*risnjak_agg third whole sign-off*, layout of commit b3d301c) misses static IR
+drop on VSS, setup by 6.1 ps on three descriptor input paths, and the clock
+skew of 28 port registers. Each of these is given below with its figure.
 
 Deliverables
 ------------
@@ -183,10 +182,10 @@ tracks (0.192 um), with ``clk`` at y = 172.332 um and ``s_axil_aclk`` next to
 it at 172.716 um. The places are those of the floorplan of the signed-off
 layout, and the top's LEF will hold them.
 
-The one setup miss of the sign-off, -3.1 ps at SS, lies inside the block on
-the path from ``s_axis_desc_tdata[53]`` to its port register, behind the budget
-of 355 ps. The timing repair had used two weak delay cells as buffers there, and
-the next ECO is to put plain buffers in their place.
+The setup miss of the sign-off, -6.1 ps at SS, lies inside the block on the
+paths from ``s_axis_desc_tdata[18]`` and two more bits to their port
+registers, behind the budget of 355 ps. The ECO's last hold repair left two
+weak delay cells on the worst of them.
 
 Clocks
 ------
@@ -225,8 +224,9 @@ the ``s_axil_aclk`` tree is delayed at its root to bring its sinks near those of
 
 The insertion delay and skew below were measured by flat timing across the top
 and its eight slices (``make check-flat-timing``) on the layout of commit
-77f7416, as recorded in *risnjak_agg second whole sign-off*, section Own checks
-on the same layout. The group figures come from the reports of that same run.
+b3d301c: 595.1 ps of insertion and 71.3 ps of skew at SS, 383.1 ps and 64.3 ps
+at FF. The group figures in the table come from the layout before (commit
+77f7416), recorded in *risnjak_agg second whole sign-off*, section Own checks.
 Arrivals are midway between early and late. The limits are 640 ps of insertion
 and 120 ps of skew for ``clk``.
 
@@ -395,24 +395,24 @@ into every placed slice over the top's drop at that slice's entry.
    * - slice alone
      - 4.29 mV (0.68%)
      - 4.05 mV (0.64%)
-     - whole sign-off of ``agg_slice``, layout of commit 26a0fb5, in the
-       present build
+     - whole sign-off of ``agg_slice`` on commit 6b7f94f, layout of commit
+       26a0fb5
    * - top, at a slice's entry
-     - 23.7 mV (3.76%), slice 0
-     - 24.9 mV (3.95%), slice 3
-     - *risnjak_agg second whole sign-off*
+     - 9.69 mV (1.54%), slice 2
+     - 11.40 mV (1.81%), slice 3
+     - *risnjak_agg third whole sign-off*
    * - top, its own cells
-     - 11.2 mV (1.78%)
-     - 11.2 mV (1.78%)
+     - 6.59 mV (1.05%)
+     - 5.60 mV (0.89%)
      - the same run, from the IR maps
    * - sum of both levels, worst point
-     - 28.0 mV (4.45%) in slice 0
-     - 28.9 mV (4.59%) in slice 3
+     - 13.97 mV (2.22%) in slice 2
+     - 15.45 mV (2.45%) in slice 3
      - the IR maps of the same two runs
 
-The slice meets its share. The top misses its own by more than twice, and the
-sum misses 2.4%. Almost all of the sum lies in the top's run, between the bumps
-and the slices' entry lines. The top's own cells miss 1.6% by a little.
+The slice meets its share. The top meets its share on VDD and misses it on
+VSS by 1.3 mV, at the entry line of the slice at the east end of the lower row,
+and the VSS sum misses 2.4% by 0.3 mV. The top's own cells meet 1.6%.
 
 Power
 ~~~~~
@@ -433,16 +433,16 @@ between registers is propagated rather than simulated.
      - Sustained
      - Run
    * - standard cells, top and eight slices
-     - 398.8 mW
+     - 398.4 mW
      - 309.5 mW
-     - ``make check-power-top``, layout of commit 77f7416
+     - ``make check-power-top``, layout of commit b3d301c
    * - of which the eight slices
      - 361.1 mW
      - 290.4 mW
      - the same run
    * - of which the top's own cells
-     - 37.7 mW
-     - 19.1 mW
+     - 37.3 mW
+     - 19.0 mW
      - the same run
    * - SRAM macros
      - 190.1 mW
@@ -636,14 +636,13 @@ over it. We have not defined a halo around the block.
 What was not checked
 --------------------
 
-- The block is not signed off. Static IR drop misses (3.76% and 3.95% at the
-  top, 4.45% and 4.59% with the slices' own drop, against 1.6% and 2.4%), setup
-  misses by 3.1 ps on one port path, and the sign-off command's equivalence
-  checks stop on the 16 slice scan pins that the top's stitch rewires (the CI
-  equivalence of the routed top with the RTL stands in for them).
-- The top's views have not been written in the present build.
-- The chains of the signed-off layout have not been shifted in simulation, and
-  no test patterns or fault coverage exist.
+- The block is not signed off. Static IR drop misses on VSS (1.81% at the
+  top, 2.45% with the slices' own drop, against 1.6% and 2.4%), setup misses by
+  6.1 ps on three port paths, and 28 port registers lie 36.8 ps at most from
+  the mean clock arrival against 35.45 ps.
+- The top's views were written in this build (``make views``, with a
+  manifest), and none is committed.
+- No test patterns or fault coverage exist.
 - The offset between the ``clk`` and ``s_axil_aclk`` pins that the block
   tolerates has not been measured.
 - IR drop is static only, at the virus power. No dynamic drop was analysed, and
@@ -651,8 +650,7 @@ What was not checked
 - Power is an estimate, the SRAMs are the kit's models with empty layouts and
   typical-only timing and power, and the virus activity of the final netlists
   of both levels together has not been simulated.
-- Global routing of the top ends with 1,117 tracks over capacity on 1,089
-  edges, tightest in the spine, while detailed routing ends with 0
-  violations (run record *risnjak_agg_grid2: top power grid, edge strips and
-  the routed ECO*).
+- Global routing of the top ends with 8,845 tracks over capacity on 8,758
+  edges, all in the spine, while detailed routing ends with 0 violations (run
+  record *risnjak_agg_grid3*).
 - The reset check from an unknown start runs on the RTL only.

@@ -948,6 +948,22 @@ grid and its figures.
 In the spine the top's cells hang on thin M1 and M2 rails. M5 straps stand one
 pair to each M7 pair (5.75 um) and six M6 pairs cross the spine.
 
+The maps below are those of the third whole sign-off of the top
+(``risnjak_agg_signoff3``), drawn by ``make ir-maps`` (``scripts/ir_map.py``).
+Each slice shows its own map from its whole sign-off, raised by the top's drop
+at its entry line. The worst VSS point lies in slice 3, 11.4 mV at its entry
+and 4.05 mV of its own. The first whole sign-off's maps, before the grid work,
+are ``doc/images/risnjak_agg_ir_vdd.png`` and ``risnjak_agg_ir_vss.png``; they
+interpolate across the slices from each slice's entry point.
+
+.. image:: images/risnjak_agg_ir_vdd_after.png
+   :width: 600
+   :alt: VDD drop of the top with each slice's own drop
+
+.. image:: images/risnjak_agg_ir_vss_after.png
+   :width: 600
+   :alt: VSS drop of the top with each slice's own drop
+
 Test
 ----
 
@@ -1041,20 +1057,20 @@ standard cells, with macros and the slice instances left out.
      - utilization on the routed slice (``agg_slice_signoff2``)
    * - spine routing
      - no overflow at 60 um
-     - 1,117 tracks over capacity on 1,089 edges in global routing (102% at
-       the tightest), 0 router violations after detailed routing, spine
-       60.21 um
-     - ``risnjak_agg_grid2``
+     - 8,845 tracks over capacity on 8,758 edges in global routing (107% at
+       the tightest; 579 on the layout before), 0 router violations after
+       detailed routing, spine 60.21 um
+     - ``risnjak_agg_grid3``
    * - insertion and skew
      - at most 600 ps and 70 ps
-     - 586.0 ps and 55.1 ps at SS
-     - flat timing script over both levels
+     - 595.1 ps and 71.3 ps at SS, 383.1 ps and 64.3 ps at FF
+     - flat timing script over both levels, layout of commit b3d301c
    * - IR drop at virus power
-     - 1.4% top, 1.0% slice
-     - 3.76% on VDD and 3.95% on VSS where the slices' current enters (a miss),
-       0.68% in the slice
-     - IR runs of the whole sign-offs (``risnjak_agg_signoff2``,
-       ``agg_slice_signoff2``)
+     - 1.6% top, 0.8% slice
+     - top 1.54% on VDD and 1.81% on VSS (a miss) at the slices' entry lines,
+       top's own cells 6.6 and 5.6 mV; slice 0.68%
+     - IR runs of the whole sign-offs (``risnjak_agg_signoff3``, slice on
+       commit 6b7f94f)
    * - virus to sustained cell power
      - at least 1.2
      - 1.289 (398.8 mW against 309.5 mW, top and eight slices)

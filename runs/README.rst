@@ -156,6 +156,30 @@ area without macros, fill, taps or decap.
      - 
      - 0
      - 23 checks pass (DRC, LVS); IR 3.76% and 3.95%
+   * - ``risnjak_agg_grid3``
+     - IR trials on a redrawn grid, detailed route, ECO
+     - -56.85 global route, -20.90 routed, -2.99 after the ECO
+     - -0.003 after the ECO
+     - +34.89
+     - 8,845 tracks on 8,758 edges
+     - 0
+     - IR trials 23.7/24.9 mV to 9.7/11.4 mV
+   * - ``risnjak_agg_signoff3``
+     - whole sign-off of the routed top
+     - -6.1 (three descriptor input paths)
+     - -0.012
+     - met
+     -
+     - 0
+     - SIGNOFF FAIL, 26 checks pass (DRC, LVS, levels); IR 1.54% and 1.81%
+   * - ``plan_figures``
+     - synthesis of the slice at L = 16
+     -
+     -
+     -
+     -
+     -
+     - 35,912 cells (40,449 at L = 32)
    * - ``own_checks``
      - own checks on the routed slice
      -

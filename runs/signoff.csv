@@ -31,3 +31,37 @@ agg_slice,setup_slack_ns,0.023479
 agg_slice,synth_cells,40449
 agg_slice,timed_endpoints,47592
 agg_slice,wire_length_um,332672
+risnjak_agg,bench_bist_cycles,5137
+risnjak_agg,bench_lone_node_latency_cycles,210
+risnjak_agg,bench_mac_lanes,32
+risnjak_agg,bench_spacing_close_node_cycles,74.29
+risnjak_agg,bench_spacing_close_window_end_ns,4172
+risnjak_agg,bench_spacing_close_window_start_ns,3434
+risnjak_agg,bench_spacing_node_cycles,64
+risnjak_agg,bench_spacing_window_end_ns,3270
+risnjak_agg,bench_spacing_window_start_ns,1908
+risnjak_agg,bench_spread_node_cycles,68.96
+risnjak_agg,bench_spread_window_end_ns,5863
+risnjak_agg,bench_spread_window_start_ns,2196
+risnjak_agg,bench_sustained_drain_cycles,235
+risnjak_agg,bench_sustained_fill_cycles,593
+risnjak_agg,bench_sustained_node_cycles,64
+risnjak_agg,bench_sustained_window_end_ns,14516
+risnjak_agg,bench_sustained_window_start_ns,3353
+risnjak_agg,bench_virus_node_cycles,64
+risnjak_agg,bench_virus_window_end_ns,4489
+risnjak_agg,bench_virus_window_start_ns,1857
+risnjak_agg,cell_area_um2,11973.6
+risnjak_agg,core_area_um2,43795.5
+risnjak_agg,die_area_um2,264541
+risnjak_agg,excepted_endpoints,86
+risnjak_agg,exceptions,24
+risnjak_agg,hold_slack_ns,0.010927
+risnjak_agg,max_delays_ns,17.127
+risnjak_agg,node_update_lane_cycles,2048
+risnjak_agg,period_ns,0.709
+risnjak_agg,power_mw,565.892
+risnjak_agg,setup_slack_ns,-0.006053
+risnjak_agg,synth_cells,50260
+risnjak_agg,timed_endpoints,89490
+risnjak_agg,wire_length_um,1.66878e+06
