@@ -47,10 +47,19 @@ export SLICE_PIN_SPREAD = 15
 # and the whole tree came out about 100 ps later, past the 640 ps insertion limit at the slice registers.
 export CTS_ARGS = -apply_ndr half -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The ECO brings the port registers within PORT_CLOCK_WINDOW ps of the mean clock arrival (sign-off: 5% of
+# the period, 35.45 ps), keeping their clock slew at SS under PORT_CLOCK_SLEW ps.
+export PORT_CLOCK_WINDOW = 20
+export PORT_CLOCK_SLEW = 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export HOLD_SLACK_MARGIN = 8
+# The ECO tries the delay cells on paths under ECO_SETUP_TRIM ps of setup as buffers, keeping hold at
+# ECO_HOLD_FLOOR ps or more at every corner. With both corners loaded the port budgets take another
+# reference register than sign-off's one-corner sessions, and the ECO read input paths up to 6 ps better.
+export ECO_SETUP_TRIM = 12
+export ECO_HOLD_FLOOR = 3
 
 # Routing
 export MIN_ROUTING_LAYER = M2

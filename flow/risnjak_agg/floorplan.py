@@ -43,12 +43,14 @@ PAD_SIZE = 25.0
 # column instead of 23.6 and 25.7. The pads of the east column, like those of the top and bottom rows,
 # reach past the die's edge, and feed only the fingers inside it.
 BUMP_SHIFT = 8.0
-# Feed points along each finger under a pad, spread over the pad's height
-PAD_POINTS = 4
-# M8 in straps of both nets in turn, one pair to each 5.4 um pitch of the slice's M6 pins, with a VDD
-# strap over every VDD pin of both rows of slices. The M7 straps then carry a slice's VDD current only
-# a few tenths of a um, and its VSS current 1.5 um. M8 is the only horizontal supply layer above the
-# slices, and it carries the current of each slice sideways from the bump columns to its centre line.
+# Feed points along each finger under a pad, spread over the pad's height. Eight points read 0.5 mV less
+# than four at the worst VSS point and twelve no less than eight (record risnjak_agg_grid4).
+PAD_POINTS = 8
+# M8 in straps of both nets, one pair to each 5.4 um pitch of the slice's M6 pins, which lie 0.38 um apart
+# in pairs, so a strap over a pair covers both pins. The nets take that place in turn from one pair to the
+# next (VDD VSS VSS VDD), so each net climbs from half its pins to M8 within the M7 strap's crossing and
+# from the other half through 2.7 um of M7. M8 is the only horizontal supply layer above the slices, and
+# it carries the current of each slice sideways from the bump columns to its centre line.
 M8_WIDTH = 1.68
 M8_PAIR_PITCH = 5.4
 SOUTH_PIN_CLEAR = 2.0

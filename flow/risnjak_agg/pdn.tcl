@@ -37,10 +37,11 @@ foreach strap $::fp_m7_centre {
     -offset $offset -number_of_straps 1 -starts_with POWER
 }
 
-# M8: straps of both nets in turn, VDD over the slices' VDD pins
+# M8: a strap over each pair of slice supply pins, VDD and VSS there in turn (VDD VSS VSS VDD), and one
+# of the other net 2.7 um away. With VDD over every pair the VSS drop was the worse by 1.7 mV.
 lassign $::fp_m8 m8_width m8_spacing m8_pitch m8_offset
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
-  -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch [expr {2 * $m8_pitch}] \
+  -offset $m8_offset -nets {VDD VSS VSS VDD}
 
 # M9: fingers of both nets in turn; each bump's pad lands on those of its net under it
 lassign $::fp_m9 m9_width m9_spacing m9_pitch m9_offset m9_pairs
@@ -51,11 +52,12 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # V6 cuts at the least pitch that keeps their spacing, 28 to a crossing of an M7 strap and a slice pin.
-# The default V8 arrays break the wire rules above M7, and with M8 and M9 this dense a few cuts to a
-# crossing serve.
+# The default V8 arrays break the deck's cut spacing above M7. At a 0.3 um pitch (about 40 cuts to a
+# crossing) the M8 to M9 cuts still cost 0.4 to 0.8 mV of the worst drop, which a 0.2 um pitch (twice the cuts)
+# gives back, the cuts then 0.16 um apart against the deck's 57 nm.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.3 0.3}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.2 0.2}
 
 # Slices: the M7 straps drop onto their M6 supply pins.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells agg_slice -grid_over_boundary
