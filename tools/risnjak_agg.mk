@@ -46,7 +46,8 @@ $(eval $(call content_key,$(TOP)/place.key,$(TOP)/floorplan.key $(TOP_FLOW_DIR)/
 $(eval $(call content_key,$(TOP)/cts.key,$(TOP)/place.key $(TOP_CTS_SCRIPTS)))
 $(eval $(call content_key,$(TOP)/grt.key,$(TOP)/cts.key))
 $(eval $(call content_key,$(TOP)/route.key,$(TOP)/grt.key $(TOP_FLOW_DIR)/extract.tcl))
-$(eval $(call content_key,$(TOP)/eco.key,$(TOP)/route.key $(TOP_FLOW_DIR)/eco.tcl))
+$(eval $(call content_key,$(TOP)/eco.key,$(TOP)/route.key $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_repair.tcl \
+    $(TOP_FLOW_DIR)/eco_trim.tcl $(TOP_FLOW_DIR)/port_clock_balance.tcl))
 $(eval $(call content_key,$(TOP)/final.key,$(TOP)/eco.key $(TOP_SLICE_GDS)))
 
 # $(call top_stage,NAME,ORFS TARGETS,ODB,CLOCKS,PARASITICS) runs the stock flow's steps, then writes the DEF
@@ -117,20 +118,25 @@ $(TOP)/5_route.def: $(TOP)/route.key | $(TOP)/5_1_grt.def
 	grep -h "DRT-0199\|Number of violations" $(TOP)/5_route.log | tail -2
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 
-# Timing repair on the routed database, which the final stage then reads as 5_route.odb
+# Timing repair on the routed database in two passes, each on the extraction of the wires before it;
+# the final stage then reads the result as 5_route.odb
 $(TOP)/5_eco.def: $(TOP)/eco.key | $(TOP)/5_route.def
 	cp $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/5_route.odb
-	$(call top_stage,5_eco,run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_SPEF=$(CURDIR)/$(TOP)/5_route.spef,5_route,propagated,extraction)
-	grep -h "^eco\|DRT-0199" $(TOP)/5_eco.log | tail -4
-	grep -q "^eco: done" $(TOP)/5_eco.log
+	$(call top_stage,5_eco1,run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_PASS=1 ECO_SPEF=$(CURDIR)/$(TOP)/5_route.spef,5_route,propagated,extraction)
+	grep -h "^eco\|^port clocks: [0-9]\|DRT-0199" $(TOP)/5_eco1.log | tail -6
+	grep -q "^eco: pass 1 done" $(TOP)/5_eco1.log
+	$(call top_stage,5_eco,run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	    ECO_PASS=2 ECO_SPEF=$(CURDIR)/$(TOP)/5_eco1.spef,5_route,propagated,extraction)
+	grep -h "^eco\|^port clocks: [0-9]\|DRT-0199" $(TOP)/5_eco.log | tail -6
+	grep -q "^eco: pass 2 done" $(TOP)/5_eco.log
 
-# The final DEF, GDS and netlist under the names that the sign-off configuration reads
+# The final DEF, GDS and netlist under the names that the sign-off configuration reads; 6_final.spef is the
+# stage's extraction as sign-off makes it, not the router's
 $(TOP)/final.def: $(TOP)/final.key | $(TOP)/5_eco.def
 	$(call top_stage,6_final,do-finish do-gds,6_final,propagated,extraction)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/6_final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP)/6_final.spef
 	cp $(TOP)/6_final.def $@
 
 # Hand-off views of the routed top: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
