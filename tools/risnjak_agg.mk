@@ -6,7 +6,7 @@ TOP_SDC := constraints/risnjak_agg_func.sdc
 TOP_FLOW_DIR := flow/risnjak_agg
 TOP_WORK = $(CURDIR)/$(TOP)/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/risnjak_agg/base
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # Slice views from the slice's flow
 TOP_SLICE_VIEWS ?= $(BUILD)/agg_slice/views
