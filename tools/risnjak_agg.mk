@@ -277,5 +277,8 @@ top-equivalence: $(TOP_CI_DEF)
 	cd $$real && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }; \
 	grep "Verdict" $$real/eqcheck.out
 
+# The check 'record' compares the run's figures with runs/signoff.csv. After a layout change,
+# TOP_SIGNOFF_ARGS=--record writes them there instead, and that check is then not judged.
+TOP_SIGNOFF_ARGS ?=
 top-signoff: $(TOP)/final.def
-	$(SIGNOFF) run signoff/risnjak_agg.toml -j $(TOP_THREADS)
+	$(SIGNOFF) run signoff/risnjak_agg.toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
