@@ -139,6 +139,12 @@ $(TOP)/final.def: $(TOP)/final.key | $(TOP)/5_eco.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/6_final.v
 	cp $(TOP)/6_final.def $@
 
+# The routed top's picture for the README (doc/images/risnjak_agg_final.png is a copy of it)
+.PHONY: top-picture
+top-picture: $(TOP)/final.def
+	$(call top_picture,6_final)
+	@echo "wrote $(TOP)/6_final.png"
+
 # Hand-off views of the routed top: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 TOP_VIEWS := $(TOP)/views
 .PHONY: top-views
