@@ -92,6 +92,18 @@ proc in_slice {name} {
 # pin, as the sign-off timing counts it, in ps from that edge at the source
 proc clock_arrival {pin clock edge} {
   set head "($clock [expr {$edge eq "rise" ? "^" : "v"}]) "
+  # The router's report_arrival refuses a slice's clock pin whose net also reaches another slice's (two
+  # slices on one leaf of the tree), so such a pin's rising arrival comes from its early and late
+  # properties, which equal report_arrival's figures where both can be read.
+  if {[get_property $pin is_hierarchical] && $edge eq "rise"
+      && [catch { with_output_to_variable text { report_arrival -digits 3 $pin } }]} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      return [expr {($early + $late) / 2.0 * $::to_ps - [clock_edge_ps $clock $edge]}]
+    }
+    return ""
+  }
   with_output_to_variable text { report_arrival -digits 3 $pin }
   foreach line [split $text "\n"] {
     if {[string first $head $line] != 0} {
