@@ -154,22 +154,24 @@ target says open.
        M7, one per four tracks, and run north over the lower slices.
      - pins placed by ``flow/risnjak_agg/floorplan.py`` on the planned sides,
        held there by the CI floorplan check on the routed top (1,169 south
-       pins on M7, 136 west pins on M4). In the whole sign-off of the routed
-       top every port path meets its budget but three descriptor inputs,
-       the worst ``s_axis_desc_tdata[18]``, 6.1 ps short, and 28 of 1,136 port
-       registers lie up to 36.8 ps from the mean arrival against 35.45 ps
-       (``risnjak_agg_signoff3``). Open
+       pins on M7, 136 west pins on M4). Each descriptor input still runs
+       150 um on M7 to the spine, about 100 ps at SS, since the channels hold
+       no rows. In the whole sign-off of the layout rebuilt by ``make
+       signoff`` every port path meets its budget, setup +9.9 ps at SS, and
+       the port registers lie within 19.9 ps of the mean arrival against
+       35.45 ps (``risnjak_agg_signoff4``; ``risnjak_agg_closure4`` gives the
+       ECO steps). Closed
    * - B4
      - With checkerboard bumps, one M9 strap under a bump column would join VDD
        and VSS.
      - minor
      - M9 runs in fingers of both nets in turn, and each bump's 25 um pad
        lands only on the fingers of its own net under it.
-     - IR run of the top in its third whole sign-off, each pad fed on every
-       finger of its net: 1.54% on VDD and 1.81% on VSS against 1.6%, worst
-       at slice 3's entry line (``risnjak_agg_signoff3``; 3.76% and 3.95% on
-       the second grid). No two nets are joined (grid check). Open until VSS
-       meets 1.6%
+     - IR run of the top in the whole sign-off of the layout rebuilt by
+       ``make signoff``, each pad fed at eight points on every finger of its
+       net: 1.48% on VDD and 1.54% on VSS against 1.6%
+       (``risnjak_agg_signoff4``; 3.76% and 3.95% on the second grid, 9.38%
+       and 10.56% on the first). No two nets are joined (grid check). Closed
    * - B5
      - The top's flip-flops alone come to about 11,000, so its estimate of
        28,000 cells looked low.

@@ -182,10 +182,10 @@ tracks (0.192 um), with ``clk`` at y = 172.332 um and ``s_axil_aclk`` next to
 it at 172.716 um. The places are those of the floorplan of the signed-off
 layout, and the top's LEF will hold them.
 
-The setup miss of the sign-off, -6.1 ps at SS, lies inside the block on the
-paths from ``s_axis_desc_tdata[18]`` and two more bits to their port
-registers, behind the budget of 355 ps. The ECO's last hold repair left two
-weak delay cells on the worst of them.
+Each descriptor input runs about 150 um on M7 from its pin to its first cell in
+the spine, which takes about 100 ps of the 355 ps budget at SS. All port paths
+meet their budgets in the whole sign-off (setup +9.9 ps at SS, hold +3.9 ps at
+FF in the shift mode and +10.4 ps in the functional mode).
 
 Clocks
 ------
@@ -219,16 +219,14 @@ rising edge of ``clk`` at the pins, which stand 0.384 um apart. An offset
 between the two pins adds to the skew of every path between the domains. No
 budget has been set for it, and it has not been measured. Inside the block,
 the ``s_axil_aclk`` tree is delayed at its root to bring its sinks near those of
-``clk``. At SS they land 7 to 10 ps after the latest core sink, and at FF 15 to
-18 ps before the earliest (table below).
+``clk``. At SS they land 1 to 2 ps after the latest core sink, and at FF 37 to
+38 ps before the earliest (table below).
 
 The insertion delay and skew below were measured by flat timing across the top
-and its eight slices (``make check-flat-timing``) on the layout of commit
-b3d301c: 595.1 ps of insertion and 71.3 ps of skew at SS, 383.1 ps and 64.3 ps
-at FF. The group figures in the table come from the layout before (commit
-77f7416), recorded in *risnjak_agg second whole sign-off*, section Own checks.
-Arrivals are midway between early and late. The limits are 640 ps of insertion
-and 120 ps of skew for ``clk``.
+and its eight slices (``make check-flat-timing``, script of commit 7ab30bd) on
+the layout that ``make signoff`` rebuilt from commit 2d2c59a (record
+*risnjak_agg fourth whole sign-off*). Arrivals are midway between early and
+late. The limits are 640 ps of insertion and 120 ps of skew for ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -237,29 +235,33 @@ and 120 ps of skew for ``clk``.
      - SS
      - FF
    * - ``clk`` insertion, pin to latest sink
-     - 586.0
-     - 375.0
+     - 586.6
+     - 385.4
    * - ``clk`` skew
-     - 55.1
-     - 55.8
+     - 45.5
+     - 48.0
    * - ``clk`` sinks of both levels, least, mean and latest (88,686 pins)
-     - 530.9, 554.2, 586.0
-     - 319.2, 339.5, 375.0
+     - 541.1, 564.7, 586.6
+     - 337.4, 355.1, 385.4
+   * - of which the top's own registers (16,974)
+     - 541.1, 556.4, 584.3
+     - 337.4, 358.2, 385.4
    * - slice clock pins
-     - 311.1 to 319.4
-     - 199.8 to 213.2
+     - 326.0 to 328.8
+     - 217.8 to 230.5
    * - ``s_axil_aclk`` sinks (70 pins)
-     - 593.1 to 595.9
-     - 301.7 to 304.4
+     - 587.8 to 588.7
+     - 299.5 to 300.3
    * - worst setup and hold slack, flat
-     - +9.7, +31.8
-     - +123.7, +2.2
+     - +0.7, +27.7
+     - +158.5, +9.4
 
 The port budgets refer to the mean arrival at the top's own registers, which the
-sign-off command measured as 566.4 ps for ``clk`` and 592.4 ps for
-``s_axil_aclk`` at SS, and 362.0 and 302.3 ps at FF (second whole sign-off). A
-chip register that exchanges data with a port should be clocked at about that
-time after the edge at the block's pin.
+sign-off command measured as 556.3 ps for ``clk`` and 588.2 ps for
+``s_axil_aclk`` at SS, and 358.1 and 299.8 ps at FF (the same run). A chip
+register that exchanges data with a port should be clocked at about that time
+after the edge at the block's pin. Inside the block every register on a port
+path lies within 19.9 ps of that mean (sign-off's limit 35.45 ps).
 
 Resets
 ------
@@ -314,7 +316,7 @@ The block offers its supply on M9 and holds no pad shapes. The bumps and their
 pads are the chip's. VDD and VSS bumps alternate in a checkerboard on a 50 um
 pitch over the whole block. M9 runs in fingers of both nets in turn over the
 whole die, and each pad must land only on the fingers of its own net under it.
-The sign-off configuration feeds every such finger at four points over the
+The sign-off configuration feeds every such finger at eight points over the
 pad's height. Places are from the die's lower left corner.
 
 .. list-table::
@@ -338,10 +340,12 @@ pad's height. Places are from the die's lower left corner.
    * - M9 fingers
      - 242 fingers of 1.98 um on a 3 um pitch, VDD and VSS in turn, the first
        a VDD finger centred at x = 2.19 um. A pad covers three or four
-       fingers of its own net, 1,770 feed points in all.
+       fingers of its own net, 1,770 feed points of each net, 3,540 in all.
    * - M8 under the fingers
-     - 1.68 um straps, one pair to each 5.4 um, VDD centred at y = 3.597 +
-       5.4 k um over the slices' VDD pins and VSS 2.7 um north of it
+     - 1.68 um straps centred at y = 3.597 + 2.7 k um, nets in the order
+       VDD VSS VSS VDD, so that the strap over each pair of slice supply pins
+       (y = 3.597 + 5.4 k um) is VDD and VSS in turn; V8 cuts to M9 at a 0.2 um
+       pitch
    * - current per bump at the virus power
      - about 15 mA (the virus power of the second whole sign-off, 566.3 mW
        at 0.63 V, over 60 bumps of each net)
@@ -395,24 +399,25 @@ into every placed slice over the top's drop at that slice's entry.
    * - slice alone
      - 4.29 mV (0.68%)
      - 4.05 mV (0.64%)
-     - whole sign-off of ``agg_slice`` on commit 6b7f94f, layout of commit
-       26a0fb5
+     - whole sign-off of ``agg_slice`` in *risnjak_agg fourth whole
+       sign-off*, layout of commit 26a0fb5
    * - top, at a slice's entry
-     - 9.69 mV (1.54%), slice 2
-     - 11.40 mV (1.81%), slice 3
-     - *risnjak_agg third whole sign-off*
+     - 9.33 mV (1.48%), slice 2
+     - 9.71 mV (1.54%), slice 3
+     - *risnjak_agg fourth whole sign-off* (layout of commit 2d2c59a)
    * - top, its own cells
-     - 6.59 mV (1.05%)
-     - 5.60 mV (0.89%)
+     - 5.53 mV (0.88%)
+     - 5.58 mV (0.89%)
      - the same run, from the IR maps
    * - sum of both levels, worst point
-     - 13.97 mV (2.22%) in slice 2
-     - 15.45 mV (2.45%) in slice 3
+     - 13.62 mV (2.16%) in slice 2
+     - 13.75 mV (2.18%) in slice 3
      - the IR maps of the same two runs
 
-The slice meets its share. The top meets its share on VDD and misses it on
-VSS by 1.3 mV, at the entry line of the slice at the east end of the lower row,
-and the VSS sum misses 2.4% by 0.3 mV. The top's own cells meet 1.6%.
+Both levels meet their shares on both rails, and the sums meet 2.4%, which is
+the 3% limit at 1.25 times the virus power. The worst points lie at the entry
+lines of the slices at the east end of the lower row (VSS) and next to it
+(VDD). The third whole sign-off's grid read 1.54% and 1.81% (11.40 mV on VSS).
 
 Power
 ~~~~~

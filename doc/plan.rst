@@ -924,35 +924,45 @@ whole die (242 fingers, the first VDD at x = 2.19 um). Each bump lands on a
 square pad of 25 um, which connects to every finger of its own net under it,
 three or four fingers over the pad's whole width. Every place on the die has
 fingers of both nets within 3 um, so no slice or cell waits for a strap of its
-net. The sign-off configuration feeds each of those fingers at four points over
-the pad's height. The pads of the east column and of the top and bottom rows
+net. The sign-off configuration feeds each of those fingers at eight points over
+the pad's height (four read 0.5 mV more at the worst VSS point, twelve no less
+than eight). The pads of the east column and of the top and bottom rows
 reach past the die's edge and feed only the fingers inside it. The chip's bump
 layer must land each pad on the fingers of its net only.
 
-M8 runs in straps of 1.68 um, one pair to each 5.4 um, VDD over every VDD pin of
-both rows of slices and VSS 2.7 um away. A slice's VDD current then climbs from
-its pin to M8 within the M7 strap's crossing, and its VSS current within 1.5 um
-of M7. M8 is the only horizontal supply layer above the slices and carries their
-current sideways from the bump columns. The kit's deck keeps two long M8 or M9
-edges 1 um apart whatever their width and allows 2 um at most, so neither layer
-can cover more than two thirds of the die. The V8 arrays stand at a 0.3 um
-pitch, about 40 cuts to a crossing.
+M8 runs in straps of 1.68 um, one pair to each 5.4 um, the pitch of the slices'
+supply pins, which lie in pairs 0.38 um apart, so that the strap over a pair
+covers both of its pins. That strap is VDD over one pair and VSS over the next
+(``VDD VSS VSS VDD``, y = 3.597 + 2.7 k um), and the other net's strap stands
+2.7 um away. Each net then climbs from half of its pins to M8 within the M7
+strap's crossing and from the other half through 2.7 um of M7; with VDD over
+every pair, VSS read 1.7 mV more than VDD. M8 is the only horizontal supply
+layer above the slices and carries their current sideways from the bump
+columns. The kit's deck keeps two long M8 or M9 edges 1 um apart whatever their
+width and allows 2 um at most, so neither layer can cover more than two thirds
+of the die. The V8 arrays stand at a 0.2 um pitch, the cuts 0.16 um apart
+against the deck's 57 nm; at 0.3 um they cost 0.4 to 0.8 mV more.
 
 The first grid read 9.4% and 10.6% in the first whole sign-off of the top, with
 one 1.6 um strap a net under each column and one feed point a bump. The second,
 with bundles of fingers beside each bump column, read 3.76% and 3.95%, half of it
 at the slices' entry lines (record ``risnjak_agg_grid2``). The records
 ``risnjak_agg_grid3`` and ``risnjak_agg_signoff3`` give the steps to the present
-grid and its figures.
+grid and its figures, and ``risnjak_agg_closure4`` the last steps (M8 nets in
+turn, V8 cuts at 0.2 um, eight feed points a finger).
 
 In the spine the top's cells hang on thin M1 and M2 rails. M5 straps stand one
 pair to each M7 pair (5.75 um) and six M6 pairs cross the spine.
 
-The maps below are those of the third whole sign-off of the top
-(``risnjak_agg_signoff3``), drawn by ``make ir-maps`` (``scripts/ir_map.py``).
-Each slice shows its own map from its whole sign-off, raised by the top's drop
-at its entry line. The worst VSS point lies in slice 3, 11.4 mV at its entry
-and 4.05 mV of its own. The first whole sign-off's maps, before the grid work,
+The maps below are those of the whole sign-off of the layout that ``make
+signoff`` rebuilt (``risnjak_agg_signoff4``), drawn by ``make ir-maps``
+(``scripts/ir_map.py``). Each slice shows its own map from its whole sign-off,
+raised by the top's drop at its entry line. The worst VSS point lies in slice
+3, 9.71 mV at its entry and 4.05 mV of its own (2.18% in all), and the worst
+VDD point in slice 2, 9.33 and 4.29 mV (2.16%). Against the third whole
+sign-off's grid (11.4 mV on VSS at slice 3), M8 now takes VDD and VSS in turn
+over the slices' pin pairs, the V8 cuts stand at 0.2 um instead of 0.3 um, and
+each finger under a pad is fed at eight points instead of four. The first whole sign-off's maps, before the grid work,
 are ``doc/images/risnjak_agg_ir_vdd.png`` and ``risnjak_agg_ir_vss.png``; they
 interpolate across the slices from each slice's entry point.
 
@@ -1057,24 +1067,27 @@ standard cells, with macros and the slice instances left out.
      - utilization on the routed slice (``agg_slice_signoff2``)
    * - spine routing
      - no overflow at 60 um
-     - 8,845 tracks over capacity on 8,758 edges in global routing (107% at
-       the tightest; 579 on the layout before), 0 router violations after
-       detailed routing, spine 60.21 um
-     - ``risnjak_agg_grid3``
+     - 5,392 tracks over the global router's adjusted capacity on 5,147
+       edges, none short of tracks by its own count (GRT-9038, GRT-9010), 0
+       router violations after detailed routing and after the ECO, spine
+       60.21 um
+     - ``risnjak_agg_closure4``
    * - insertion and skew
      - at most 600 ps and 70 ps
-     - 595.1 ps and 71.3 ps at SS, 383.1 ps and 64.3 ps at FF
-     - flat timing script over both levels, layout of commit b3d301c
+     - 586.6 ps and 45.5 ps at SS, 385.4 ps and 48.0 ps at FF
+     - flat timing script over both levels, layout of commit 2d2c59a
+       (``risnjak_agg_signoff4``)
    * - IR drop at virus power
      - 1.6% top, 0.8% slice
-     - top 1.54% on VDD and 1.81% on VSS (a miss) at the slices' entry lines,
-       top's own cells 6.6 and 5.6 mV; slice 0.68%
-     - IR runs of the whole sign-offs (``risnjak_agg_signoff3``, slice on
-       commit 6b7f94f)
+     - top 1.48% on VDD and 1.54% on VSS at the slices' entry lines, top's
+       own cells 5.5 and 5.6 mV; slice 0.68%; both levels together 2.16% and
+       2.18%
+     - IR runs of both whole sign-offs in ``risnjak_agg_signoff4``
    * - virus to sustained cell power
      - at least 1.2
-     - 1.289 (398.8 mW against 309.5 mW, top and eight slices)
-     - power of ``+test=virus`` and ``+test=sustained`` on the routed top
+     - 1.286 (397.2 mW against 308.8 mW, top and eight slices)
+     - power of ``+test=virus`` and ``+test=sustained`` on the routed top,
+       layout of commit 2d2c59a
    * - cycles per node x lanes
      - at most 2,048
      - 64.00 x 32 = 2,048

@@ -172,6 +172,23 @@ area without macros, fill, taps or decap.
      -
      - 0
      - SIGNOFF FAIL, 26 checks pass (DRC, LVS, levels); IR 1.54% and 1.81%
+   * - ``risnjak_agg_closure4``
+     - grid trials, two-pass ECO, partial sign-off of the routed top
+     - -77.64 global route, -1.37 routed, +11.90 after the ECO; +9.9 at
+       sign-off
+     - 0 after the ECO
+     - +27.74 (SS), +3.9 at FF in sign-off
+     - 5,392 tracks on 5,147 edges, none short of tracks
+     - 0
+     - IR 1.48% and 1.54%, port register skew 19.9 ps (all passing)
+   * - ``risnjak_agg_signoff4``
+     - ``make signoff`` from a clean checkout, both levels
+     - +9.9 (top), +23.5 (slice)
+     - 0
+     - +3.9 (top, FF), +7.3 (slice, FF)
+     -
+     - 0
+     - SIGNOFF PASS at both levels, 28 checks each; IR 1.48% and 1.54%
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -

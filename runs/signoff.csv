@@ -51,17 +51,17 @@ risnjak_agg,bench_sustained_window_start_ns,3353
 risnjak_agg,bench_virus_node_cycles,64
 risnjak_agg,bench_virus_window_end_ns,4489
 risnjak_agg,bench_virus_window_start_ns,1857
-risnjak_agg,cell_area_um2,11973.6
+risnjak_agg,cell_area_um2,11841
 risnjak_agg,core_area_um2,43795.5
 risnjak_agg,die_area_um2,264541
 risnjak_agg,excepted_endpoints,86
 risnjak_agg,exceptions,24
-risnjak_agg,hold_slack_ns,0.010927
+risnjak_agg,hold_slack_ns,0.003892
 risnjak_agg,max_delays_ns,17.127
 risnjak_agg,node_update_lane_cycles,2048
 risnjak_agg,period_ns,0.709
-risnjak_agg,power_mw,565.892
-risnjak_agg,setup_slack_ns,-0.006053
+risnjak_agg,power_mw,565.173
+risnjak_agg,setup_slack_ns,0.009897
 risnjak_agg,synth_cells,50260
 risnjak_agg,timed_endpoints,89490
-risnjak_agg,wire_length_um,1.66878e+06
+risnjak_agg,wire_length_um,1.6658e+06
