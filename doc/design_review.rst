@@ -125,10 +125,14 @@ target says open.
        161 x 140 um and the die 680 x 340 um.
      - global route of the top: 2 gcell edges over capacity on the first
        grid; 1,117 tracks over on 1,089 edges on the second; 579 tracks on 573
-       edges on the present grid, with the spine's M5 straps halved, all in
-       the spine's east-west buses and at most 2 tracks over a capacity of 15
-       to 23. Detailed routing and the ECO's routing end with 0 violations
-       (record ``risnjak_agg_grid3``). Open until the overflow is 0
+       edges with the spine's M5 straps halved (record
+       ``risnjak_agg_grid3``); on the signed-off layout 5,392 tracks over the
+       router's adjusted capacity (which keeps a quarter of the tracks back)
+       on 5,147 edges, and by the router's own count none short of tracks.
+       Detailed routing and the ECO's routing end with 0 violations, and the
+       sign-off's routing check passes (``risnjak_agg_closure4``,
+       ``risnjak_agg_signoff4``). Open: the overflow is not 0, and each edge
+       is harmless only by the router's count
    * - B2
      - The top's flip-flops were clocked 300 ps ahead of the slices', so every
        path between the levels carried 300 ps of skew and the slice inputs
@@ -137,15 +141,11 @@ target says open.
      - The top's sinks are clocked inside the slices' window at 550 to 600 ps,
        and the slice pins are reached at about 300 ps.
      - flat timing over the top's and the eight slices' routed netlists
-       (``make check-flat-timing``, layout of commit 471be28): insertion 584.7
-       ps at SS and 371.3 ps at FF against 640 ps, skew 60.9 and 60.1 ps
-       against 120 ps, setup +19.0 ps and hold +27.6 ps at SS. At FF the ten
-       worst hold paths are all stream input ports, down to -17.9 ps. In the
-       flat run their input delays count from a reference clocked at 310 ps,
-       while the top's flip-flops are clocked at 338 to 371 ps, and the
-       sign-off timing of the block judges them (``risnjak_agg_signoff3``).
-       Paths into and out of the slices hold by +68.4 and +24.2 ps at FF.
-       Closed for insertion and skew
+       (``make check-flat-timing``, signed-off layout of
+       ``risnjak_agg_signoff4``): insertion 586.6 ps at SS and 385.4 ps at FF
+       against 640 ps, skew 45.5 and 48.0 ps against 120 ps, setup +0.7 ps
+       and hold +27.7 ps at SS, hold +9.4 ps at FF. Paths into and out of the
+       slices hold by +37.5 and +28.8 ps at FF. Closed
    * - B3
      - About 1,161 stream pins did not fit the 36 um of edge at the three
        channel mouths at one pin per two tracks.

@@ -11,17 +11,19 @@ engine does at its ports is defined in the interface specification, and the
 derivation of its sizes in the design plan. This guide gives what the chip
 needs to place, clock, reset, supply, test and feed the block.
 
-The block is not signed off yet. The top's third whole sign-off (run record
-*risnjak_agg third whole sign-off*, layout of commit b3d301c) misses static IR
-drop on VSS, setup by 6.1 ps on three descriptor input paths, and the clock
-skew of 28 port registers. Each of these is given below with its figure.
+Both levels are signed off: ``make signoff`` on a clean checkout of commit
+2d2c59a rebuilt them and ended SIGNOFF PASS at each (run record *risnjak_agg
+fourth whole sign-off*). The figures below are those of that layout unless a
+row names another.
 
 Deliverables
 ------------
 
 The hand-off views are written by ``make views`` into ``build/risnjak_agg/views``
-for the top and ``build/agg_slice/views`` for the slice. The slice's views exist
-in the present build, and the top's have not been written yet.
+for the top and ``build/agg_slice/views`` for the slice, with a manifest of
+their digests and commit in ``build/views_manifest.txt``. They were written for
+the signed-off layout in a build of the same inputs, whose final DEF has the
+same digest; none of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +349,7 @@ pad's height. Places are from the die's lower left corner.
        (y = 3.597 + 5.4 k um) is VDD and VSS in turn; V8 cuts to M9 at a 0.2 um
        pitch
    * - current per bump at the virus power
-     - about 15 mA (the virus power of the second whole sign-off, 566.3 mW
+     - about 15 mA (the virus power of the fourth whole sign-off, 565.2 mW
        at 0.63 V, over 60 bumps of each net)
 
 ``flow/risnjak_agg/floorplan.py`` writes the bump and feed point list with
@@ -417,7 +419,8 @@ into every placed slice over the top's drop at that slice's entry.
 Both levels meet their shares on both rails, and the sums meet 2.4%, which is
 the 3% limit at 1.25 times the virus power. The worst points lie at the entry
 lines of the slices at the east end of the lower row (VSS) and next to it
-(VDD). The third whole sign-off's grid read 1.54% and 1.81% (11.40 mV on VSS).
+(VDD). The grid of the third whole sign-off, on an earlier layout, read 1.54%
+and 1.81% (11.40 mV on VSS).
 
 Power
 ~~~~~
@@ -438,23 +441,23 @@ between registers is propagated rather than simulated.
      - Sustained
      - Run
    * - standard cells, top and eight slices
-     - 398.4 mW
-     - 309.5 mW
-     - ``make check-power-top``, layout of commit b3d301c
+     - 397.2 mW
+     - 308.8 mW
+     - ``make check-power-top``, layout of commit 2d2c59a
    * - of which the eight slices
      - 361.1 mW
      - 290.4 mW
      - the same run
    * - of which the top's own cells
-     - 37.3 mW
-     - 19.0 mW
+     - 36.1 mW
+     - 18.4 mW
      - the same run
    * - SRAM macros
      - 190.1 mW
      - 190.2 mW
      - the same run
    * - ratio of standard-cell power (at least 1.2)
-     - 1.289
+     - 1.286
      -
      - the same run
    * - one slice, standard cells (``g_slice[0]``)
@@ -462,9 +465,9 @@ between registers is propagated rather than simulated.
      - 36.40 mW
      - *Own checks on the routed slice*, ratio 1.234
    * - whole block, the sign-off command's own power
-     - 566.3 mW
+     - 565.2 mW
      - not run
-     - *risnjak_agg second whole sign-off*
+     - *risnjak_agg fourth whole sign-off*
    * - one slice, the sign-off command's own power
      - 66.2 mW
      - not run
@@ -590,9 +593,10 @@ again. The test takes 5,124 ``clk`` cycles in every slice, and ``bist_done`` is
 set between 5,110 and 5,250 cycles after the write of ``CMD`` (interface
 specification, section Memory BIST), which is 3.6 to 3.7 us at 1.41 GHz. The
 testbench counts from the response of the ``CMD`` write to the first read of
-``bist_done``. It read 5,137 cycles on the RTL in the second whole sign-off,
+``bist_done``. It read 5,137 cycles on the RTL in the fourth whole sign-off,
 and 5,125 to 5,149 cycles over nine runs on the final netlists of both levels
-(``make check-bist-top``, *risnjak_agg second whole sign-off*). Eight of those
+(``make check-bist-top`` on the signed-off layout, *risnjak_agg fourth whole
+sign-off*). Eight of those
 runs had an injected fault, every run reported the expected fail bits, and no
 unknown value was read.
 
@@ -641,12 +645,10 @@ over it. We have not defined a halo around the block.
 What was not checked
 --------------------
 
-- The block is not signed off. Static IR drop misses on VSS (1.81% at the
-  top, 2.45% with the slices' own drop, against 1.6% and 2.4%), setup misses by
-  6.1 ps on three port paths, and 28 port registers lie 36.8 ps at most from
-  the mean clock arrival against 35.45 ps.
-- The top's views were written in this build (``make views``, with a
-  manifest), and none is committed.
+- The sign-off command's DRC deck ran on 541 of the top's 2,701 windows, which
+  the command draws; the slice's deck and the top's LVS trace ran whole.
+- The views were written in a build of the same inputs as the signed-off one
+  (``make views``, with a manifest), and none is committed.
 - No test patterns or fault coverage exist.
 - The offset between the ``clk`` and ``s_axil_aclk`` pins that the block
   tolerates has not been measured.
@@ -655,7 +657,7 @@ What was not checked
 - Power is an estimate, the SRAMs are the kit's models with empty layouts and
   typical-only timing and power, and the virus activity of the final netlists
   of both levels together has not been simulated.
-- Global routing of the top ends with 8,845 tracks over capacity on 8,758
-  edges, all in the spine, while detailed routing ends with 0 violations (run
-  record *risnjak_agg_grid3*).
+- Global routing of the top ends with 5,392 tracks over its adjusted capacity
+  on 5,147 edges, none short of tracks, while detailed routing ends with 0
+  violations (run record *risnjak_agg_closure4*).
 - The reset check from an unknown start runs on the RTL only.

@@ -2,7 +2,8 @@ risnjak_agg_signoff4: make signoff from a clean checkout
 =======================================================
 
 ``make signoff TOP_SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
-2d2c59a with an empty build folder, from 06:10 to 08:05 UTC. It synthesized
+2d2c59a with an empty build folder, from 06:10 to 07:51 UTC; the top's
+sign-off took 68 minutes, as long as its ``drc`` check (4,107 s). It synthesized
 and laid out the slice, signed it off whole with eight jobs, ran the slice's
 floorplan, equivalence and own checks, laid out the top with eight threads,
 signed it off whole with eight jobs and ``--record``, and ran the top's
@@ -87,9 +88,16 @@ router's ``report_arrival`` refuses a slice's clock pin whose net also reaches
 another slice (slices 0 and 4 share a leaf of the tree in this layout), which
 the script had not met before. Commit 7ab30bd reads such a pin's arrival from
 its early and late properties, which equal ``report_arrival``'s figures on the
-slices where both can be read. The remaining own checks were run on the same
-build with that commit's scripts:
+slices where both can be read. The make stopped there, and the remaining own
+checks were run on the same build from a checkout of commit 9612b41, whose
+scripts carry that fix:
 
 .. code-block:: text
 
-   (filled below)
+   FLAT corner=slow insertion_ps=586.6 skew_ps=45.5 setup_ps=0.7 hold_ps=27.7 result=PASS
+   FLAT corner=fast insertion_ps=385.4 skew_ps=48.0 setup_ps=158.5 hold_ps=9.4 result=PASS
+   bist_gates: PASS (9 runs, 8 with a fault injected, 0 unknown values)
+   power_ratio 1.286 (virus 397.2 mW, sustained 308.8 mW, standard cells of the top and eight slices): PASS
+
+The flat figures equal those that the same script gave on the build of record
+``risnjak_agg_closure4``, whose final DEF has the same digest.
