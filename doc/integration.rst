@@ -13,7 +13,8 @@ needs to place, clock, reset, supply, test and feed the block.
 
 Both levels are signed off: ``make signoff`` on a clean checkout of commit
 2d2c59a rebuilt them and ended SIGNOFF PASS at each (run record *risnjak_agg
-fourth whole sign-off*). The figures below are those of that layout unless a
+fourth whole sign-off*). Release 1.0 is that build, judged again by the sign-off
+command's release runs, SIGNOFF PASS at both levels (run record *release1*). The figures below are those of that layout unless a
 row names another.
 
 Deliverables

@@ -189,6 +189,14 @@ area without macros, fill, taps or decap.
      -
      - 0
      - SIGNOFF PASS at both levels, 28 checks each; IR 1.48% and 1.54%
+   * - ``release1``
+     - ``signoff run --release`` at both levels on that build
+     - +9.9 (top), +23.5 (slice)
+     - 0
+     - +3.9 (top, FF), +7.3 (slice, FF)
+     -
+     - 0
+     - SIGNOFF PASS: slice 29 checks, top 30 checks (lock and record judged)
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -

@@ -1,5 +1,5 @@
 risnjak_agg_signoff4: make signoff from a clean checkout
-=======================================================
+========================================================
 
 ``make signoff TOP_SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
 2d2c59a with an empty build folder, from 06:10 to 07:51 UTC; the top's
