@@ -35,7 +35,9 @@ include flow/common/platform.mk
 include tools/tools.mk
 include tools/agg_slice.mk
 -include tools/risnjak_agg.mk
+include tools/eco.mk
 include scripts/checks.mk
+include scripts/checks_eco.mk
 
 SIGNOFF := signoff
 
@@ -60,15 +62,21 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.key
 	    $(TOP_SLICE_VIEW),$(if $(TOP_SLICE_VIEW),,agg_slice))
 
 # Checks of the sources alone, each level in a folder of its own so that the
-# whole sign-off run of a level is kept
+# whole sign-off run of a level is kept. Release 1.0's sources are frozen, so
+# coverage and mutants run on release 1.1's patched copy.
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
+FROZEN_SOURCE_CHECKS := lock,design,bench
 
 .PHONY: check-sources
-check-sources:
-	$(SIGNOFF) run signoff/agg_slice.toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+check-sources: eco-sources
+	$(SIGNOFF) run signoff/agg_slice.toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/agg_slice.sources
-	$(SIGNOFF) run signoff/risnjak_agg.toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	$(SIGNOFF) run signoff/risnjak_agg.toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/risnjak_agg.sources
+	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/agg_slice_$(ECO).sources
+	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/risnjak_agg_$(ECO).sources
 
 # Formal models of the release protocol, outside CI
 .PHONY: model
@@ -93,6 +101,38 @@ signoff:
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-signoff)
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-floorplan-check top-routed-nets top-supply top-equivalence)
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) own-checks-top)
+	$(MAKE) signoff-eco
+
+# Release 1.1: the ECO stages on the 1.0 databases, each level's sign-off and the own checks on its layout
+.PHONY: signoff-eco eco-own-checks eco-configs-check
+signoff-eco:
+	$(MAKE) eco-views
+	$(MAKE) eco-configs-check
+	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
+	$(MAKE) eco-own-checks
+
+# The committed configurations of the release are those that the generator writes from the 1.0 ones
+eco-configs-check: $(TOP_ECO)/final.def
+	mkdir -p $(BUILD)/eco/configs
+	python3 scripts/eco_config.py agg_slice --out $(BUILD)/eco/configs/agg_slice_$(ECO).toml
+	python3 scripts/eco_config.py risnjak_agg --swept $(TOP_ECO)/reports/swept_gates.txt \
+	    --out $(BUILD)/eco/configs/risnjak_agg_$(ECO).toml
+	for level in agg_slice risnjak_agg; do \
+	    diff -q $(BUILD)/eco/configs/$${level}_$(ECO).toml signoff/$${level}_$(ECO).toml \
+	        || { echo "signoff/$${level}_$(ECO).toml is not what make eco-configs writes"; exit 1; }; \
+	done
+
+# The 1.0 own checks on the release's layouts, with the patched RTL, and the checks of the ECO's own
+ECO_CHECKS := $(BUILD)/checks_$(ECO)
+eco-own-checks: eco-sources
+	$(MAKE) own-checks own-checks-top eco-checks CHECKS=$(ECO_CHECKS) SLICE_FINAL=$(SLICE_ECO) \
+	    RTL_COMMON='$(ECO_RTL_COMMON)' RTL_SLICE='$(ECO_RTL_SLICE)' RTL_TOP='$(ECO_RTL_TOP)' \
+	    TOP_FINAL_NETLIST=$(TOP_ECO)/6_final.v TOP_FINAL_DEF=$(TOP_ECO)/final.def \
+	    TOP_FINAL_SPEF=$(TOP_ECO)/6_final.spef SLICE_FINAL_DEF=$(SLICE_ECO)/6_final.def \
+	    SLICE_FINAL_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef FLAT_TOP_NETLIST=$(TOP_ECO)/6_final.v \
+	    FLAT_TOP_SPEF=$(TOP_ECO)/6_final.spef FLAT_SLICE_NETLIST=$(SLICE_ECO_VIEWS)/agg_slice.v \
+	    FLAT_SLICE_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef FLAT_OUT=$(ECO_CHECKS)/flat
 
 .PHONY: views
 views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views)
