@@ -11,6 +11,7 @@ import sys
 from netlist import NetlistError, read_verilog, top_module
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_FLOP = re.compile(r"^\\?spare_g\d{3}_sdff_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CELL_NAME = re.compile(r"^(.*_ASAP7_75t_)(R|L|SL)$")
@@ -29,6 +30,7 @@ class Tracer:
         self.modules = modules
         self.index = {}
         self.walks = {}
+        self.chained = set()
 
     def loads(self, module):
         if module.name in self.index:
@@ -114,6 +116,7 @@ class Tracer:
                 raise ChainError("chain from %s of %s loops at %s" % (start, module.name, cell.name))
             used.add(cell.name)
             if kind == "flop":
+                self.chained.add((module.name, cell.name))
                 flops += 1
                 inversions += 1
                 net = cell.pins.get("QN", [None])[0]
@@ -127,14 +130,30 @@ class Tracer:
             if net is None:
                 raise ChainError("chain from %s of %s stops at unconnected %s" % (start, module.name, cell.name))
 
-    def scan_flops(self, module):
-        total = 0
+    def scan_flops(self, module, path=""):
+        """Functional and spare scan flops under a module, and names of functional ones off and spares on a chain."""
+        functional = 0
+        spare = 0
+        unchained = []
+        chained_spares = []
         for cell in module.instances:
             if cell.master in self.modules:
-                total += self.scan_flops(self.modules[cell.master])
+                inner = self.scan_flops(self.modules[cell.master], path + cell.name + "/")
+                functional += inner[0]
+                spare += inner[1]
+                unchained += inner[2]
+                chained_spares += inner[3]
             elif SCAN_FLOP.match(cell.master):
-                total += 1
-        return total
+                on_chain = (module.name, cell.name) in self.chained
+                if SPARE_FLOP.match(cell.name):
+                    spare += 1
+                    if on_chain:
+                        chained_spares.append(path + cell.name)
+                else:
+                    functional += 1
+                    if not on_chain:
+                        unchained.append(path + cell.name)
+        return functional, spare, unchained, chained_spares
 
 
 def kit_models(folder):
@@ -333,11 +352,18 @@ def main():
                 raise ChainError("chain from %s holds no flop" % start)
             chains.append((start, end, flops, inversions))
             print("chain %s to %s: %d flops, %d inversions" % (start, end, flops, inversions))
-        total = tracer.scan_flops(top)
+        functional, spare, unchained, chained_spares = tracer.scan_flops(top)
         chained = sum(chain[2] for chain in chains)
-        print("scan flops %d, on chains %d" % (total, chained))
-        if chained != total:
-            raise ChainError("%d scan flops are on no chain" % (total - chained))
+        print("scan flops %d, on chains %d, spare scan flops %d" % (functional, chained, spare))
+        if unchained:
+            raise ChainError("%d scan flops are on no chain (%s)" % (len(unchained), ", ".join(unchained[:5])))
+
+        # Spare flops have their scan input tied, so a spare on a chain is a wrong ECO
+        if chained_spares:
+            raise ChainError("%d spare scan flops are on a chain (%s)"
+                             % (len(chained_spares), ", ".join(chained_spares[:5])))
+        if chained != functional:
+            raise ChainError("%d scan flops are on no chain" % (functional - chained))
 
         # Cell models and bench
         os.makedirs(args.out, exist_ok=True)

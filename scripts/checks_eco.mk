@@ -1,0 +1,33 @@
+# Own checks of release 1.1: spare groups at both levels, the REVISION ties of the top and scan shift with
+# the spare flops. Include this after scripts/checks.mk, which sets CHECKS and the simulator command.
+
+ECO_SLICE_DEF ?= $(BUILD)/agg_slice_r1_1/final.def
+ECO_SLICE_NETLIST ?= $(BUILD)/agg_slice_r1_1/6_final.v
+ECO_TOP_DEF ?= $(BUILD)/risnjak_agg_r1_1/final.def
+ECO_TOP_NETLIST ?= $(BUILD)/risnjak_agg_r1_1/6_final.v
+REVISION ?= 0x0101
+SPARE_LIMIT_UM ?= 30
+SPARE_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: eco-checks check-spares-slice check-spares-top check-revision-ties check-scan-slice-eco check-scan-top-eco
+eco-checks: check-spares-slice check-spares-top check-revision-ties check-scan-slice-eco check-scan-top-eco
+
+# Spare groups within reach of every register
+check-spares-slice:
+	python3 scripts/check_spares.py $(ECO_SLICE_DEF) --limit $(SPARE_LIMIT_UM) --lefs $(SPARE_LEFS)
+
+check-spares-top:
+	python3 scripts/check_spares.py $(ECO_TOP_DEF) --limit $(SPARE_LIMIT_UM) --lefs $(SPARE_LEFS)
+
+# REVISION bits, each from a tie of its own with one of the other value beside it
+check-revision-ties:
+	python3 scripts/check_revision_ties.py $(ECO_TOP_NETLIST) --def $(ECO_TOP_DEF) --expect $(REVISION)
+
+# Scan shift through every chain, the spare flops off them
+check-scan-slice-eco:
+	python3 scripts/scan_shift.py $(ECO_SLICE_NETLIST) --chains 2 \
+	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_agg_slice_r1_1
+
+check-scan-top-eco:
+	python3 scripts/scan_shift.py $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) --chains 16 \
+	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg_r1_1
