@@ -336,9 +336,10 @@ What the bench does not check
   which assertions in the RTL check.
 - A status bit set in the same cycle as its clear. No run makes this happen.
 - Clock gates that are forced open, and an accumulator enable that loads
-  between dense updates. Each gated register keeps its enable in its own
-  next-state logic, and the first product of a node overwrites the
-  accumulators, so neither changes any port.
+  between dense updates. Neither changes any port (section Coverage and
+  mutants). The bench does not watch gated clocks through the hierarchy
+  either, because the mutants and gate-level checks run it against flattened
+  netlists, where those names do not exist.
 - The exact BIST run length. The slices take 5,124 edges (Slice ports and
   timing, section Timing), and the window of ``bist_cycles`` adds a few spine
   stages and up to one poll interval and read. A march element with one access
@@ -387,11 +388,22 @@ them:
    * - Mutant
      - Why no port shows it
    * - a clock gate's ``force_open`` stuck at 1
-     - every gated register keeps its enable in its own next-state logic
-   * - ``mac_array`` ``valid3`` or ``valid4`` stuck at 1
-     - the extra accumulator loads are overwritten by the first product of the
-       next node, and ``acc_valid`` also needs the last step, which only a
-       dense update reaches
+     - most gated registers keep their enable in their own next-state logic.
+       The all-gather's spine and column stages have no hold multiplexer, but
+       their input changes only on the edge that raises their enable. A core
+       reset on that edge leaves a column stage that is open for good with
+       the new data and a gated one with the old, and the slices take neither,
+       since ``gather_in_valid`` stays low until the next gather reloads it
+   * - ``mac_array`` ``valid3`` or ``valid4`` stuck at 1, or ``valid4`` stuck
+       at 1 as the accumulators' load condition
+     - the extra accumulator loads come between nodes with the first-step flag
+       set, so the first product of the next node overwrites them, and
+       ``dense_requant`` copies the accumulators only on ``acc_valid``.
+       ``acc_valid`` also needs the last-step flag, which a reset of the
+       specified length clears from the pipeline. A core reset pulse that
+       spans at most one ``clk`` edge, timed on a node's last step, does show
+       the stuck registers as a stray result beat, but the interface
+       specification requires four ``s_axil_aclk`` cycles
    * - ``agg_requant`` ``mask[27]`` stuck at 0
      - a 20-bit sum times an 8-bit scale plus the rounding term stays within
        28 signed bits, so bit 27 always equals the sign
@@ -406,3 +418,39 @@ them:
    * - the BIST address of a weight macro with one bit inverted
      - the march still visits every address, and BIST leaves the contents
        undefined
+
+The mutants check with its default draw leaves four survivors, all of the kinds
+above. We also ran each as a copy of the RTL with the one change, under all
+twelve runs in the simulator, and every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Sign-off run
+     - Survivor
+     - Caught
+   * - ``agg_slice``
+     - 7: ``mac_array.sv:161``, ``valid3`` stuck at 1
+     - 29 of 30
+   * - ``agg_slice``
+     - 103: ``mac_array.sv:161``, ``valid4`` stuck at 1
+     - 19 of 20 in control logic
+   * - ``risnjak_agg``
+     - 20: ``clock_gate.sv:12``, ``force_open`` stuck at 1 in the gate of
+       all-gather column 2 (named after ``u_result_packer``, which shares the
+       ``cfg_virus`` net)
+     - 29 of 30
+   * - ``risnjak_agg``
+     - 95: ``mac_array.sv:244``, ``valid4`` stuck at 1 as the load condition
+       of slice 6's accumulators
+     - 19 of 20 in control logic
+
+For the two ``mac_array`` registers, a probe outside the bench pulsed ``rst_n``
+in the ``sustained`` run at each of the last eight steps of a layer-2 node. A
+pulse of the specified length never showed them. A pulse between two ``clk``
+edges showed ``valid3`` at step 62 only and ``valid4`` at steps 62 and 63, and
+a pulse over one edge showed ``valid4`` at step 62 only. Each time the mutated
+RTL sent a stray result beat of zeros, which the bench failed. The unchanged
+RTL sent no beat, but such short pulses fail some of its own assertions, which
+were written for the specified reset length.
