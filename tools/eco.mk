@@ -145,12 +145,16 @@ TOP_ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(TOP_ECO_WORK) TOP_BUILD_DIR=$(CURDIR)/$(T
     SLICE_LIB_FAST=$(abspath $(SLICE_ECO_VIEWS))/agg_slice_fast.lib SLICE_GDS=$(abspath $(SLICE_ECO_VIEWS))/agg_slice.gds \
     ECO_FLOW_DIR=$(CURDIR)/flow/common SPARE_PITCH_UM=$(SPARE_PITCH_UM) SPARE_REACH_UM=$(SPARE_REACH_UM) \
     ECO_SPEF=$(CURDIR)/$(TOP)/6_final.spef ECO_EDITS=$(CURDIR)/$(TOP_ECO)/edits.tcl \
-    ECO_REPORT=$(CURDIR)/$(TOP_ECO)/reports/swept_gates.txt ECO_SETUP_WATCH=15 ECO_HOLD_FLOOR=15 \
+    ECO_REPORT=$(CURDIR)/$(TOP_ECO)/reports/swept_gates.txt ECO_SETUP_WATCH=$(ECO_SETUP_WATCH) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_CONE_MARGIN=$(ECO_CONE_MARGIN) \
     TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC)
+ECO_SETUP_WATCH := 15
+ECO_HOLD_FLOOR := 15
+ECO_CONE_MARGIN := 45
 TOP_ECO_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(abspath $(SLICE_ECO_VIEWS))/agg_slice.lef
 
 $(eval $(call content_key,$(TOP_ECO)/eco.key,$(TOP)/final.key $(TOP_ECO)/edits.tcl $(SLICE_ECO)/views.key \
-    flow/common/eco_spares.tcl $(TOP_FLOW_DIR)/eco_r1_1.tcl,$(SPARE_PITCH_UM) $(SPARE_REACH_UM)))
+    flow/common/eco_spares.tcl $(TOP_FLOW_DIR)/eco_r1_1.tcl,\
+    $(SPARE_PITCH_UM) $(SPARE_REACH_UM) $(ECO_SETUP_WATCH) $(ECO_HOLD_FLOOR) $(ECO_CONE_MARGIN)))
 
 $(TOP_ECO)/final.def: $(TOP_ECO)/eco.key | $(TOP)/final.def $(SLICE_ECO_VIEWS)/agg_slice.lef
 	rm -rf $(TOP_ECO_WORK)
