@@ -132,7 +132,14 @@ target says open.
        Detailed routing and the ECO's routing end with 0 violations, and the
        sign-off's routing check passes (``risnjak_agg_closure4``,
        ``risnjak_agg_signoff4``). Open: the overflow is not 0, and each edge
-       is harmless only by the router's count
+       is harmless only by the router's count. Per layer it is M4 2,529, M2
+       1,906, M6 924 and M3 33 tracks, all in the spine and 94% of it in the
+       40 um band between the slices' 10 um placement halos, where up to 1,981
+       wires cross against 2,319 free horizontal tracks. The all-gather makes
+       60% of the wires on those edges. Release 1.1 keeps the base placement,
+       so the overflow stays; a new base would narrow the spine-side halo to
+       about 2 um and size the spine from the measured cut, about 68 um
+       (``risnjak_agg_grt_b1``)
    * - B2
      - The top's flip-flops were clocked 300 ps ahead of the slices', so every
        path between the levels carried 300 ps of skew and the slice inputs
@@ -232,3 +239,65 @@ target says open.
        beats are dropped up to the next header.
      - ``+test=tracker`` and ``+test=degrees`` for errors in mid-tile and
        ``+test=core_reset`` for the reset, each followed by a good tile, pass
+
+ECO plan review
+---------------
+
+The plan's section on the releases after 1.0 went through the same review.
+Its findings R1 to R4 are listed here as ECO-R1 to ECO-R4, apart from the R1 to
+R6 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - ECO-R1
+     - With one configuration name for every release of a level, each run
+       empties build/signoff/NAME, so the top's ``levels`` check would find its
+       slice's report replaced, and a 1.1 ``--record`` would overwrite 1.0's
+       rows.
+     - serious
+     - Each ECO configuration has a name of its own (``agg_slice_r1_1``,
+       ``risnjak_agg_r1_1``), includes the level's locked limits and keeps its
+       own rows in runs/signoff.csv. The top's names the slice ECO's views and
+       report.
+     - ``signoff run`` of both 1.1 configurations: ``lock`` and ``levels``
+       pass, and runs/signoff.csv holds 1.0's and 1.1's rows side by side
+       (``release1_1``)
+   * - ECO-R2
+     - A [frozen] table that keeps everything fails on the planned edits.
+       Spare flip-flops count as added clock sinks, the patched read-data cone
+       removes start cells, and fill is not judged by ``placement``, so an
+       exception for fill matches nothing and fails.
+     - serious
+     - Placement, clock tree, pins, pin order and outline are kept. The spare
+       cells and the 1.0 gates that the copied cones replace are the
+       exceptions, each with its reason, and resizing in place is allowed.
+     - ``frozen`` passes at both levels (``release1_1``)
+   * - ECO-R3
+     - A constant read at 0x38 merges into the read-data mux, so no tie cell
+       exists to rewire and the 1.2 change of a bit is impossible in metal.
+       Changing the 1.0 synthesis script to keep it would change 1.0's build.
+     - serious
+     - The ECO's own synthesis script keeps ``revision_id`` with its ports and
+       gives each bit a tie cell, and the ECO places a tie of the other value
+       beside each. An own check lists each bit's tie and its nearest opposite
+       tie.
+     - scripts/check_revision_ties.py passes on the 1.1 top (16 bits, opposite
+       ties 0.16 to 0.42 um away) and fails on the 1.0 netlist, where no bit
+       has a tie (``release1_1``)
+   * - ECO-R4
+     - CI's source checks run before any build, so an ECO configuration that
+       names a patched copy under build/ fails ``design`` and ``bench``.
+     - serious
+     - ``make eco-sources`` applies the eco/ patches in order to a copy in
+       build/eco/r1_1, and the source checks, the ECO stages and ``make
+       signoff`` depend on it.
+     - ``make check-sources`` in CI runs the 1.1 configurations' source checks
+       on the copy
+

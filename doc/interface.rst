@@ -450,6 +450,15 @@ the same cycle as a write of 1 to clear it stays set.
      - ``PARAM``
      - RO
      - ``[7:0]`` ``L``, ``[15:8]`` vector queue depth, ``[23:16]`` ``S_MIN``
+   * - 0x38
+     - ``REVISION``
+     - RO
+     - ``[7:0]`` minor, ``[15:8]`` major release number; 0x0101 from release
+       1.1 on
+
+``REVISION`` is fixed in the design, so it reads the same value after either
+reset and while a tile or BIST runs. In release 1.0 offset 0x38 is unmapped and
+reads 0, so software can tell that release from a later one.
 
 Macro ``6s + m`` is macro ``m`` of slice ``s``: 0 and 1 hold input feature rows
 0 to 255 and 256 to 511, 2 and 3 first-layer embedding rows 0 to 255 and 256 to

@@ -379,6 +379,24 @@ path inside the top.
 In the shift mode both pins carry the 10 ns shift clock and the two trees stay
 balanced, so a scan chain can pass between domains without a lockup latch.
 
+The thinnest figure of release 1.0 is the flat timing script's setup slack at
+SS, +0.7 ps, where sign-off reads +9.9 ps. Both are the same path, from
+``s_axis_desc_tdata[20]`` to ``u_desc_ingest.port_data[20]``, which never
+enters a slice. Its data path (219.3 ps), capture clock and setup time are the
+same in both runs, and the slice's Liberty view plays no part. The gap comes
+from the reference register of the port budgets, which is the register nearest
+the mean clock arrival of all the registers the timer sees. In the flat run
+that mean includes the 71,664 slice registers and lies at 564.7 ps, against
+556.3 ps for the top's registers alone, so the descriptor inputs launch 9.1 ps
+later than in sign-off. With sign-off's reference register the flat run also
+reads +9.8 ps. Our budgets are defined against the top's own registers, so we
+take sign-off's figure for port paths. Note that 641 registers lie within
+0.25 ps of the mean at SS, with late arrivals over 3.8 ps, so any change to the
+tree can move every port slack by a few ps. Release 1.1 therefore swaps the
+regular-Vt delay cells on the paths under 15 ps of setup for their low-Vt twins
+of the same footprint, where hold at FF keeps at least 15 ps. On
+``hold41022`` that gains about 20 ps at SS.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -1027,6 +1045,99 @@ runs dense updates in all slices with random weights and features at degree P,
 so the aggregator reads in each cycle, and its results are checked like any
 other run. It must draw at least 1.2 times the standard-cell power of the
 sustained workload (``+test=sustained``), and its activity drives the IR runs.
+
+Releases after 1.0
+------------------
+
+Release 1.0 has no spare cell and no register that tells software which
+release it runs, so a late fix would need new base layers. The next releases
+are ECOs on its databases. The 1.0 RTL, constraints, scripts and
+configurations stay as they are, so make still rebuilds the 1.0 databases with
+their digests. A patch in eco/ carries each RTL and test change, and ``make
+eco-sources`` applies the patches in order to a copy in build/eco/r1_1. Each
+level's ECO is a stage of its own on its 1.0 final database
+(build/agg_slice_r1_1, build/risnjak_agg_r1_1), with its own sign-off
+configuration (``agg_slice_r1_1``, ``risnjak_agg_r1_1``) that includes the
+level's locked limits and adds a [frozen] table and the ECO's goals.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is an all-layer functional ECO. Pins, pin order, outline, the
+clock tree and the place of every start cell stay. Cells may be resized in
+place, and the only start cells removed are the read-data gates that the new
+cones replace.
+
+``REVISION`` is a read-only register at 0x38 (``[7:0]`` minor, ``[15:8]``
+major) and reads 0x0101. A constant at 0x38 would merge into the read-data mux
+and leave nothing for a metal-only change to rewire. The ECO's own synthesis
+script (tools/synth_eco.tcl) therefore keeps ``revision_id`` with its ports and
+gives each bit a tie cell of its own. The ECO then copies the fan-in cones of
+the read-data registers of bits 15:0 from the new netlist into the 1.0
+database. Each cone reads its registers through a buffer placed beside the
+register, so that the register's own paths see one small load more and not the
+cone's wire, and the 1.0 gates left without a load are swept. A tie of the
+other value goes beside each bit's tie, so that release 1.2 can change any bit
+in metal.
+
+Spare groups go into free sites. Each group holds INVx1, INVx3, BUFx2, BUFx4,
+NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 and two SDFHx1 flip-flops,
+with every input, the clock pins too, on one TIELOx1 of the group and the
+outputs open. The kit has no 2:1 mux cell, and AO22x1 with the group's inverter
+makes one. The spare flip-flops are not on the clock tree and not on the scan
+chains.
+
+The pitch follows from the wire that a fix built from spares must run. At SS a
+signal wire has about 32 ohm and 0.17 fF per um, so 30 um adds 5.2 fF and
+2.5 ps of RC. INVx1 slows by about 6.4 ps per fF at SS, so 30 um behind a
+spare x1 gate costs about 35 ps, and behind the group's BUFx4 about 10 ps,
+which is 1.4% of the 709 ps period. We keep every register within 30 um of
+each kind: a group goes to the centre of the registers in each 22 um square,
+and where a register is still over 28 um from a group, another goes to the
+centre of its neighbours out of reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of logic cells
+     - Farthest register from a kind
+   * - ``agg_slice``
+     - 36
+     - 468
+     - 0.98% of 47,634
+     - 16.8 um
+   * - ``risnjak_agg``
+     - 98
+     - 1,274
+     - 1.56% of 81,462
+     - 15.7 um
+
+The top's share is higher than the slice's because its registers fill a
+40 um band along the spine, so more 22 um squares hold a few registers each.
+
+Our estimate of the edits, with which the goals of the 1.1 configurations are
+set, is as follows. The slice adds its spares and routes the 36 tie nets; the
+router also moves wires beside them, so we allow 600 cells added and 800 nets
+rerouted. The top adds its spares, the copied cones (172 cells with the 16
+ties), a buffer per register read and the opposite ties, about 1,650 cells,
+and removes the replaced gates (125), so we allow 1,700 added, 200 removed and
+3,000 nets rerouted. No cell moves in either level.
+
+The top's thin margins of 1.0 (setup +9.9 ps, shift hold +3.9 ps at FF, port
+registers 19.9 ps from the mean arrival against 35.45 ps) are read again on
+the routed ECO, because the router also moves wires beside the changed nets.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 will be a metal-only ECO on the 1.1 databases: the same cells in
+the same places, fill too. It changes ``REVISION`` to 0x0102 by moving the
+inputs that read a bit's tie onto the tie of the other value beside it, and
+carries any functional fix that a report, a review or a failing test gives a
+reason for, built from spare cells.
 
 Figures and where they come from
 --------------------------------

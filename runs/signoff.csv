@@ -31,6 +31,38 @@ agg_slice,setup_slack_ns,0.023479
 agg_slice,synth_cells,40449
 agg_slice,timed_endpoints,47592
 agg_slice,wire_length_um,332672
+agg_slice_r1_1,bench_bist_cycles,5137
+agg_slice_r1_1,bench_lone_node_latency_cycles,209
+agg_slice_r1_1,bench_mac_lanes,32
+agg_slice_r1_1,bench_spacing_close_node_cycles,74.29
+agg_slice_r1_1,bench_spacing_close_window_end_ns,4172
+agg_slice_r1_1,bench_spacing_close_window_start_ns,3434
+agg_slice_r1_1,bench_spacing_node_cycles,64
+agg_slice_r1_1,bench_spacing_window_end_ns,3270
+agg_slice_r1_1,bench_spacing_window_start_ns,1908
+agg_slice_r1_1,bench_spread_node_cycles,68.96
+agg_slice_r1_1,bench_spread_window_end_ns,5863
+agg_slice_r1_1,bench_spread_window_start_ns,2196
+agg_slice_r1_1,bench_sustained_drain_cycles,235
+agg_slice_r1_1,bench_sustained_fill_cycles,593
+agg_slice_r1_1,bench_sustained_node_cycles,64
+agg_slice_r1_1,bench_sustained_window_end_ns,14516
+agg_slice_r1_1,bench_sustained_window_start_ns,3353
+agg_slice_r1_1,bench_virus_node_cycles,64
+agg_slice_r1_1,bench_virus_window_end_ns,4489
+agg_slice_r1_1,bench_virus_window_start_ns,1857
+agg_slice_r1_1,cell_area_um2,6996.56
+agg_slice_r1_1,core_area_um2,25136
+agg_slice_r1_1,die_area_um2,25827.2
+agg_slice_r1_1,excepted_endpoints,0
+agg_slice_r1_1,exceptions,1
+agg_slice_r1_1,hold_slack_ns,0.006952
+agg_slice_r1_1,period_ns,0.709
+agg_slice_r1_1,power_mw,66.1643
+agg_slice_r1_1,setup_slack_ns,0.023477
+agg_slice_r1_1,synth_cells,40449
+agg_slice_r1_1,timed_endpoints,47592
+agg_slice_r1_1,wire_length_um,333011
 risnjak_agg,bench_bist_cycles,5137
 risnjak_agg,bench_lone_node_latency_cycles,210
 risnjak_agg,bench_mac_lanes,32

@@ -306,12 +306,15 @@ foreach net [$block getNets] {
 foreach spare [concat $spare_cells [lmap entry $bit_ties {$block findInst [lindex $entry 0]}]] {
   $spare setDoNotTouch 1
 }
+# The placed estimate read these cones 20 ps better than the routed extraction, so setup is aimed
+# ECO_CONE_MARGIN (ps) past the target.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 puts "eco r1_1: copied cones before repair:"
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_WATCH)
+repair_timing -setup -setup_margin $::env(ECO_CONE_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_FLOOR)
 puts "eco r1_1: copied cones after repair:"
 report_worst_slack -max
