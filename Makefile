@@ -135,9 +135,10 @@ eco-own-checks: eco-sources
 	    FLAT_SLICE_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef FLAT_OUT=$(ECO_CHECKS)/flat
 
 .PHONY: views
-views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views)
+views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views
 	python3 scripts/views_manifest.py --level agg_slice $(BUILD)/agg_slice/views \
 	    $(if $(wildcard tools/risnjak_agg.mk),--level risnjak_agg $(BUILD)/risnjak_agg/views) \
+	    --level agg_slice $(SLICE_ECO_VIEWS) --level risnjak_agg $(TOP_ECO_VIEWS) \
 	    --out $(BUILD)/views_manifest.txt
 
 .PHONY: clean

@@ -631,6 +631,60 @@ format). The rules that matter for the chip are these.
   whose load must come first. After a core reset the descriptor stream drops
   beats up to the next tile header.
 
+Releases, revision and spare cells
+----------------------------------
+
+Release 1.1 is an ECO on the 1.0 databases of both levels. It keeps every
+pin, the outline, the clock tree and the place of every 1.0 cell, so the
+chip's floorplan, pin plan and clock arrivals of 1.0 still hold. It adds a
+register and spare cells.
+
+``REVISION`` (AXI4-Lite offset 0x38, read-only) gives the release: ``[7:0]``
+minor, ``[15:8]`` major, 0x0101 in release 1.1. Release 1.0 reads 0 there. Each
+of the 16 bits comes from its own tie cell (``u_ctrl_regs.u_revision.*``), and a
+tie of the other value (``revision_alt_*``) sits within 0.5 um of it, so a
+metal-only release changes a bit by moving the read-data gate's input from one
+tie to the other.
+
+Spare groups are placed in free sites of both levels, in ``agg_slice`` (so in
+each of its eight copies) and in the top's spine. A group holds INVx1, INVx3,
+BUFx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 (with an
+inverter, a 2:1 mux) and two SDFHx1 scan flip-flops, all regular Vt, named
+``spare_gNNN_KIND``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Farthest register from a spare of each kind
+   * - ``agg_slice``, in each copy
+     - 36
+     - 468
+     - 16.8 um
+   * - ``risnjak_agg``, the top's own
+     - 98
+     - 1,274
+     - 15.7 um
+
+Every input of a group, the flip-flops' clock, scan and data pins too, is on
+the group's TIELOx1 (net ``spare_gNNN_tie_low``), and every output is open. The
+spare flip-flops are not on the clock tree or on a scan chain. The spares are
+marked dont_touch in the databases. To use one in a metal-only change, take the
+cell of the kind needed from the nearest group, cut the inputs that the fix
+uses from the tie net, and wire them and the output to the nets of the fix. A
+spare flip-flop also needs a clock from the nearest leaf of the tree, and its
+scan pins stay tied, so it is not scanned. At SS, 30 um of wire behind a spare
+x1 gate costs about 35 ps, and behind BUFx4 about 10 ps.
+
+The LEF and the Liberty at SS, TT and FF of both levels of release 1.1 are
+committed in abstracts/, each with a first line that names the make target and
+the digest of the layout it was written from. The sign-off configurations hold
+them to the views just built. GDS, netlist and SPEF stay built by ``make
+views``, which writes the views of both releases and their digests into the
+manifest.
+
 Routing over the block
 ----------------------
 

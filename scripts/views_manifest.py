@@ -45,7 +45,7 @@ def main():
              "commit %s, %s" % (commit.stdout.strip(), state), ""]
     missing = []
     for level, folder in args.level:
-        lines.append("%s:" % level)
+        lines.append("%s, %s:" % (level, folder))
         for pattern, kind in KINDS:
             path = os.path.join(folder, pattern.format(level=level))
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
