@@ -260,6 +260,23 @@ All twelve runs take about 10 s of Verilator run time together at full size.
      - every result; the rate is printed, not checked
      - O1
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds ``REVISION`` at 0x38 (0x0101). Its patch (eco/r1_1.patch)
+carries the model's value and four changed cases, which the bench runs from
+the patched copy in build/eco/r1_1. ``degrees`` reads ``REVISION`` as the first
+access after power-up, between and right after writes and reads of ``CTRL``,
+after a write of 0xFFFFFFFF to it (which changes nothing), and offered together
+with a write of ``AGG_Q1``. ``stall`` reads it while the tile runs and the
+result stream stalls. ``core_reset`` reads it after the first core reset and
+as the read in the first cycle after the second one, and ``lite_reset`` twice
+after a lite reset alone with the tile running and as the first read after the
+reset that drops a held response. Each read checks 0x0101 and OKAY. On the 1.0
+RTL, where 0x38 reads 0, these cases fail with 6, 1, 2 and 3 errors, and on
+the patched RTL all twelve runs pass, in Poppy and in Verilator. The model's
+own tests grow from 41 to 42.
+
 Figures
 -------
 
