@@ -134,7 +134,7 @@ def main():
             return variable
         variable = "net%d" % len(new_nets)
         new_nets[bit] = variable
-        lines.append("eco_net %s %s" % (variable, tcl_word(args.prefix + bit.lstrip("\\"))))
+        lines.append("eco_net %s %s" % (variable, tcl_word(args.prefix + "net" + bit.lstrip("\\"))))
         copy(inst)
         return variable
 

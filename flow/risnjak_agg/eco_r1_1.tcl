@@ -123,7 +123,7 @@ proc eco_leaf {variable inst_name pin} {
   set name eco_r1_1_tap_[llength $tap_insts]
   set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
   [$tap findITerm A] connect $leaf_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$tap findITerm Y] connect $net
   $tap setLocation {*}[$inst getLocation]
   $tap setPlacementStatus PLACED
