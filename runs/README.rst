@@ -197,6 +197,22 @@ area without macros, fill, taps or decap.
      -
      - 0
      - SIGNOFF PASS: slice 29 checks, top 30 checks (lock and record judged)
+   * - ``risnjak_agg_grt_b1``
+     - global route of the 1.0 top, replayed
+     -
+     -
+     -
+     - 5,392
+     -
+     - where the overflow lies, per layer and region
+   * - ``release1_1``
+     - ECO of release 1.1 on both levels, sign-off and own checks
+     - +10.7 (top), +23.5 (slice)
+     - 0
+     - +5.0 (top, FF), +7.0 (slice, FF)
+     -
+     - 0
+     - SIGNOFF PASS: slice 30 checks, top 31; slice release run 31
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -
