@@ -634,7 +634,8 @@ format). The rules that matter for the chip are these.
 Releases, revision and spare cells
 ----------------------------------
 
-Release 1.1 is an ECO on the 1.0 databases of both levels. It keeps every
+Release 1.1 is an ECO on the 1.0 databases of both levels, signed off and
+passed by the release runs at both levels (run record *release1_1*). It keeps every
 pin, the outline, the clock tree and the place of every 1.0 cell, so the
 chip's floorplan, pin plan and clock arrivals of 1.0 still hold. It adds a
 register and spare cells.

@@ -212,7 +212,7 @@ area without macros, fill, taps or decap.
      - +5.0 (top, FF), +7.0 (slice, FF)
      -
      - 0
-     - SIGNOFF PASS: slice 30 checks, top 31; slice release run 31
+     - SIGNOFF PASS: slice 30 checks, top 31; release runs 31 and 32
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -

@@ -96,9 +96,20 @@ judged and runs/signoff.csv now holds their rows beside 1.0's.
    PASS  goals        10 of 10 items passed, 0 s
    SIGNOFF PASS risnjak_agg_r1_1: 31 passed; not applicable: antenna, faults, record
 
-The slice's release run (``--release``, four jobs, beside the top's run)
-then ended SIGNOFF PASS with 31 checks, ``lock``, ``frozen``, ``rebuilt`` and
-``record`` among them.
+Then each level ran ``signoff run --release`` into a folder of its own: the
+slice with four jobs beside the top's sign-off, ending SIGNOFF PASS with 31
+checks, and the top with fourteen jobs from 17:14 to 17:57 UTC, ending
+SIGNOFF PASS with 32. Both judged ``lock``, ``frozen``, ``rebuilt`` and
+``record``, and the top ``levels``.
+
+.. code-block:: text
+
+   risnjak_agg_r1_1 --release
+   PASS  drc          3 of 3 items passed, 2568 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS risnjak_agg_r1_1: 32 passed; not applicable: antenna, faults
 
 .. list-table::
    :header-rows: 1
