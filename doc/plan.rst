@@ -1118,6 +1118,55 @@ centre of its neighbours out of reach.
 The top's share is higher than the slice's because its registers fill a
 40 um band along the spine, so more 22 um squares hold a few registers each.
 
+The top's 1.56% is more than the "about 1%" asked for, and its farthest
+register, 15.7 um, is half the reach we need. ``scripts/spare_pitch_survey.py``
+applies the placement rule of the layout script to the registers of each
+level's 1.0 final DEF at other pitches (group points before legalization,
+reach 28 um, commit f46f44c's clean build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, pitch
+     - Groups
+     - Spare cells
+     - Farthest register from a group point
+   * - ``risnjak_agg``, 22 um (release 1.1)
+     - 98
+     - 1,274 (1.56%)
+     - 14.3 um
+   * - ``risnjak_agg``, 24 um
+     - 88
+     - 1,144 (1.40%)
+     - 17.7 um
+   * - ``risnjak_agg``, 26 um
+     - 57
+     - 741 (0.91%)
+     - 16.8 um
+   * - ``risnjak_agg``, 28 um
+     - 76
+     - 988 (1.21%)
+     - 17.6 um
+   * - ``risnjak_agg``, 30 um
+     - 48
+     - 624 (0.77%)
+     - 21.4 um
+   * - ``agg_slice``, 22 um (release 1.1)
+     - 36
+     - 468 (0.98%)
+     - 15.7 um
+   * - ``agg_slice``, 26 um
+     - 31
+     - 403 (0.85%)
+     - 17.9 um
+
+The survey gives the layout's own group counts at 22 um. The count does not
+fall evenly with the pitch, because it depends on how many rows of squares
+the spine's band straddles. A top pitch of 26 um would have met about 1% with
+every register still within 30 um. Release 1.1 keeps 22 um at both levels,
+since a new pitch needs a new top ECO and its sign-off. A later all-layer
+release that adds spares should set the top's pitch on its own.
+
 Our estimate of the edits, with which the goals of the 1.1 configurations are
 set, is as follows. The slice adds its spares and routes the 36 tie nets; the
 router also moves wires beside them, so we allow 600 cells added and 800 nets
