@@ -289,7 +289,7 @@ R6 above.
        beside each. An own check lists each bit's tie and its nearest opposite
        tie.
      - scripts/check_revision_ties.py passes on the 1.1 top (16 bits, opposite
-       ties 0.16 to 0.42 um away) and fails on the 1.0 netlist, where no bit
+       ties 0.16 to 0.80 um away) and fails on the 1.0 netlist, where no bit
        has a tie (``release1_1``)
    * - ECO-R4
      - CI's source checks run before any build, so an ECO configuration that

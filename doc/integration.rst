@@ -643,9 +643,9 @@ register and spare cells.
 ``REVISION`` (AXI4-Lite offset 0x38, read-only) gives the release: ``[7:0]``
 minor, ``[15:8]`` major, 0x0101 in release 1.1. Release 1.0 reads 0 there. Each
 of the 16 bits comes from its own tie cell (``u_ctrl_regs.u_revision.*``), and a
-tie of the other value (``revision_alt_*``) sits within 0.5 um of it, so a
-metal-only release changes a bit by moving the read-data gate's input from one
-tie to the other.
+tie of the other value (``revision_alt_*``) sits within 0.8 um of it (between
+cell origins, as ``make eco-own-checks`` measures), so a metal-only release
+changes a bit by moving the read-data gate's input from one tie to the other.
 
 Spare groups are placed in free sites of both levels, in ``agg_slice`` (so in
 each of its eight copies) and in the top's spine. A group holds INVx1, INVx3,

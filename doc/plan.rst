@@ -1188,6 +1188,14 @@ inputs that read a bit's tie onto the tie of the other value beside it, and
 carries any functional fix that a report, a review or a failing test gives a
 reason for, built from spare cells.
 
+The script for it, ``flow/risnjak_agg/eco_r1_2.tcl``, stands in no make rule
+and is not released. With ``eco/r1_2.patch`` (the RTL, model and cases at
+0x0102) it was tried once, at commit c595751, on a scratch copy of the 1.1
+top's routed database: it changed 0 cells, rerouted the 2 nets of the moved
+bits with 0 router violations, and the tie check read 0x0102. The router also
+rewrote the M2 and M3 wires of three neighbouring nets, which a 1.2 sign-off
+would count as rerouted.
+
 Figures and where they come from
 --------------------------------
 

@@ -213,6 +213,16 @@ area without macros, fill, taps or decap.
      -
      - 0
      - SIGNOFF PASS: slice 30 checks, top 31; release runs 31 and 32
+   * - ``release1_1_clean``
+     - ``make signoff`` of release 1.1 from an empty build folder, both
+       releases and levels
+     - +10.7 (top), +23.5 (slice)
+     - 0
+     - +5.0 (top, FF), +7.0 (slice, FF)
+     -
+     - 0
+     - SIGNOFF PASS at all four: slice 1.0 29 checks, top 1.0 30, slice 1.1
+       31, top 1.1 32; all four final DEF digests reproduced
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -

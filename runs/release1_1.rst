@@ -187,16 +187,20 @@ patched RTL, and the ECO's own checks. All passed.
      - slice 36 groups, 468 cells (0.98% of 47,634), farthest register 16.8
        um; top 98 groups, 1,274 cells (1.56% of 81,462), 15.7 um
    * - REVISION ties
-     - 16 bits, value 0x0101, each opposite tie 0.16 to 0.42 um away
+     - 16 bits, value 0x0101, each opposite tie 0.16 to 0.80 um away (first
+       written here as 0.42 um; the check's table, read again in record
+       ``release1_1_clean``, gives 0.80 um for bit 10)
    * - four-state reset check
      - clean on the patched RTL
 
 Not run or not checked
 ----------------------
 
-- A clean ``make signoff`` from an empty build folder was not run for 1.1; the
-  1.0 databases came from the main build (see above), and the ECO stages and
-  both sign-offs ran on it.
+- A clean ``make signoff`` from an empty build folder was not run for this
+  record; the 1.0 databases came from the main build (see above), and the ECO
+  stages and both sign-offs ran on it. Such a run of the release commit
+  f46f44c followed, and reproduced all four final DEF digests (record
+  ``release1_1_clean``).
 - The top's DRC deck ran on 541 of 2,701 windows, as in 1.0.
 - The global route's overflow was not measured again; the ECO's incremental
   route reports its own count only.
