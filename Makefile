@@ -134,6 +134,20 @@ eco-own-checks: eco-sources
 	    FLAT_TOP_SPEF=$(TOP_ECO)/6_final.spef FLAT_SLICE_NETLIST=$(SLICE_ECO_VIEWS)/agg_slice.v \
 	    FLAT_SLICE_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef FLAT_OUT=$(ECO_CHECKS)/flat
 
+# Pictures of the 1.1 layouts: cells, registers, spare groups and REVISION ties
+# (doc/images/agg_slice_r1_1.png, risnjak_agg_r1_1.png and risnjak_agg_r1_1_spine.png are copies)
+PYTHON_EXE ?= python3
+ECO_PICTURE_LEFS = $(SPARE_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
+.PHONY: eco-pictures
+eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def
+	$(PYTHON_EXE) scripts/eco_picture.py $(SLICE_ECO)/final.def --lefs $(ECO_PICTURE_LEFS) \
+	    --out $(SLICE_ECO)/eco_picture.png --width 1200
+	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_ECO)/final.def --lefs $(ECO_PICTURE_LEFS) \
+	    $(SLICE_ECO_VIEWS)/agg_slice.lef --out $(TOP_ECO)/eco_picture.png --width 2000
+	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_ECO)/final.def --lefs $(ECO_PICTURE_LEFS) \
+	    $(SLICE_ECO_VIEWS)/agg_slice.lef --out $(TOP_ECO)/eco_picture_spine.png --width 1600 \
+	    --tie-um 1.5 --window 80 150 180 213
+
 .PHONY: views
 views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views
 	python3 scripts/views_manifest.py --level agg_slice $(BUILD)/agg_slice/views \
