@@ -173,6 +173,18 @@ table on this run, whose top DEF has the same digest, reads 0.51 um for bit 8
 and 0.80 um for bit 10, so those figures were wrong and now read 0.16 to 0.80
 um.
 
+Pictures
+--------
+
+After the run, ``make eco-pictures`` (commit 939d2c4) drew
+``doc/images/agg_slice_r1_1.png``, ``doc/images/risnjak_agg_r1_1.png`` and
+``doc/images/risnjak_agg_r1_1_spine.png`` from this build's 1.1 final DEFs,
+whose digests were the same before and after it. It drew 468 spare cells and
+8,958 registers in the slice, and 1,274 spare cells, 17,044 registers and 32
+REVISION ties in the top, the ties within x 116.75 to 141.59 um and y 186.57
+to 191.70 um. The same script exits 1 on the 1.0 top's DEF, which has no
+spare cell.
+
 Not run or not checked
 ----------------------
 
