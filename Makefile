@@ -36,6 +36,7 @@ include tools/tools.mk
 include tools/agg_slice.mk
 -include tools/risnjak_agg.mk
 include tools/eco.mk
+include tools/eco_r1_2.mk
 include scripts/checks.mk
 include scripts/checks_eco.mk
 
@@ -102,6 +103,7 @@ signoff:
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-floorplan-check top-routed-nets top-supply top-equivalence)
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) own-checks-top)
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-eco-r1_2
 
 # Release 1.1: the ECO stages on the 1.0 databases, each level's sign-off and the own checks on its layout
 .PHONY: signoff-eco eco-own-checks eco-configs-check
@@ -111,6 +113,14 @@ signoff-eco:
 	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml -j $(THREADS)
 	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
 	$(MAKE) eco-own-checks
+
+# Release 1.2: the top's metal-only stage on its 1.1 layout, its sign-off and its own checks
+.PHONY: signoff-eco-r1_2
+signoff-eco-r1_2:
+	$(MAKE) eco-sources-r1_2 synth-top-r1_2 top-eco-r1_2-views
+	$(MAKE) eco-configs-r1_2-check
+	$(SIGNOFF) run signoff/risnjak_agg_r1_2.toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
+	$(MAKE) eco-checks-r1_2
 
 # The committed configurations of the release are those that the generator writes from the 1.0 ones
 eco-configs-check: $(TOP_ECO)/final.def

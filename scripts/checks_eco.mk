@@ -31,3 +31,24 @@ check-scan-slice-eco:
 check-scan-top-eco:
 	python3 scripts/scan_shift.py $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) --chains 16 \
 	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg_r1_1
+
+# Release 1.2: the top's ties at 0x0102, every cell of 1.1 kept, and spares and scan on the 1.2 layout
+ECO12_TOP_DEF ?= $(BUILD)/risnjak_agg_r1_2/final.def
+ECO12_TOP_NETLIST ?= $(BUILD)/risnjak_agg_r1_2/6_final.v
+REVISION12 ?= 0x0102
+
+.PHONY: eco-checks-r1_2 check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2
+eco-checks-r1_2: check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2
+
+check-revision-ties-r1_2:
+	python3 scripts/check_revision_ties.py $(ECO12_TOP_NETLIST) --def $(ECO12_TOP_DEF) --expect $(REVISION12)
+
+check-frozen-cells-r1_2:
+	python3 scripts/check_frozen_cells.py $(ECO_TOP_DEF) $(ECO12_TOP_DEF)
+
+check-spares-top-r1_2:
+	python3 scripts/check_spares.py $(ECO12_TOP_DEF) --limit $(SPARE_LIMIT_UM) --lefs $(SPARE_LEFS)
+
+check-scan-top-r1_2:
+	python3 scripts/scan_shift.py $(ECO12_TOP_NETLIST) $(ECO_SLICE_NETLIST) --chains 16 \
+	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg_r1_2

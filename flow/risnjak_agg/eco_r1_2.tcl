@@ -1,9 +1,12 @@
-# Release 1.2 on the top's 1.1 database, metal only: REVISION bits moved to the open ties of the other value,
-# and spare cells that a fix can take, with every cell kept as placed
+# Release 1.2 on the top's 1.1 layout, metal only: REVISION bits moved to the open ties of the other value,
+# and spare cells that a fix can take, with every cell kept as placed. Every net that the change does not
+# touch is held as special wiring, so the router draws the touched nets alone, around fixed neighbours.
+# The touched nets' wiring is then spliced into the 1.1 DEF by scripts/def_splice.py.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(FASTROUTE_TCL)
+foreach lef $::env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_START_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,22 +17,11 @@ foreach inst [$block getInsts] {
                                       [$inst getPlacementStatus]]
 }
 
-global_route -start_incremental
-
-# Edits keep every cell. The ties and spares are dont_touch, which also bars new connections, so the flag
-# is cleared around each change and set again after it.
+# Nets whose pins change
 set touched [dict create]
 proc reconnect {iterm net} {
   global touched
-  set inst [$iterm getInst]
   set old [$iterm getNet]
-  set held {}
-  foreach object [list $inst $old $net] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend held $object
-    }
-  }
   if {$old ne "NULL"} {
     $iterm disconnect
     dict set touched [$old getName] 1
@@ -38,19 +30,9 @@ proc reconnect {iterm net} {
     $iterm connect $net
     dict set touched [$net getName] 1
   }
-  foreach object $held {
-    $object setDoNotTouch 1
-  }
 }
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "eco r1_2: [$inst getName] has no output"
-}
+source [file join [file dirname [info script]] revision_ties.tcl]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -70,67 +52,6 @@ proc loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# Tie of each REVISION bit, traced back from its read data register through logic only
-proc bit_tie {register} {
-  global block
-  set flop [$block findInst $register]
-  if {$flop eq "NULL"} {
-    error "eco r1_2: no register $register"
-  }
-  set ties {}
-  set queue [list [[$flop findITerm D] getNet]]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set master [$driver getMaster]
-      if {[regexp {^TIE(HI|LO)x1_} [$master getName]]} {
-        lappend ties $driver
-      } elseif {[$master getType] eq "CORE" && ![regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal]} {
-            lappend queue [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  if {[llength $ties] != 1} {
-    error "eco r1_2: [llength $ties] ties reach $register"
-  }
-  return [lindex $ties 0]
-}
-
-proc tie_value {inst} {
-  return [string match TIEHI* [[$inst getMaster] getName]]
-}
-
-# A bit reads as its tie's value, as the 1.1 check of the ties has it
-proc revision_ties {} {
-  set ties [dict create]
-  for {set bit 0} {$bit < 16} {incr bit} {
-    dict set ties $bit [bit_tie [format {u_ctrl_regs.resp_rdata[%d]$_DFFE_PP_} $bit]]
-  }
-  return $ties
-}
-
-proc revision_value {ties} {
-  set value 0
-  dict for {bit tie} $ties {
-    set value [expr {$value | ([tie_value $tie] << $bit)}]
-  }
-  return $value
-}
-
 if {[scan $::env(REVISION_VALUE) %i revision] != 1 || $revision < 0 || $revision > 0xffff} {
   error "eco r1_2: REVISION_VALUE $::env(REVISION_VALUE) is not a 16-bit value"
 }
@@ -146,8 +67,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco r1_2: open ties [llength [dict get $open_ties 0]] low and [llength [dict get $open_ties 1]] high"
 
-# Each changed bit takes the nearest open tie of the other value. Pairs are taken shortest first, so two
-# bits never share a tie, and a tie freed by this change is not reused in the same round.
+# Each changed bit takes the nearest open tie of the other value, shortest pairs first, so that two bits
+# never share a tie
 set pairs {}
 set changed_bits {}
 dict for {bit tie} $bit_ties {
@@ -170,34 +91,22 @@ foreach pair [lsort -real -index 0 $pairs] {
   }
 }
 
-# Loads of each changed bit's tie net onto the chosen tie
-set removed_nets {}
+# The bit's net keeps its name and loads and takes the other tie as its driver; the old tie is left open,
+# as its opposite was
 foreach bit $changed_bits {
   if {![dict exists $assigned $bit]} {
     error "eco r1_2: no open tie of the other value left for bit $bit"
   }
   lassign [dict get $assigned $bit] other length
   set tie [dict get $bit_ties $bit]
-  set old_net [[output_iterm $tie] getNet]
-  set new_net [odb::dbNet_create $block eco_r1_2_revision_$bit]
-  $new_net setSigType SIGNAL
-  reconnect [output_iterm $other] $new_net
-  foreach iterm [loads $old_net] {
-    reconnect $iterm $new_net
-  }
-  puts [format "eco r1_2: bit %d from %s to %s, %.2f um apart" $bit [$tie getName] [$other getName] \
-            [expr {$length / $dbu}]]
-
-  # The old tie is left open, as its opposite was
-  set wire [$old_net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  set net [[output_iterm $tie] getNet]
   reconnect [output_iterm $tie] NULL
-  dict unset touched [$old_net getName]
-  lappend removed_nets [$old_net getName]
-  $old_net setDoNotTouch 0
-  odb::dbNet_destroy $old_net
+  if {[[output_iterm $other] getNet] ne "NULL"} {
+    reconnect [output_iterm $other] NULL
+  }
+  reconnect [output_iterm $other] $net
+  puts [format "eco r1_2: bit %d net %s from %s to %s, %.2f um apart" $bit [$net getName] [$tie getName] \
+            [$other getName] [expr {$length / $dbu}]]
 }
 set now [revision_value [revision_ties]]
 puts [format "eco r1_2: REVISION 0x%04x after the rewiring" $now]
@@ -254,26 +163,121 @@ proc spare_hookup {kind x y inputs output} {
   return [$best getName]
 }
 
-# A fix built from spares, written as spare_hookup calls
-if {[info exists ::env(ECO_SPARE_EDITS)] && $::env(ECO_SPARE_EDITS) ne ""} {
-  source $::env(ECO_SPARE_EDITS)
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+
+# A fix built from spares, written as spare_hookup calls and plain reconnects
+if {[info exists ::env(ECO_SPARE_EDITS)]} {
+  foreach edits $::env(ECO_SPARE_EDITS) {
+    source $edits
+  }
 }
 
-# Wires of the changed nets only
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
+# Touched nets lose their wires; every other routed net is held as special wiring of the same shapes,
+# which the router keeps as fixed metal and does not route
+proc hold_net {net} {
+  global shape shapes
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set box [$via getBBox]
+      odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr rerouted
-  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
 }
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_r1_2_drc.rpt -verbose 1
+# Neighbours that the router may move, named where a held wire leaves a touched pin no access. Their wires
+# must lie on the layers that the change remakes anyway, which are the routing layers given and the cuts
+# and pads below them.
+lassign [split $::env(ECO_ROUTING_LAYERS) -] bottom top
+set tech [[ord::get_db] getTech]
+set remade {}
+for {set level 1} {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+  lappend remade M$level
+  if {$level < [[$tech findLayer $top] getRoutingLevel]} {
+    lappend remade V$level
+  }
+}
+proc wire_layers {wire} {
+  global shape shapes
+  set found [dict create]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        dict set found [$layer getName] 1
+      }
+      foreach box [$via getBoxes] {
+        dict set found [[$box getTechLayer] getName] 1
+      }
+    } else {
+      dict set found [[$shape getTechLayer] getName] 1
+    }
+  }
+  return [dict keys $found]
+}
+set released [expr {[info exists ::env(ECO_RELEASED_NETS)] ? $::env(ECO_RELEASED_NETS) : {}}]
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco r1_2: released net $name is not a routed net"
+  }
+  foreach layer [wire_layers [$net getWire]] {
+    if {$layer ni $remade} {
+      error "eco r1_2: released net $name has wiring on $layer, outside the remade layers $remade"
+    }
+  }
+  dict set touched $name 1
+  puts "eco r1_2: $name released to the router"
+}
+
+set rerouted {}
+set held 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[dict exists $touched [$net getName]]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {$pins > 1} {
+      lappend rerouted [$net getName]
+    }
+  } elseif {$wire ne "NULL"} {
+    hold_net $net
+    incr held
+  } elseif {$pins > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "eco r1_2: [llength $rerouted] nets to route, $held held as special wiring, [llength $unrouted] without wires"
+if {[llength $unrouted]} {
+  error "eco r1_2: nets with pins but no wires in the start layout: [lrange $unrouted 0 9]"
+}
+
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
+global_route -verbose
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $::env(ECO_REPORTS)/eco_r1_2_drc.rpt -verbose 1
+set report [open $::env(ECO_REPORTS)/eco_r1_2_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "eco r1_2: $violations router violations"
+if {$violations} {
+  error "eco r1_2: $violations violations left, see $::env(ECO_REPORTS)/eco_r1_2_drc.rpt"
+}
 
 # Every cell as in 1.1
 set cells_changed 0
@@ -289,11 +293,21 @@ foreach inst [$block getInsts] {
   }
 }
 incr cells_changed [expr {[dict size $start] - $remaining}]
-puts "eco r1_2: [llength $changed_bits] bits changed, cells changed $cells_changed, nets rerouted $rerouted,\
-      nets removed [llength $removed_nets]"
 if {$cells_changed} {
-  error "eco r1_2: $cells_changed cells differ from the 1.1 database"
+  error "eco r1_2: $cells_changed cells differ from the 1.1 layout"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Touched nets, for the splice
+set list [open $::env(ECO_NETS) w]
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    error "eco r1_2: $name has no wire after routing"
+  }
+  puts $list $name
+}
+close $list
+puts "eco r1_2: [llength $changed_bits] bits changed, cells changed $cells_changed, nets rerouted\
+      [llength $rerouted]: $rerouted"
+write_def $::env(ECO_OUT_DEF)
 puts "eco r1_2: done"
