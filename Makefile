@@ -64,20 +64,24 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.key
 
 # Checks of the sources alone, each level in a folder of its own so that the
 # whole sign-off run of a level is kept. Release 1.0's sources are frozen, so
-# coverage and mutants run on release 1.1's patched copy.
+# coverage and mutants run on the patched copies: the slice's of release 1.1,
+# and the top's of release 1.2, the newest, whose second bench holds the
+# clock-gate check.
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
 FROZEN_SOURCE_CHECKS := lock,design,bench
 
 .PHONY: check-sources
-check-sources: eco-sources
+check-sources: eco-sources eco-sources-r1_2
 	$(SIGNOFF) run signoff/agg_slice.toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/agg_slice.sources
 	$(SIGNOFF) run signoff/risnjak_agg.toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/risnjak_agg.sources
 	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/agg_slice_$(ECO).sources
-	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/risnjak_agg_$(ECO).sources
+	$(SIGNOFF) run signoff/risnjak_agg_$(R12).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/risnjak_agg_$(R12).sources
 
 # Formal models of the release protocol, outside CI
 .PHONY: model
@@ -159,10 +163,11 @@ eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def
 	    --tie-um 1.5 --window 80 150 180 213
 
 .PHONY: views
-views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views
+views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views top-eco-r1_2-views
 	python3 scripts/views_manifest.py --level agg_slice $(BUILD)/agg_slice/views \
 	    $(if $(wildcard tools/risnjak_agg.mk),--level risnjak_agg $(BUILD)/risnjak_agg/views) \
 	    --level agg_slice $(SLICE_ECO_VIEWS) --level risnjak_agg $(TOP_ECO_VIEWS) \
+	    --level risnjak_agg $(TOP_R12_VIEWS) \
 	    --out $(BUILD)/views_manifest.txt
 
 .PHONY: clean

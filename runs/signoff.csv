@@ -131,3 +131,37 @@ risnjak_agg_r1_1,setup_slack_ns,0.010746
 risnjak_agg_r1_1,synth_cells,50025
 risnjak_agg_r1_1,timed_endpoints,89490
 risnjak_agg_r1_1,wire_length_um,1.67305e+06
+risnjak_agg_r1_2,bench_bist_cycles,5137
+risnjak_agg_r1_2,bench_lone_node_latency_cycles,209
+risnjak_agg_r1_2,bench_mac_lanes,32
+risnjak_agg_r1_2,bench_spacing_close_node_cycles,74.29
+risnjak_agg_r1_2,bench_spacing_close_window_end_ns,4172
+risnjak_agg_r1_2,bench_spacing_close_window_start_ns,3434
+risnjak_agg_r1_2,bench_spacing_node_cycles,64
+risnjak_agg_r1_2,bench_spacing_window_end_ns,3270
+risnjak_agg_r1_2,bench_spacing_window_start_ns,1908
+risnjak_agg_r1_2,bench_spread_node_cycles,68.96
+risnjak_agg_r1_2,bench_spread_window_end_ns,5863
+risnjak_agg_r1_2,bench_spread_window_start_ns,2196
+risnjak_agg_r1_2,bench_sustained_drain_cycles,235
+risnjak_agg_r1_2,bench_sustained_fill_cycles,593
+risnjak_agg_r1_2,bench_sustained_node_cycles,64
+risnjak_agg_r1_2,bench_sustained_window_end_ns,14516
+risnjak_agg_r1_2,bench_sustained_window_start_ns,3353
+risnjak_agg_r1_2,bench_virus_node_cycles,64
+risnjak_agg_r1_2,bench_virus_window_end_ns,4489
+risnjak_agg_r1_2,bench_virus_window_start_ns,1857
+risnjak_agg_r1_2,cell_area_um2,12032.1
+risnjak_agg_r1_2,core_area_um2,43795.5
+risnjak_agg_r1_2,die_area_um2,264541
+risnjak_agg_r1_2,excepted_endpoints,86
+risnjak_agg_r1_2,exceptions,24
+risnjak_agg_r1_2,hold_slack_ns,0.004964
+risnjak_agg_r1_2,max_delays_ns,17.127
+risnjak_agg_r1_2,node_update_lane_cycles,2048
+risnjak_agg_r1_2,period_ns,0.709
+risnjak_agg_r1_2,power_mw,565.203
+risnjak_agg_r1_2,setup_slack_ns,0.012391
+risnjak_agg_r1_2,synth_cells,49993
+risnjak_agg_r1_2,timed_endpoints,89490
+risnjak_agg_r1_2,wire_length_um,1.67307e+06

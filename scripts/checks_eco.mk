@@ -52,3 +52,22 @@ check-spares-top-r1_2:
 check-scan-top-r1_2:
 	python3 scripts/scan_shift.py $(ECO12_TOP_NETLIST) $(ECO_SLICE_NETLIST) --chains 16 \
 	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg_r1_2
+
+# The bench with the clock-gate check of release 1.2 in our simulator, on the bench's twelve runs: a gate
+# that passes a rising edge while the engine is idle fails it
+GATE_BENCH_RUNS := sustained virus degrees spacing stall tracker bist core_reset lite_reset wb_full load_order spread
+GATE_BENCH_FILES = $(R12_RTL) $(sort $(wildcard $(R12_SRC)/rtl/models/*.sv)) tests/models/ICGx1_ASAP7_75t_R.sv \
+    $(R12_SRC)/tb/gate_check_pkg.sv $(R12_SRC)/tb/gate_check.sv $(R12_SRC)/tb/risnjak_agg_tb.sv
+
+.PHONY: check-gate-bench
+check-gate-bench: $(R12_SRC)/design.json
+	mkdir -p $(CHECKS)/gate_bench
+	printf '%s\n' $(GATE_BENCH_FILES) > $(CHECKS)/gate_bench/files.f
+	for test in $(GATE_BENCH_RUNS); do \
+	    $(subst {top},risnjak_agg_tb,$(subst {files},$(CHECKS)/gate_bench/files.f,$(CHECK_SIMULATE))) \
+	        +define+GATE_CHECK +test=$$test > $(CHECKS)/gate_bench/$$test.log 2>&1 \
+	        || { grep -m3 -i "error:" $(CHECKS)/gate_bench/$$test.log || true; echo "gate bench: $$test fails"; exit 1; }; \
+	    grep "^gate check" $(CHECKS)/gate_bench/$$test.log; \
+	    grep -q "^BENCH PASS$$" $(CHECKS)/gate_bench/$$test.log && ! grep -q "BENCH FAIL" $(CHECKS)/gate_bench/$$test.log \
+	        || { echo "gate bench: $$test without BENCH PASS"; exit 1; }; \
+	done

@@ -80,11 +80,14 @@ R12_GOALS = [("cells_added", 0, 0), ("cells_removed", 0, 0), ("cells_resized", 0
              ("nets_rerouted", 0, 7)]
 
 # The clock-gate check binds a checker to the kit's clock-gate cell, which the bench proper may not do, so it
-# runs as a second bench: it counts in coverage and mutants, and a gate held open fails it
+# runs as a second bench, which counts in coverage and mutants. A failing second bench makes those checks end
+# in error, which is no catch for a fault, so the fault is held to our own run of that bench.
 R12_GATE_BENCH = ["build/eco/%s/tb/gate_check_pkg.sv", "build/eco/%s/tb/gate_check.sv",
                   "build/eco/%s/tb/risnjak_agg_tb.sv"]
 R12_FAULTS = [
-    {"patch": "tests/faults/clock_gate_force_open.patch", "build": "make eco-sources-r1_2", "fails": "coverage"},
+    [("name", "clock_gate_force_open"), ("patch", "tests/faults/clock_gate_force_open.patch"),
+     ("build", "make eco-sources-r1_2"), ("command", "make check-gate-bench"),
+     ("says", "clock gate passed a rising edge while the engine was idle")],
 ]
 
 
@@ -119,7 +122,7 @@ def release_r1_2(args):
               'top = "risnjak_agg_tb"', "files = %s" % toml_list([path % R12 for path in R12_GATE_BENCH]),
               'defines = ["GATE_CHECK"]', "plusargs = %s" % toml_list(plusargs)]
     for fault in R12_FAULTS:
-        lines += ["", "[[fault]]"] + ['%s = "%s"' % (key, fault[key]) for key in ("patch", "build", "fails")]
+        lines += ["", "[[fault]]"] + ['%s = "%s"' % (key, value) for key, value in fault]
     for view in VIEWS["risnjak_agg"]:
         lines += ["", "[[rebuilt]]", 'committed = "abstracts/risnjak_agg_%s/%s"' % (R12, view),
                   'built = "build/risnjak_agg_%s/views/%s"' % (R12, view)]
