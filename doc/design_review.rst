@@ -290,7 +290,11 @@ R6 above.
        tie.
      - scripts/check_revision_ties.py passes on the 1.1 top (16 bits, opposite
        ties 0.16 to 0.80 um away) and fails on the 1.0 netlist, where no bit
-       has a tie (``release1_1``)
+       has a tie (``release1_1``), and reads 0x0102 on the 1.2 top
+       (``release1_2``). The tie alone does not make a bit changeable in
+       metal: its other value is timed only once it changes, and at SS 12 of
+       the 16 bits of 1.1 miss setup with it. Bit 1 of 1.2 needed a spare
+       buffer (``make eco-r1_2-whatif``, plan section Releases after 1.0)
    * - ECO-R4
      - CI's source checks run before any build, so an ECO configuration that
        names a patched copy under build/ fails ``design`` and ``bench``.

@@ -679,8 +679,23 @@ spare flip-flop also needs a clock from the nearest leaf of the tree, and its
 scan pins stay tied, so it is not scanned. At SS, 30 um of wire behind a spare
 x1 gate costs about 35 ps, and behind BUFx4 about 10 ps.
 
-The LEF and the Liberty at SS, TT and FF of both levels of release 1.1 are
-committed in abstracts/, each with a first line that names the make target and
+Release 1.2 is a metal-only change of the top on its 1.1 layout (run record
+*release1_2*). Every cell and its place, the pins, the outline and the clock
+tree are those of 1.1, and the slice is 1.1's, so a chip built for 1.1 takes
+1.2 by new masks of M1 to M6 and V1 to V5 in the top's area. ``REVISION``
+reads 0x0102: bits 0 and 1 now come from ``revision_alt_0`` and
+``revision_alt_1``, and their 1.1 ties are open beside them. One spare BUFx4
+of the top (``spare_g013_buf_b``) is in use, as a timing fix of read data bit
+1 (plan, section Releases after 1.0).
+
+Not every bit can change in metal alone. A bit's read-data path with the other
+tie value is timed only once the bit changes, and at SS only bits 1, 6, 7 and
+8 of 1.2 still meet setup with the other value. Any other bit needs a timing
+fix with the change, or new base layers. ``make eco-r1_2-whatif`` gives the
+table for a layout.
+
+The LEF and the Liberty at SS, TT and FF of both levels of release 1.1, and
+of the top of release 1.2, are committed in abstracts/, each with a first line that names the make target and
 the digest of the layout it was written from. The sign-off configurations hold
 them to the views just built. GDS, netlist and SPEF stay built by ``make
 views``, which writes the views of both releases and their digests into the

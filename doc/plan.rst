@@ -1182,19 +1182,115 @@ the routed ECO, because the router also moves wires beside the changed nets.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 will be a metal-only ECO on the 1.1 databases: the same cells in
-the same places, fill too. It changes ``REVISION`` to 0x0102 by moving the
-inputs that read a bit's tie onto the tie of the other value beside it, and
-carries any functional fix that a report, a review or a failing test gives a
-reason for, built from spare cells.
+Release 1.2 is a metal-only ECO of the top on its 1.1 layout: the same cells
+in the same places, fill too, with only wiring changed. The slice does not
+change, so the top keeps the slice's 1.1 GDS, views and sign-off report.
+``eco/r1_2.patch``, applied after ``eco/r1_1.patch``, holds the RTL, model and
+cases at ``REVISION`` 0x0102, and the bench's clock-gate check.
 
-The script for it, ``flow/risnjak_agg/eco_r1_2.tcl``, stands in no make rule
-and is not released. With ``eco/r1_2.patch`` (the RTL, model and cases at
-0x0102) it was tried once, at commit c595751, on a scratch copy of the 1.1
-top's routed database: it changed 0 cells, rerouted the 2 nets of the moved
-bits with 0 router violations, and the tie check read 0x0102. The router also
-rewrote the M2 and M3 wires of three neighbouring nets, which a 1.2 sign-off
-would count as rerouted.
+The layout script (``flow/risnjak_agg/eco_r1_2.tcl``) reads the 1.1 final DEF.
+Each bit that changes keeps its net and loads and takes as driver the nearest
+open tie of the other value, and its old tie is left open. Every net that the
+change does not touch is then turned into special wiring of the same shapes,
+so the router sees it as fixed metal and routes the touched nets alone. A
+neighbour may be released to the router by name where a held wire leaves a
+touched pin no access, but only if its wiring lies on layers that the change
+remakes anyway. ``scripts/def_splice.py`` copies the touched nets' entries into
+the 1.1 DEF and leaves every other line as it was. The first trial had three
+end-of-line violations on M2 beside ``revision_alt_1``, whose only access
+track was taken by the wire of bit 2 (``eco_r1_1_net_017047_``). That net,
+which lies on M1, V1 and M2, is released, and the route then has no violation.
+
+Moving bit 1 from 0 to 1 exposed a path that 1.1 never timed. The copied cone
+drives the bit's tie through an inverter into the B2 and B3 inputs of an
+OA332x1. With the tie at 0 the B term is constant, and static timing treats the
+path from the address decode through B1 as blocked. With the tie at 1 that
+path is live: the decode's OR3x2 (RVT) drives 15 cone inputs about 20 um away
+in 16.5 fF, and the OA332x1 drives 57 um of wire to the AND5 beside the
+register. The ties-only layout missed setup at SS by 15.8 ps there. A spare
+BUFx4 between the decode and the cone would only add a stage, and one on the
+57 um wire was slower than the wire (the spares are RVT). What served is a
+spare BUFx4 of the group beside the OR3x2 (``spare_g013_buf_b``) that takes the
+13 decode loads whose paths are blocked by constants or have room, so that the
+OR3x2 drives only bit 1's B1 and bit 8's A1 (``flow/risnjak_agg/eco_r1_2_fix.tcl``).
+``make eco-r1_2-paths`` reports these paths on each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (slack in ps, setup at SS / hold at FF)
+     - 1.1
+     - 1.2 ties alone
+     - 1.2
+   * - ``resp_rdata[1]``
+     - +33.2 / +65.3
+     - -15.8 / +65.3
+     - +24.9 / +65.3
+   * - ``resp_rdata[8]``
+     - +12.5 / +50.0
+     - +12.4 / +50.0
+     - +41.4 / +50.0
+   * - ``resp_rdata[0]``
+     - +21.3 / +61.1
+     - +42.6 / +61.1
+     - +42.6 / +61.1
+   * - ``port_data[7]`` (thinnest port path)
+     - +11.0 / +30.8
+     - +11.0 / +30.8
+     - +11.0 / +31.2
+
+The decode net is 41.7 um long in 1.1 and 29.1 um in 1.2, with 32.5 um behind
+the spare. These are our own reports on our extraction, one RC corner, and not
+sign-off figures.
+
+The masks that 1.2 remakes are those of the touched nets' old and new shapes
+(``reports/splice.txt`` of the stage). The ties take M1, V1, M2, V2 and M3 for
+the via on each tie's pin and the short jumper, and also V3 and M4, because
+bit 0's 1.1 wire climbed to M4 over its old tie and is removed. The timing fix
+adds V4, M5, V5 and M6, because the decode net's 1.1 wiring ran on M6. So 11
+masks change (M1 to M6 and V1 to V5), and V0, V6 to V9, M7 to M9 and the pad
+layer stay, which ``[frozen] layers`` holds. Leaving bit 0's old M4 jog on its
+open tie as unconnected metal would have kept V3 and M4, but needs a
+hand-cut route, and the timing fix needs M4 anyway.
+
+Our estimate of the edits, with which the goals are set, is 2 nets for the
+bits, one neighbour for each changed bit that the router may have to move, and
+3 nets for the spare (the decode net, the new net and the group's tie net):
+7 nets rerouted, and no cell added, removed, resized or moved. The stage
+reroutes 6 nets and changes no cell.
+
+The script's spare hookup was also tried on the thinnest port path, from
+``s_axis_desc_tdata[7]`` to ``u_desc_ingest.port_data[7]`` (+11.0 ps at SS),
+in a scratch variant (``make eco-r1_2-paths``). The port's net is 152 um of M7
+from the south edge to the spine, and spares stand only in the spine's band,
+so a spare cannot shorten it. Its other nets are short hops between the flow's
+hold buffers. The trial put the spare BUFx4 nearest to the register
+(``spare_g046_buf_b``, 12.3 um away) before the register's D pin, routed within
+the remade masks. The path's setup at SS fell to the figure in the stage's
+table, so the trial is recorded and not released.
+
+``REVISION`` bits whose other value misses timing cannot change in metal alone.
+``make eco-r1_2-whatif`` times each bit's read-data register with its tie as it
+is and with the other value (case analysis on the tie's output), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Bits whose other value meets setup at SS
+     - Worst other value
+   * - 1.1
+     - 0, 6, 7 and 8
+     - bit 11, -54.2 ps
+   * - 1.2
+     - 1, 6, 7 and 8
+     - bit 11, -95.1 ps
+
+In 1.1 the cones of bits 1 to 5 and 9 to 15 read the same decode, which only
+their tie held off. The 1.2 fix puts the decode of those bits behind the spare,
+which costs their other values about 40 ps more. A later metal-only release can
+change bits 6, 7 and 8, and bit 1 back; any other bit needs a timing fix with
+it or new base layers.
 
 Figures and where they come from
 --------------------------------

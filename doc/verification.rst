@@ -463,6 +463,39 @@ twelve runs in the simulator, and every run passed.
        of slice 6's accumulators
      - 19 of 20 in control logic
 
+Release 1.2 answers survivor 20 with a check of its own. With
+``force_open`` stuck at 1 a gate behaves as it does under ``CTRL.virus``, which
+the design keeps invisible at the ports, so only a look at the gates can show
+it. ``tb/gate_check.sv`` binds a checker to every kit clock-gate cell
+(``ICGx1_ASAP7_75t_R``, 325 of them), because the mutants check flattens the
+design and keeps only the cells. The bench arms it once the engine is idle:
+a STATUS read, taken after the last stream beat and command, shows no tile or
+BIST running, no stream beat or result is owed, no register access is in
+flight, both resets are high, ``CTRL.virus`` is clear and ``scan_en`` is low.
+Four cycles later any rising edge of a gated clock is an error. Every gate was
+already quiet for at least 54 cycles when such a window opened, in all twelve
+runs. Results alone do not make the engine idle: in ``degrees`` the slices'
+operand and accumulator gates still ran 120 cycles after the last result beat,
+while the last layer-1 rows were written back.
+
+The sign-off command's design check counts a ``bind`` as the bench reaching
+inside the design, so the check runs as a second bench of the 1.2
+configuration (``[[extra_bench]]``, the bench with ``GATE_CHECK`` defined, on
+all twelve runs). It counts in coverage and mutants, though not at a release.
+In the 1.2 sign-off (record ``release1_2``) mutant 20 is caught, in
+``load_order``, and the other draws are as before: 30 of 30 and 19 of 20 in
+control logic, with survivor 95 left (29 of 30 and 19 of 20 by the bench alone,
+which is what binds at a release). The fault
+``tests/faults/clock_gate_force_open.patch`` holds every gate's enable high in
+a copy of the project, and the configuration's ``faults`` check expects
+coverage to fail on it, which the second bench's runs make it do. The check
+has weaknesses. The virus run is never checked, since ``CTRL.virus`` stays set
+to its end, and most runs are checked only in the 200 cycles after their
+script. It catches a gate that passes edges while the engine is idle, not one
+that opens too often under traffic, and no run clears ``CTRL.virus``, so that
+part of the bench's tracking has not run. The check has not been run on the
+gate-level netlists.
+
 For the two ``mac_array`` registers, a probe outside the bench pulsed ``rst_n``
 in the ``sustained`` run at each of the last eight steps of a layer-2 node. A
 pulse of the specified length never showed them. A pulse between two ``clk``
