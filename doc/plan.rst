@@ -1266,8 +1266,10 @@ from the south edge to the spine, and spares stand only in the spine's band,
 so a spare cannot shorten it. Its other nets are short hops between the flow's
 hold buffers. The trial put the spare BUFx4 nearest to the register
 (``spare_g046_buf_b``, 12.3 um away) before the register's D pin, routed within
-the remade masks. The path's setup at SS fell to the figure in the stage's
-table, so the trial is recorded and not released.
+the remade masks. The last buffer's net grew from 0.2 um to 15.7 um, with
+16.0 um behind the spare, and the path's setup at SS fell from +11.0 ps to
+-49.1 ps while hold at FF rose from +31.2 ps to +57.1 ps. The trial shows no
+gain, so it is recorded and not released.
 
 ``REVISION`` bits whose other value misses timing cannot change in metal alone.
 ``make eco-r1_2-whatif`` times each bit's read-data register with its tie as it

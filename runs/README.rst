@@ -223,6 +223,15 @@ area without macros, fill, taps or decap.
      - 0
      - SIGNOFF PASS at all four: slice 1.0 29 checks, top 1.0 30, slice 1.1
        31, top 1.1 32; all four final DEF digests reproduced
+   * - ``release1_2``
+     - release 1.2, the top's metal-only ECO on its 1.1 layout
+     - +12.4 (top)
+     - 0
+     - +5.0 (top, FF)
+     -
+     - 0
+     - SIGNOFF OPEN: two 'tool:' goal items (cells_added, cells_removed), every
+       other check passed; 0 cells changed, 6 nets rerouted
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -
