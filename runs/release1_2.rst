@@ -99,7 +99,25 @@ end in error, which the command counts as no catch, so the fault is now held to
      - 0 / 0 (541 of 2,701 windows)
      - 0 / 0 (541 of 2,701 windows)
 
-The whole run with the committed configuration is given below.
+The whole run with the committed configuration (commit 2e240d0, 03:35 to
+04:52 UTC, eight jobs, a CI run beside it for the last half hour) then ended::
+
+   PASS  frozen       14 of 14 items passed, 338 s
+   PASS  mutants      2 of 2 items passed, 1591 s
+   PASS  drc          3 of 3 items passed, 4602 s
+   PASS  faults       1 of 1 items passed, 11 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF OPEN risnjak_agg_r1_2 (not signed off): 32 passed; open: goals; not applicable: antenna
+
+Its figures equal the recorded ones. ``make eco-checks-r1_2`` on the same build
+passed: ``REVISION`` 0x0102 from the ties, every 1.1 cell in place, every
+register within 30 um of a spare of each kind (the spare now in use is still
+counted among the 1,274), and scan shift through all 16 chains with 0
+mismatches and the 772 spare flip-flops off them. ``make check-gate-bench``
+passed on all twelve runs, and failed on a copy with the planted fault
+(65,975 gate edges while idle in ``sustained``). ``make slice-eco top-eco``
+afterwards rebuilt nothing, and the 1.0 and 1.1 final DEFs kept their
+digests.
 
 Not run
 -------
