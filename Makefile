@@ -92,12 +92,21 @@ model:
 .PHONY: test
 test: check-sources slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-ci check-ir-sources)
 
-# Sign-off from a clean build. The sign-off configurations read build/, so no other build folder will do.
-.PHONY: signoff
-signoff:
+# The newest release: make signoff builds the databases it stands on as stages, signs it off and runs all its
+# own checks. The next release changes this line and adds its signoff-RELEASE target.
+RELEASE := r1_2
+
+# Sign-off of the newest release. The sign-off configurations read build/, so no other build folder will do.
+.PHONY: signoff signoff-r1_0 signoff-r1_1 signoff-r1_2 build-check
+signoff: build-check
+	$(MAKE) signoff-$(RELEASE)
+
+build-check:
 	[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] \
 	    || { echo "signoff judges build/, not $(BUILD)"; exit 1; }
-	rm -rf $(BUILD)/synth $(BUILD)/agg_slice $(BUILD)/risnjak_agg
+
+# Release 1.0: both levels from synthesis, their sign-off and own checks
+signoff-r1_0: build-check
 	$(MAKE) slice-views
 	$(SIGNOFF) run signoff/agg_slice.toml -j $(THREADS)
 	$(MAKE) slice-floorplan-check slice-equivalence SLICE_CI_STAGE=final
@@ -106,25 +115,46 @@ signoff:
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-signoff)
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) top-floorplan-check top-routed-nets top-supply top-equivalence)
 	$(if $(wildcard tools/risnjak_agg.mk),$(MAKE) own-checks-top)
-	$(MAKE) signoff-eco
-	$(MAKE) signoff-eco-r1_2
 
-# Release 1.1: the ECO stages on the 1.0 databases, each level's sign-off and the own checks on its layout
-.PHONY: signoff-eco eco-own-checks eco-configs-check
-signoff-eco:
+# Release 1.1: the ECO stages on the 1.0 databases, each level's sign-off and the own checks on its layouts
+.PHONY: eco-own-checks eco-configs-check
+signoff-r1_1: build-check
 	$(MAKE) eco-views
 	$(MAKE) eco-configs-check
 	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml -j $(THREADS)
 	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
 	$(MAKE) eco-own-checks
 
-# Release 1.2: the top's metal-only stage on its 1.1 layout, its sign-off and its own checks
-.PHONY: signoff-eco-r1_2
-signoff-eco-r1_2:
+# Release 1.2: the top's metal-only stage on its 1.1 layout, with the 1.1 slice. The 1.0 and 1.1 databases are
+# built as stages; the slice's 1.1 sign-off runs again, since the top's levels check reads its report.
+signoff-r1_2: build-check
+	$(MAKE) eco-views
 	$(MAKE) eco-sources-r1_2 synth-top-r1_2 top-eco-r1_2-views
 	$(MAKE) eco-configs-r1_2-check
+	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml -j $(THREADS)
 	$(SIGNOFF) run signoff/risnjak_agg_r1_2.toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
 	$(MAKE) eco-checks-r1_2
+
+# The 1.2 top's deck on further draws of its windows (the sign-off's drc check runs on a fifth of them a run),
+# each draw in a folder of its own with its job count pinned; make -j runs them side by side. drc-windows-r1_2
+# reads every draw's output, with the whole sign-off's draw, and gives the union only if the windows can be
+# placed from what the runs write.
+DRC_SEEDS := 11 12 13 14
+DRC_JOBS := 4
+DRC_DRAWS := $(addprefix drc-draw-r1_2-,$(DRC_SEEDS))
+.PHONY: drc-draws-r1_2 drc-windows-r1_2 $(DRC_DRAWS)
+drc-draws-r1_2: $(DRC_DRAWS)
+
+$(DRC_DRAWS): drc-draw-r1_2-%: build-check
+	$(SIGNOFF) run signoff/risnjak_agg_r1_2.toml --only drc --seed $* -j $(DRC_JOBS) \
+	    --out $(BUILD)/signoff/risnjak_agg_r1_2.drc_seed$*
+
+drc-windows-r1_2:
+	mkdir -p $(BUILD)/checks_r1_2
+	$(PYTHON_EXE) scripts/drc_windows.py default=$(BUILD)/signoff/risnjak_agg_r1_2 \
+	    $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(BUILD)/signoff/risnjak_agg_r1_2.drc_seed$(seed)) \
+	    --die 727.38 363.69 --columns 73 --rows 37 --floorplan $(TOP)/floorplan.tcl \
+	    --list $(BUILD)/checks_r1_2/drc_windows.txt
 
 # The committed configurations of the release are those that the generator writes from the 1.0 ones
 eco-configs-check: $(TOP_ECO)/final.def
@@ -149,11 +179,13 @@ eco-own-checks: eco-sources
 	    FLAT_SLICE_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef FLAT_OUT=$(ECO_CHECKS)/flat
 
 # Pictures of the 1.1 layouts: cells, registers, spare groups and REVISION ties
-# (doc/images/agg_slice_r1_1.png, risnjak_agg_r1_1.png and risnjak_agg_r1_1_spine.png are copies)
+# (doc/images/agg_slice_r1_1.png, risnjak_agg_r1_1.png and risnjak_agg_r1_1_spine.png are copies), and of the
+# part of the 1.2 top that 1.2 changed: the rewired bits' old and new ties, the spare in use and its loads
+# (doc/images/risnjak_agg_r1_2_change.png is a copy)
 PYTHON_EXE ?= python3
 ECO_PICTURE_LEFS = $(SPARE_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
 .PHONY: eco-pictures
-eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def
+eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def $(TOP_R12)/final.def
 	$(PYTHON_EXE) scripts/eco_picture.py $(SLICE_ECO)/final.def --lefs $(ECO_PICTURE_LEFS) \
 	    --out $(SLICE_ECO)/eco_picture.png --width 1200
 	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_ECO)/final.def --lefs $(ECO_PICTURE_LEFS) \
@@ -161,6 +193,9 @@ eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def
 	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_ECO)/final.def --lefs $(ECO_PICTURE_LEFS) \
 	    $(SLICE_ECO_VIEWS)/agg_slice.lef --out $(TOP_ECO)/eco_picture_spine.png --width 1600 \
 	    --tie-um 1.5 --window 80 150 180 213
+	$(PYTHON_EXE) scripts/eco_r1_2_picture.py $(TOP_ECO)/final.def $(TOP_R12)/final.def \
+	    --nets $(TOP_R12)/reports/nets.txt --lefs $(ECO_PICTURE_LEFS) $(SLICE_ECO_VIEWS)/agg_slice.lef \
+	    --out $(TOP_R12)/eco_picture_r1_2.png --width 1800
 
 .PHONY: views
 views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views top-eco-r1_2-views

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Distance from every register of a level's final DEF to the nearest spare cell of each kind."""
+"""Distance from every register of a level's final DEF to the nearest free spare cell of each kind.
+
+A spare is free when every pin of it that is on a net is on its own group's tie net (spare_gNNN_tie_low);
+any other net puts it in use. Spares in use are listed apart and do not count as free cells in the
+distances. --in-use names the spares a release uses: the check fails when the spares in use differ from it.
+"""
 import argparse
 import math
 import re
@@ -27,6 +32,8 @@ REGISTER = re.compile(r"^(DFF|SDF)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MAX_ERRORS = 20
+NET_START = re.compile(r"^- (\S+)")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 COMPONENT = re.compile(r"^- (\S+) (\S+)(.*);$")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
@@ -97,6 +104,45 @@ def def_placements(path):
     return units, components
 
 
+def spare_nets(path):
+    """Nets on the pins of every spare cell, from a DEF's NETS section: {spare: {pin: net}}."""
+    connections = {}
+    inside = False
+    net = None
+    collecting = False
+    seen_section = False
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not inside:
+                if re.match(r"NETS \d+ ;$", text):
+                    inside = True
+                    seen_section = True
+                continue
+            if text == "END NETS":
+                inside = False
+                break
+            match = NET_START.match(text)
+            if match:
+                net = unescape(match.group(1))
+                collecting = True
+                text = text[match.end():]
+            if not collecting:
+                continue
+            head = text.split(" + ", 1)[0] if not text.startswith("+") else ""
+            for inst, pin in CONNECTION.findall(head):
+                inst = unescape(inst)
+                if inst.startswith("spare_"):
+                    connections.setdefault(inst, {})[pin] = net
+            if text.startswith("+") or " + " in text or text.endswith(";"):
+                collecting = False
+    if not seen_section:
+        raise NetlistError("%s has no NETS section" % path)
+    if inside:
+        raise NetlistError("%s: NETS section has no end" % path)
+    return connections
+
+
 class Nearest:
     """Nearest of a set of points, by search over square buckets in growing rings."""
 
@@ -147,11 +193,14 @@ def main():
     parser.add_argument("--limit", type=float, default=30.0, help="largest register to spare distance, um")
     parser.add_argument("--registers", default="", help="regular expression the counted registers' names match")
     parser.add_argument("--lefs", nargs="*", default=[], help="cell LEFs, to measure between cell centres")
+    parser.add_argument("--in-use", nargs="*", default=[], metavar="SPARE",
+                        help="spare cells the release uses; any other spare in use, or one of these free, fails")
     args = parser.parse_args()
 
     errors = []
     try:
         units, components = def_placements(args.def_file)
+        nets = spare_nets(args.def_file)
         selection = re.compile(args.registers)
         sizes = lef_sizes(args.lefs) if args.lefs else None
     except (OSError, NetlistError, re.error) as error:
@@ -175,6 +224,7 @@ def main():
 
     # Spares, registers and logic cells
     groups = {}
+    in_use = {}
     registers = []
     all_registers = 0
     logic = 0
@@ -192,8 +242,13 @@ def main():
             if origin is None:
                 errors.append("spare cell %s is not placed" % name)
                 continue
-            if kind in groups.setdefault(group, {}):
+            if kind in groups.setdefault(group, {}) or kind in in_use.get(group, {}):
                 errors.append("group %s has two %s cells" % (group, kind))
+            own_tie = "spare_g%s_tie_low" % group
+            foreign = sorted("%s on %s" % (pin, net) for pin, net in nets.get(name, {}).items() if net != own_tie)
+            if foreign:
+                in_use.setdefault(group, {})[kind] = (name, foreign)
+                continue
             groups[group][kind] = point(name, master, origin, orientation) + (name,)
         elif REGISTER.match(master):
             all_registers += 1
@@ -206,22 +261,35 @@ def main():
 
     measure = "origins" if sizes is None else "centres"
     print("check_spares: %s, distances between cell %s in um, limit %.1f um" % (args.def_file, measure, args.limit))
-    spares = sum(len(kinds) for kinds in groups.values())
+    free = sum(len(kinds) for kinds in groups.values())
+    used = sum(len(kinds) for kinds in in_use.values())
+    spares = free + used
     share = 100.0 * spares / logic if logic else 0.0
-    print("registers %d of %d, spare groups %d, spare cells %d, %.2f%% of %d logic cells"
-          % (len(registers), all_registers, len(groups), spares, share, logic))
+    print("registers %d of %d, spare groups %d, spare cells %d (%d free, %d in use), %.2f%% of %d logic cells"
+          % (len(registers), all_registers, len(set(groups) | set(in_use)), spares, free, used, share, logic))
+    print("free spare cells %d, %.2f%% of the logic cells" % (free, 100.0 * free / logic if logic else 0.0))
+    used_names = set()
+    for group in sorted(in_use):
+        for kind, (name, foreign) in sorted(in_use[group].items()):
+            used_names.add(name)
+            print("in use: %s (%s): %s" % (name, KINDS[kind], ", ".join(foreign)))
+    for name in sorted(used_names - set(args.in_use)):
+        errors.append("spare %s is in use, and --in-use does not name it" % name)
+    for name in sorted(set(args.in_use) - used_names):
+        errors.append("spare %s is named by --in-use, and is not in use" % name)
     if not registers:
         errors.append("no register matches '%s'" % args.registers)
     if not groups:
-        errors.append("no spare cells")
-    for group in sorted(groups):
-        missing = [kind for kind in KINDS if kind not in groups[group]]
+        errors.append("no free spare cells")
+    for group in sorted(set(groups) | set(in_use)):
+        missing = [kind for kind in KINDS if kind not in groups.get(group, {}) and kind not in in_use.get(group, {})]
         if missing:
             errors.append("group %s lacks %s" % (group, ", ".join(missing)))
 
     # Worst register for each kind
     if registers and groups:
-        print("%-7s %-20s %6s  %-52s %8s" % ("kind", "master", "cells", "worst register", "distance"))
+        print("distances to the nearest free spare of each kind")
+        print("%-7s %-20s %6s  %-52s %8s" % ("kind", "master", "free", "worst register", "distance"))
         size = max(int(args.limit * units), 1)
         for kind, master in KINDS.items():
             cells = [kinds[kind] for kinds in groups.values() if kind in kinds]

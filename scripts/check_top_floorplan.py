@@ -19,6 +19,10 @@ SCAN_CHAINS = 16
 SLICE_CHAINS = 2
 CONTROL_COLUMNS = (1, 2)
 
+# Spare flip-flops of the metal-only releases: counted apart from the functional ones, which must all be in
+# chains; a spare taken into a chain by a release must take scan_en like any other chain flip-flop
+SPARE_FLOP = re.compile(r"^spare_g\d{3}_sdff_[ab]$")
+
 STREAM_PREFIXES = ("s_axis_load_", "s_axis_desc_", "m_axis_emb_")
 WEST_PORTS = ("clk", "rst_n", "irq", "scan_en")
 WEST_PREFIXES = ("s_axil_", "scan_in[", "scan_out[")
@@ -759,6 +763,9 @@ def check_scan(layout, outputs, sync_names, failures):
                 driver[net] = (inst, pin)
     masters = {name: master for name, (master, _) in layout.components.items()}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    spare_flops = {name for name in scan_flops if SPARE_FLOP.match(name)}
+    scan_flops -= spare_flops
+    spares_chained = set()
     ports_in = sorted((name for name in layout.pins if name.startswith("scan_in[")), key=natural)
     ports_out = sorted((name for name in layout.pins if name.startswith("scan_out[")), key=natural)
     if len(ports_in) != SCAN_CHAINS or len(ports_out) != SCAN_CHAINS:
@@ -793,11 +800,11 @@ def check_scan(layout, outputs, sync_names, failures):
                 slice_chains.add(slice_pin)
                 slices.append((inst, pin))
                 net = net_of.get((inst, pin.replace("scan_out", "scan_in")))
-            elif inst in scan_flops:
-                if inst in seen:
+            elif inst in scan_flops or inst in spare_flops:
+                if inst in seen or inst in spares_chained:
                     failures.append("flip-flop %s is in a chain twice" % inst)
                     break
-                seen.add(inst)
+                (seen if inst in scan_flops else spares_chained).add(inst)
                 length += 1
                 net = net_of.get((inst, "SI"))
             elif master.startswith(("BUF", "HB", "INV")):
@@ -819,7 +826,10 @@ def check_scan(layout, outputs, sync_names, failures):
     if missing_slices:
         failures.append("%d slice chains are in no top chain" % missing_slices)
     if seen != scan_flops:
-        failures.append("%d scan flip-flops of the top are in no chain" % len(scan_flops - seen))
+        off_chains = sorted(scan_flops - seen, key=natural)
+        for name in off_chains[:5]:
+            failures.append("functional flip-flop %s is in no chain" % name)
+        failures.append("%d functional scan flip-flops of the top are in no chain" % len(off_chains))
 
     # Only the reset synchronizers and crossings keep plain flip-flops
     plain = sorted(name for name, master in masters.items() if master.startswith("DFF"))
@@ -833,7 +843,8 @@ def check_scan(layout, outputs, sync_names, failures):
     # buffers only, so that no leaf hangs on the port's own wire
     gates = sorted(name for name, master in masters.items() if master.startswith("ICG"))
     slices = sorted(name for name, master in masters.items() if master == "agg_slice")
-    loads = [(name, "SE") for name in sorted(scan_flops) + gates] + [(name, "scan_en") for name in slices]
+    chained = sorted(scan_flops) + sorted(spares_chained)
+    loads = [(name, "SE") for name in chained + gates] + [(name, "scan_en") for name in slices]
     off_enable = []
     tree = set()
     depth = 0
@@ -862,12 +873,15 @@ def check_scan(layout, outputs, sync_names, failures):
         failures.append("the scan_en port drives %d loads, %d of them not buffers" % (len(port_loads), len(unbuffered)))
 
     print("scan: %d scan_in and %d scan_out ports, %d chains traced through %d slice chains, %d to %d top flip-flops "
-          "a chain, %d of %d scan flip-flops in chains, %d plain flip-flops (%d outside %s)"
+          "a chain, %d of %d functional scan flip-flops in chains, %d plain flip-flops (%d outside %s)"
           % (len(ports_in), len(ports_out), SCAN_CHAINS, len(slice_chains), min(lengths), max(lengths), len(seen),
              len(scan_flops), len(plain), len(stray), "/".join(sync_names)))
-    print("scan_en: %d of %d loads (%d flip-flops, %d clock gates, %d slices) through a tree of %d buffers, "
-          "at most %d deep, the port driving %d buffers"
-          % (len(loads) - len(off_enable), len(loads), len(scan_flops), len(gates), len(slices), len(tree), depth,
+    print("spare flip-flops: %d counted apart from the functional ones, %d of them in chains, %d off the chains"
+          % (len(spare_flops), len(spares_chained), len(spare_flops) - len(spares_chained)))
+    print("scan_en: %d of %d loads (%d functional and %d chained spare flip-flops, %d clock gates, %d slices) "
+          "through a tree of %d buffers, at most %d deep, the port driving %d buffers"
+          % (len(loads) - len(off_enable), len(loads), len(scan_flops), len(spares_chained), len(gates), len(slices),
+             len(tree), depth,
              len(port_loads)))
 
 

@@ -1,4 +1,4 @@
-# Own checks of release 1.1: spare groups at both levels, the REVISION ties of the top and scan shift with
+# Own checks of releases 1.1 and 1.2. Release 1.1: spare groups at both levels, the REVISION ties of the top and scan shift with
 # the spare flops. Include this after scripts/checks.mk, which sets CHECKS and the simulator command.
 
 ECO_SLICE_DEF ?= $(BUILD)/agg_slice_r1_1/final.def
@@ -32,13 +32,35 @@ check-scan-top-eco:
 	python3 scripts/scan_shift.py $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) --chains 16 \
 	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg_r1_1
 
-# Release 1.2: the top's ties at 0x0102, every cell of 1.1 kept, and spares and scan on the 1.2 layout
+# Release 1.2: the 1.2 top with the 1.1 slice. The checks of 1.2's own (ties at 0x0102, every cell of 1.1
+# kept, spares with the one in use, scan and the floorplan on the 1.2 layout) and every check of scripts/checks.mk
+# on the 1.2 top and the 1.1 slice: SLVT, reset, scan shift, power ratio, flat timing and memory BIST
 ECO12_TOP_DEF ?= $(BUILD)/risnjak_agg_r1_2/final.def
 ECO12_TOP_NETLIST ?= $(BUILD)/risnjak_agg_r1_2/6_final.v
+ECO12_TOP_SPEF ?= $(BUILD)/risnjak_agg_r1_2/6_final.spef
 REVISION12 ?= 0x0102
+# The spare cells that release 1.2 uses: the buffer of its timing fix
+SPARES_IN_USE12 := spare_g013_buf_b
+ECO12_CHECKS := $(BUILD)/checks_r1_2
+R12_RTL_COMMON = $(R12_SRC)/rtl/common/agg_pkg.sv $(filter-out %/agg_pkg.sv,$(sort $(wildcard $(R12_SRC)/rtl/common/*.sv)))
+R12_RTL_SLICE = $(sort $(wildcard $(R12_SRC)/rtl/slice/*.sv))
+R12_RTL_TOP = $(sort $(wildcard $(R12_SRC)/rtl/top/*.sv))
 
-.PHONY: eco-checks-r1_2 check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2
-eco-checks-r1_2: check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2
+R12_OWN_CHECKS := check-slvt check-xreset check-scan-slice-eco check-power check-spares-slice \
+    check-slvt-top check-flat-timing check-bist-top check-power-top \
+    check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2 \
+    check-top-floorplan-r1_2 check-top-floorplan-fault-r1_2
+
+.PHONY: eco-checks-r1_2 check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2 \
+    check-top-floorplan-r1_2 check-top-floorplan-fault-r1_2
+eco-checks-r1_2: eco-sources-r1_2 $(ECO12_TOP_DEF)
+	$(MAKE) -k $(R12_OWN_CHECKS) CHECKS=$(ECO12_CHECKS) SLICE_FINAL=$(SLICE_ECO) \
+	    RTL_COMMON='$(R12_RTL_COMMON)' RTL_SLICE='$(R12_RTL_SLICE)' RTL_TOP='$(R12_RTL_TOP)' \
+	    TOP_FINAL_NETLIST=$(ECO12_TOP_NETLIST) TOP_FINAL_DEF=$(ECO12_TOP_DEF) TOP_FINAL_SPEF=$(ECO12_TOP_SPEF) \
+	    SLICE_FINAL_DEF=$(SLICE_ECO)/6_final.def SLICE_FINAL_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef \
+	    FLAT_TOP_NETLIST=$(ECO12_TOP_NETLIST) FLAT_TOP_SPEF=$(ECO12_TOP_SPEF) \
+	    FLAT_SLICE_NETLIST=$(SLICE_ECO_VIEWS)/agg_slice.v FLAT_SLICE_SPEF=$(SLICE_ECO_VIEWS)/agg_slice.spef \
+	    FLAT_OUT=$(ECO12_CHECKS)/flat
 
 check-revision-ties-r1_2:
 	python3 scripts/check_revision_ties.py $(ECO12_TOP_NETLIST) --def $(ECO12_TOP_DEF) --expect $(REVISION12)
@@ -47,11 +69,29 @@ check-frozen-cells-r1_2:
 	python3 scripts/check_frozen_cells.py $(ECO_TOP_DEF) $(ECO12_TOP_DEF)
 
 check-spares-top-r1_2:
-	python3 scripts/check_spares.py $(ECO12_TOP_DEF) --limit $(SPARE_LIMIT_UM) --lefs $(SPARE_LEFS)
+	python3 scripts/check_spares.py $(ECO12_TOP_DEF) --limit $(SPARE_LIMIT_UM) --lefs $(SPARE_LEFS) \
+	    --in-use $(SPARES_IN_USE12)
 
 check-scan-top-r1_2:
 	python3 scripts/scan_shift.py $(ECO12_TOP_NETLIST) $(ECO_SLICE_NETLIST) --chains 16 \
 	    --simulate '$(CHECK_SIMULATE_GATES)' --out $(CHECKS)/scan_risnjak_agg_r1_2
+
+# The top's floorplan, pins, layers and scan chains on the 1.2 layout, the spare flip-flops counted apart; and
+# the same check on a copy of that DEF with one functional flip-flop taken off its chain, which must fail
+TOP_FLOORPLAN_CHECK12 = python3 scripts/check_top_floorplan.py --floorplan $(TOP)/floorplan.tcl \
+    --floorplan-mk $(TOP)/floorplan.mk --slice-lef $(SLICE_ECO_VIEWS)/agg_slice.lef --flow $(TOP_FLOW_DIR)
+
+check-top-floorplan-r1_2:
+	$(TOP_FLOORPLAN_CHECK12) $(ECO12_TOP_DEF)
+
+check-top-floorplan-fault-r1_2:
+	mkdir -p $(CHECKS)/floorplan_fault
+	python3 scripts/scan_fault_def.py $(ECO12_TOP_DEF) $(CHECKS)/floorplan_fault/off_chain.def
+	if $(TOP_FLOORPLAN_CHECK12) $(CHECKS)/floorplan_fault/off_chain.def > $(CHECKS)/floorplan_fault/check.log 2>&1; then \
+	    echo "top floorplan check passed a DEF with a functional flip-flop off the chains"; exit 1; fi
+	grep "^FAIL functional flip-flop .* is in no chain" $(CHECKS)/floorplan_fault/check.log
+	rm -f $(CHECKS)/floorplan_fault/off_chain.def
+	@echo "top floorplan check fails, as it should, on a functional flip-flop off the chains"
 
 # The bench with the clock-gate check of release 1.2 in our simulator, on the bench's twelve runs: a gate
 # that passes a rising edge while the engine is idle fails it
