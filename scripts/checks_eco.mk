@@ -34,7 +34,8 @@ check-scan-top-eco:
 
 # Release 1.2: the 1.2 top with the 1.1 slice. The checks of 1.2's own (ties at 0x0102, every cell of 1.1
 # kept, spares with the one in use, scan and the floorplan on the 1.2 layout) and every check of scripts/checks.mk
-# on the 1.2 top and the 1.1 slice: SLVT, reset, scan shift, power ratio, flat timing and memory BIST
+# on the 1.2 top and the 1.1 slice: SLVT, reset, scan shift, power ratio, flat timing and memory BIST, with the
+# bench's clock-gate check of 1.2
 ECO12_TOP_DEF ?= $(BUILD)/risnjak_agg_r1_2/final.def
 ECO12_TOP_NETLIST ?= $(BUILD)/risnjak_agg_r1_2/6_final.v
 ECO12_TOP_SPEF ?= $(BUILD)/risnjak_agg_r1_2/6_final.spef
@@ -49,7 +50,7 @@ R12_RTL_TOP = $(sort $(wildcard $(R12_SRC)/rtl/top/*.sv))
 R12_OWN_CHECKS := check-slvt check-xreset check-scan-slice-eco check-power check-spares-slice \
     check-slvt-top check-flat-timing check-bist-top check-power-top \
     check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2 \
-    check-top-floorplan-r1_2 check-top-floorplan-fault-r1_2
+    check-top-floorplan-r1_2 check-top-floorplan-fault-r1_2 check-gate-bench
 
 .PHONY: eco-checks-r1_2 check-revision-ties-r1_2 check-frozen-cells-r1_2 check-spares-top-r1_2 check-scan-top-r1_2 \
     check-top-floorplan-r1_2 check-top-floorplan-fault-r1_2
