@@ -37,6 +37,7 @@ include tools/agg_slice.mk
 -include tools/risnjak_agg.mk
 include tools/eco.mk
 include tools/eco_r1_2.mk
+include tools/trial_r2_0.mk
 include scripts/checks.mk
 include scripts/checks_eco.mk
 
