@@ -11,20 +11,33 @@ engine does at its ports is defined in the interface specification, and the
 derivation of its sizes in the design plan. This guide gives what the chip
 needs to place, clock, reset, supply, test and feed the block.
 
-Both levels are signed off: ``make signoff`` on a clean checkout of commit
-2d2c59a rebuilt them and ended SIGNOFF PASS at each (run record *risnjak_agg
-fourth whole sign-off*). Release 1.0 is that build, judged again by the sign-off
-command's release runs, SIGNOFF PASS at both levels (run record *release1*). The figures below are those of that layout unless a
-row names another.
+The block as delivered is release 1.2: the top of release 1.2, a metal-only
+change of the 1.1 top, holding eight copies of the 1.1 slice. ``make signoff``
+signs off that pair: ``agg_slice_r1_1`` ends SIGNOFF PASS, and
+``risnjak_agg_r1_2`` ends SIGNOFF OPEN with only two 'tool:' items open (see
+Releases, revision and spare cells, and What was not checked). Release 1.0 was
+signed off at both levels on a clean checkout of commit 2d2c59a (run record
+*risnjak_agg fourth whole sign-off*) and passed the release runs (run record
+*release1*); 1.1 and 1.2 keep its pins, outline, clock tree and, in 1.2, every
+cell's place, so the places, budgets and clock arrivals below hold for all
+three. Figures below are those of the 1.0 layout unless a row or paragraph
+names another release; the README gives the 1.2 figures with their runs.
 
 Deliverables
 ------------
 
-The hand-off views are written by ``make views`` into ``build/risnjak_agg/views``
-for the top and ``build/agg_slice/views`` for the slice, with a manifest of
-their digests and commit in ``build/views_manifest.txt``. They were written for
-the signed-off layout in a build of the same inputs, whose final DEF has the
-same digest; none of them is committed.
+The hand-off views are written by ``make views``: for release 1.2 into
+``build/risnjak_agg_r1_2/views`` for the top and ``build/agg_slice_r1_1/views``
+for the slice (1.0's and 1.1's into ``build/risnjak_agg/views``,
+``build/agg_slice/views`` and ``build/risnjak_agg_r1_1/views``), with a manifest
+of their digests and commit in ``build/views_manifest.txt``. The LEF and the
+Liberty at SS, TT and FF of both 1.1 levels and of the 1.2 top are committed in
+``abstracts/``, each with a first line that names the make target and the
+digest of the layout it was written from, and the sign-off command's
+``rebuilt`` check holds them to the views of the build it judges. GDS,
+netlist, SPEF and SDC are not committed; ``make views`` writes them from the
+committed sources, and the final DEFs of a clean build have the release
+digests (README, section Status).
 
 .. list-table::
    :header-rows: 1
@@ -694,6 +707,45 @@ tie value is timed only once the bit changes, and at SS only bits 1, 6, 7 and
 fix with the change, or new base layers. ``make eco-r1_2-whatif`` gives the
 table for a layout.
 
+A later change in the manner of 1.2 takes the following, as 1.2 did.
+
+- Masks: 1.2 changed M1 to M6 and V1 to V5 and kept V0, V6 to V9, M7 to M9
+  and the base layers. The ties and their pins take M1 to M3 with V1 and V2;
+  removing bit 0's 1.1 wire touched V3 and M4; the timing fix's decode net ran
+  on M6 in 1.1, so its removal changed M6 and V5. A change that moves only
+  ties and keeps its wires near them needs M1 to M3 and V1 to V2.
+- Spares: 1.2 used one, ``spare_g013_buf_b`` (a BUFx4 2.83 um from the point
+  asked), which took 13 of the 15 loads of the address decode's OR3x2. The
+  other 1,273 spares of the top are free; ``make check-spares-top-r1_2``
+  lists the one in use apart and measures every register's distance to a free
+  spare of each kind (at most 16.4 um in 1.2; the nearest BUFx4 is now
+  farther for the registers round group 13).
+- Run time: the stage (``make top-eco-r1_2``, eight threads) took about 1.5
+  minutes from the 1.1 DEF to the final DEF and GDS, 11 s of it in routing
+  the 6 nets with the other 83,103 held as special wiring; its views take
+  about 15 s more. The sign-off of the top takes about 75 minutes, most of it
+  in the DRC deck.
+- Timing: each ``REVISION`` bit that changes needs its read-data path timed
+  with the other tie value first. ``make eco-r1_2-whatif`` times every bit
+  with its other value on a layout; at SS only bits 1, 6, 7 and 8 of 1.2 meet
+  setup that way, and every other bit needs a fix like 1.2's spare buffer in
+  the same change, found from its path report (``make eco-r1_2-paths``).
+
+Antennas
+--------
+
+The sign-off command's antenna check is not applicable to this block because
+the kit's technology LEF (``asap7_tech_1x_201209.lef``) defines no antenna
+rule (no ``ANTENNA`` keyword on any layer), and neither the cell LEFs nor the
+block's own LEFs carry antenna areas on any pin. No antenna check of any kind
+was run. The chip's process will have antenna rules: the integrator should
+run the chip's antenna check with the block's pins seen as gates of unknown
+area, and put a diode or a jumper to a higher layer on each net that drives
+an input of the block over a long wire on M4 (west) or M7 (south). The block's
+own inputs go to cell gates inside the spine, at most about 150 um of M7 from
+the south pins for the descriptor inputs (section Ports and budgets), with no
+diode on them, so the chip's check must treat those nets as unprotected.
+
 The LEF and the Liberty at SS, TT and FF of both levels of release 1.1, and
 of the top of release 1.2, are committed in abstracts/, each with a first line that names the make target and
 the digest of the layout it was written from. The sign-off configurations hold
@@ -716,10 +768,30 @@ over it. We have not defined a halo around the block.
 What was not checked
 --------------------
 
-- The sign-off command's DRC deck ran on 541 of the top's 2,701 windows, which
-  the command draws; the slice's deck and the top's LVS trace ran whole.
-- The views were written in a build of the same inputs as the signed-off one
-  (``make views``, with a manifest), and none is committed.
+- The sign-off command's DRC deck runs on 541 of the top's 2,701 windows a
+  run, which the command draws. On the 1.2 layout five draws ran (the whole
+  sign-off's and seeds 11 to 14, run record *release1_2*), each with 0
+  judged markers. The command does not write which windows a draw took, and
+  the windows' shapes do not place all of them, so the union of the draws is
+  not known and the whole die is not claimed: windows that no draw reached
+  may hold violations. The slice's deck and the top's LVS trace ran whole.
+- The GDS, netlist, SPEF and SDC are written by ``make views`` in a build of
+  the released inputs, with a manifest, and are not committed; the LEF and
+  Liberty of the 1.1 levels and the 1.2 top are committed in ``abstracts/``
+  and held to the views by the sign-off's ``rebuilt`` check.
+- Two items of the 1.2 top's sign-off stay open as 'tool:' rows in
+  ``signoff/pending``: ``goals:cells_added`` and ``goals:cells_removed``
+  (2 each against 0). The command's frozen check counts the two open ties
+  that 1.2 connects as added and the two it leaves open as removed; our cell
+  check (``make check-frozen-cells-r1_2``) finds the same 251,773 cells in
+  1.1 and 1.2, none added, removed, resized or moved. So 1.2 is SIGNOFF OPEN,
+  and has no release run.
+- The clock-gate check of 1.2 (a checker bound to all 325 clock gates) runs
+  as a second bench, since the sign-off command's design check refuses a
+  ``bind`` in the bench; it does not count at a release, runs on the RTL
+  only (not on the gate-level netlists), never checks the virus run, and
+  mostly checks each run's last 200 cycles, once the engine is idle.
+- No antenna check ran (section Antennas).
 - No test patterns or fault coverage exist.
 - The offset between the ``clk`` and ``s_axil_aclk`` pins that the block
   tolerates has not been measured.
