@@ -232,6 +232,25 @@ area without macros, fill, taps or decap.
      - 0
      - SIGNOFF OPEN: two 'tool:' goal items (cells_added, cells_removed), every
        other check passed; 0 cells changed, 6 nets rerouted
+   * - ``release1_2_clean``
+     - ``make signoff`` of release 1.2 from an empty build folder
+     - +12.4 (top), +23.5 (slice)
+     - 0
+     - +5.0 (top, FF), +7.0 (slice, FF)
+     -
+     - 0
+     - ``agg_slice_r1_1`` SIGNOFF PASS, 31 checks; ``risnjak_agg_r1_2``
+       SIGNOFF OPEN on the two 'tool:' goal items alone; all five final DEF
+       digests reproduced; every own check of 1.2 passed; 99 minutes
+   * - ``release2_0_trial``
+     - release 2.0 trial at 0.666 ns on the 1.x databases, timing part
+     - -26.3 (slice), -32.0 (top); after SLVT swaps +0.4 (slice), -17.3
+       (top)
+     - -1.86 (slice), -3.32 (top); after swaps 0 and -0.05
+     - +6.8 (slice, FF), +10.4 (top, FF)
+     -
+     -
+     - swaps: 1,727 cells of the slice (3.63%), 1,150 of the top (1.41%)
    * - ``plan_figures``
      - synthesis of the slice at L = 16
      -
