@@ -146,16 +146,26 @@ slice-early: $(SLICE_CI_DEF)
 slice-floorplan-check: $(SLICE_CI_DEF)
 	$(SLICE_LOCK); python3 scripts/check_floorplan.py $(SLICE_CI_DEF)
 
-# Negative setup slack fails unless signoff/pending lists it
+# Negative setup or hold slack of the stage fails unless signoff/pending lists it, as does a report without
+# either figure
 slice-slack: $(SLICE_CI_DEF)
 	$(SLICE_LOCK); \
-	wns=$$(awk '$$1 == "wns" && $$2 == "max" {print $$3}' $(SLICE)/reports/$(SLICE_CI_NAME).timing); \
-	echo "agg_slice $(SLICE_CI_NAME): wns $$wns ps"; \
-	[ -n "$$wns" ] || { echo "no wns in $(SLICE)/reports/$(SLICE_CI_NAME).timing"; exit 1; }; \
-	if awk -v w="$$wns" 'BEGIN {exit !(w < 0)}'; then \
-	    grep -q "^agg_slice_flow_slack " signoff/pending \
-	        || { echo "negative slack that signoff/pending does not list"; exit 1; }; \
-	fi
+	report=$(SLICE)/reports/$(SLICE_CI_NAME).timing; status=0; \
+	for item in "setup wns max agg_slice_flow_slack" "hold worst slack min agg_slice_flow_hold"; do \
+	    set -- $$item; side=$$1; shift; key=$$(eval echo \$${$$#}); \
+	    if [ $$side = setup ]; then \
+	        slack=$$(awk '$$1 == "wns" && $$2 == "max" {print $$3}' $$report); \
+	    else \
+	        slack=$$(awk '$$1 == "worst" && $$2 == "slack" && $$3 == "min" {print $$4}' $$report); \
+	    fi; \
+	    echo "agg_slice $(SLICE_CI_NAME): worst $$side slack $${slack:-missing} ps"; \
+	    if [ -z "$$slack" ]; then \
+	        echo "no $$side slack in $$report"; status=1; \
+	    elif awk -v s="$$slack" 'BEGIN {exit !(s < 0)}' && ! grep -q "^$$key " signoff/pending; then \
+	        echo "negative $$side slack that signoff/pending does not list"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # Router violations after detailed routing fail unless signoff/pending lists
 # them, as does a route that never reported its count
