@@ -37,9 +37,11 @@ include tools/agg_slice.mk
 -include tools/risnjak_agg.mk
 include tools/eco.mk
 include tools/eco_r1_2.mk
+include tools/r1_3.mk
 include tools/trial_r2_0.mk
 include scripts/checks.mk
 include scripts/checks_eco.mk
+include scripts/checks_r1_3.mk
 
 SIGNOFF := signoff
 
@@ -66,13 +68,13 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.key
 # Checks of the sources alone, each level in a folder of its own so that the
 # whole sign-off run of a level is kept. Release 1.0's sources are frozen, so
 # coverage and mutants run on the patched copies: the slice's of release 1.1,
-# and the top's of release 1.2, the newest, whose second bench holds the
-# clock-gate check.
+# and the top's of release 1.3, the newest, whose further benches hold the
+# clock-gate check and the register path runs.
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
 FROZEN_SOURCE_CHECKS := lock,design,bench
 
 .PHONY: check-sources
-check-sources: eco-sources eco-sources-r1_2
+check-sources: eco-sources eco-sources-r1_2 eco-sources-r1_3
 	$(SIGNOFF) run signoff/agg_slice.toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/agg_slice.sources
 	$(SIGNOFF) run signoff/risnjak_agg.toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
@@ -81,8 +83,10 @@ check-sources: eco-sources eco-sources-r1_2
 	    --out $(BUILD)/signoff/agg_slice_$(ECO).sources
 	$(SIGNOFF) run signoff/risnjak_agg_$(ECO).toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/risnjak_agg_$(ECO).sources
-	$(SIGNOFF) run signoff/risnjak_agg_$(R12).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	$(SIGNOFF) run signoff/risnjak_agg_$(R12).toml --only $(FROZEN_SOURCE_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/risnjak_agg_$(R12).sources
+	$(SIGNOFF) run signoff/risnjak_agg_$(R13).toml --only $(SOURCE_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/risnjak_agg_$(R13).sources
 
 # Formal models of the release protocol, outside CI
 .PHONY: model
@@ -91,14 +95,19 @@ model:
 
 # CI: source checks, then each level through detailed routing with its gates
 .PHONY: test
-test: check-sources slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-ci check-ir-sources)
+test: check-sources check-reg-path slice-ci $(if $(wildcard tools/risnjak_agg.mk),top-ci check-ir-sources)
+
+# The register path runs of release 1.3 on its sources, and on the 1.2 front and register file, where they fail
+.PHONY: check-reg-path
+check-reg-path:
+	$(MAKE) check-reg-path-r1_3 check-reg-path-fault-r1_2 CHECKS=$(BUILD)/checks_r1_3
 
 # The newest release: make signoff builds the databases it stands on as stages, signs it off and runs all its
 # own checks. The next release changes this line and adds its signoff-RELEASE target.
-RELEASE := r1_2
+RELEASE := r1_3
 
 # Sign-off of the newest release. The sign-off configurations read build/, so no other build folder will do.
-.PHONY: signoff signoff-r1_0 signoff-r1_1 signoff-r1_2 build-check
+.PHONY: signoff signoff-r1_0 signoff-r1_1 signoff-r1_2 signoff-r1_3 build-check
 signoff: build-check
 	$(MAKE) signoff-$(RELEASE)
 
@@ -135,6 +144,30 @@ signoff-r1_2: build-check
 	$(SIGNOFF) run signoff/agg_slice_$(ECO).toml -j $(THREADS)
 	$(SIGNOFF) run signoff/risnjak_agg_r1_2.toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
 	$(MAKE) eco-checks-r1_2
+
+# Release 1.3: the top laid out anew from its patched RTL, with scan_en as a tree, on the 1.1 slice layout; both
+# levels' views carry scan_en's arcs. The slice's 1.1 layout is built as stages and signed off with its 1.3 views.
+signoff-r1_3: build-check
+	$(MAKE) r1_3-views
+	$(MAKE) configs-r1_3-check
+	$(SIGNOFF) run signoff/agg_slice_$(R13).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/risnjak_agg_$(R13).toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS)
+	$(MAKE) eco-checks-r1_3
+
+# The sign-off configurations of 1.3, from the 1.1 slice's and the 1.0 top's
+.PHONY: configs-r1_3 configs-r1_3-check
+configs-r1_3: eco-sources-r1_3
+	for level in agg_slice risnjak_agg; do \
+	    python3 scripts/eco_config.py $$level --release $(R13) --out signoff/$${level}_$(R13).toml || exit 1; \
+	done
+
+configs-r1_3-check: eco-sources-r1_3
+	mkdir -p $(BUILD)/eco/configs
+	for level in agg_slice risnjak_agg; do \
+	    python3 scripts/eco_config.py $$level --release $(R13) --out $(BUILD)/eco/configs/$${level}_$(R13).toml || exit 1; \
+	    cmp $(BUILD)/eco/configs/$${level}_$(R13).toml signoff/$${level}_$(R13).toml \
+	        || { echo "signoff/$${level}_$(R13).toml is not what make configs-r1_3 writes"; exit 1; }; \
+	done
 
 # The 1.2 top's deck on further draws of its windows (the sign-off's drc check runs on a fifth of them a run),
 # each draw in a folder of its own with its job count pinned; make -j runs them side by side. drc-windows-r1_2
@@ -199,11 +232,11 @@ eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def $(TOP_R12)/final.def
 	    --out $(TOP_R12)/eco_picture_r1_2.png --width 1800
 
 .PHONY: views
-views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views top-eco-r1_2-views
+views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views top-eco-r1_2-views r1_3-views
 	python3 scripts/views_manifest.py --level agg_slice $(BUILD)/agg_slice/views \
 	    $(if $(wildcard tools/risnjak_agg.mk),--level risnjak_agg $(BUILD)/risnjak_agg/views) \
 	    --level agg_slice $(SLICE_ECO_VIEWS) --level risnjak_agg $(TOP_ECO_VIEWS) \
-	    --level risnjak_agg $(TOP_R12_VIEWS) \
+	    --level risnjak_agg $(TOP_R12_VIEWS) --level agg_slice $(SLICE_R13_VIEWS) --level risnjak_agg $(TOP_R13_VIEWS) \
 	    --out $(BUILD)/views_manifest.txt
 
 .PHONY: clean

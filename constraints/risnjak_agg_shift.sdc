@@ -16,8 +16,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# Shift holds scan_en high, which selects every scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free, as in the slice's shift constraints: the tester raises it for shift and lowers it for
+# capture, so its wires into every SE pin, clock gate and slice are timed here, at the shift clock, with the
+# budget of the other core inputs.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

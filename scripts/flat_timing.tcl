@@ -1,4 +1,5 @@
-# Flat clock arrivals and slack of the top with its eight slices, failing on the insertion and skew limits, a missing input or a figure it cannot compute
+# Flat clock arrivals and slack of the top with its eight slices in one mode, failing on negative setup or hold
+# slack, on the insertion and skew limits, on a missing input and on a figure it cannot compute
 
 proc fail {message} {
   puts "FLAT ERROR $message"
@@ -6,13 +7,14 @@ proc fail {message} {
 }
 
 # Inputs
-foreach name {FLAT_CORNER FLAT_CELL_LIBS FLAT_SRAM_LIBS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST
+foreach name {FLAT_MODE FLAT_CORNER FLAT_CELL_LIBS FLAT_SRAM_LIBS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST
               FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC FLAT_MAX_INSERTION_PS FLAT_MAX_SKEW_PS} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
 }
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set max_insertion $::env(FLAT_MAX_INSERTION_PS)
 set max_skew $::env(FLAT_MAX_SKEW_PS)
 foreach limit [list $max_insertion $max_skew] {
@@ -139,8 +141,8 @@ proc print_group {clock group arrivals} {
     return
   }
   lassign [figures $arrivals] count low mean high
-  puts [format "FLAT corner=%s clock=%s group=%s pins=%d min_ps=%.1f mean_ps=%.1f max_ps=%.1f" \
-      $::corner $clock $group $count $low $mean $high]
+  puts [format "FLAT mode=%s corner=%s clock=%s group=%s pins=%d min_ps=%.1f mean_ps=%.1f max_ps=%.1f" \
+      $::mode $::corner $clock $group $count $low $mean $high]
 }
 
 proc print_extremes {arrivals} {
@@ -227,10 +229,10 @@ foreach clock {clk s_axil_aclk} {
   set insertion $high
   set skew [expr {$high - $low}]
   dict set clock_figures $clock [list $insertion $skew]
-  puts [format "FLAT corner=%s clock=%s pins=%d min_ps=%.1f mean_ps=%.1f max_ps=%.1f" \
-      $corner $clock $count $low $mean $high]
-  puts [format "FLAT corner=%s clock=%s insertion_ps=%.1f" $corner $clock $insertion]
-  puts [format "FLAT corner=%s clock=%s skew_ps=%.1f" $corner $clock $skew]
+  puts [format "FLAT mode=%s corner=%s clock=%s pins=%d min_ps=%.1f mean_ps=%.1f max_ps=%.1f" \
+      $mode $corner $clock $count $low $mean $high]
+  puts [format "FLAT mode=%s corner=%s clock=%s insertion_ps=%.1f" $mode $corner $clock $insertion]
+  puts [format "FLAT mode=%s corner=%s clock=%s skew_ps=%.1f" $mode $corner $clock $skew]
   print_extremes $arrivals
 }
 
@@ -259,7 +261,7 @@ foreach {label pins} [list into_slices $slice_inputs out_of_slices $slice_output
     lappend boundary [format "%s_%s_ps=%.1f" $label $side [expr {[sta::time_sta_ui $worst] * $to_ps}]]
   }
 }
-puts "FLAT corner=$corner [join $boundary]"
+puts "FLAT mode=$mode corner=$corner [join $boundary]"
 
 set setup [expr {[worst_slack -max] * $to_ps}]
 set hold [expr {[worst_slack -min] * $to_ps}]
@@ -267,22 +269,28 @@ foreach {side slack} [list setup $setup hold $hold] {
   if {abs($slack) > 1e6} {
     fail "no $side slack: no constrained path"
   }
-  puts [format "FLAT corner=%s %s_ps=%.1f" $corner $side $slack]
+  puts [format "FLAT mode=%s corner=%s %s_ps=%.1f" $mode $corner $side $slack]
 }
 
-# Verdict, on insertion and skew of the core clock alone
+# Verdict: setup and hold slack, and insertion and skew of the core clock
 lassign [dict get $clock_figures clk] insertion skew
 set result PASS
+foreach {side slack} [list setup $setup hold $hold] {
+  if {$slack < 0} {
+    puts [format "FLAT mode=%s corner=%s negative %s slack %.1f ps" $mode $corner $side $slack]
+    set result FAIL
+  }
+}
 if {$insertion > $max_insertion} {
-  puts [format "FLAT corner=%s insertion %.1f ps over the limit of %s ps" $corner $insertion $max_insertion]
+  puts [format "FLAT mode=%s corner=%s insertion %.1f ps over the limit of %s ps" $mode $corner $insertion $max_insertion]
   set result FAIL
 }
 if {$skew > $max_skew} {
-  puts [format "FLAT corner=%s skew %.1f ps over the limit of %s ps" $corner $skew $max_skew]
+  puts [format "FLAT mode=%s corner=%s skew %.1f ps over the limit of %s ps" $mode $corner $skew $max_skew]
   set result FAIL
 }
-puts [format "FLAT corner=%s insertion_ps=%.1f skew_ps=%.1f setup_ps=%.1f hold_ps=%.1f result=%s" \
-    $corner $insertion $skew $setup $hold $result]
+puts [format "FLAT mode=%s corner=%s insertion_ps=%.1f skew_ps=%.1f setup_ps=%.1f hold_ps=%.1f result=%s" \
+    $mode $corner $insertion $skew $setup $hold $result]
 if {$result ne "PASS"} {
   exit 1
 }
