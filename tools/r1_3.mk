@@ -123,7 +123,8 @@ $(TOP_R13)/base.key: FORCE $(TOP_R13_NETLIST)/synth.v $(SLICE_R13_VIEWS)/agg_sli
 $(TOP_R13)/revision_ties.tcl: $(TOP_R13)/base.key $(TOP_FLOW_DIR)/revision_tie_list.py
 	python3 $(TOP_FLOW_DIR)/revision_tie_list.py $(TOP_R13_BASE)/6_final.v --value $(R13_REVISION) --out $@
 
-# Finishing stages on the routed base: scan_en rebuilt as a balanced tree and sized in shift mode; then a tie of
+# Finishing stages on the routed base: scan_en rebuilt as a balanced tree and sized in shift mode, with delay
+# cells on the scan outputs short of hold in that mode; then a tie of
 # the other value beside each REVISION bit's tie, spare groups in free sites, delay-cell swaps and a repair
 # round, by the 1.1 stage's script with no cones to copy; then delay cells on the port paths short of hold on
 # that stage's extraction; then the flow's finish with the slice's GDS
@@ -137,12 +138,12 @@ TOP_R13_ORFS = $(TOP_ORFS) WORK_HOME=$(TOP_R13_WORK) TOP_BUILD_DIR=$(CURDIR)/$(T
     ECO_REPORT=$(CURDIR)/$(TOP_R13)/reports/swept_gates.txt ECO_SETUP_WATCH=$(ECO_SETUP_WATCH) \
     ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_CONE_MARGIN=$(ECO_CONE_MARGIN) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) \
     SCAN_EN_LEAF_FANOUT=$(SCAN_EN_LEAF_FANOUT) SCAN_EN_BRANCH_FANOUT=$(SCAN_EN_BRANCH_FANOUT) \
-    SCAN_EN_HOLD_MARGIN=$(SCAN_EN_HOLD_MARGIN)
+    SCAN_EN_HOLD_MARGIN=$(SCAN_EN_HOLD_MARGIN) PORT_HOLD_TARGET=$(PORT_HOLD_TARGET)
 SCAN_EN_LEAF_FANOUT := 24
 SCAN_EN_BRANCH_FANOUT := 12
 SCAN_EN_HOLD_MARGIN := 15
 PORT_HOLD_TARGET := 20
-PORT_SETUP_WATCH := 8
+PORT_SETUP_WATCH := 5
 TOP_R13_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(abspath $(SLICE_R13_VIEWS))/agg_slice.lef
 
 .PHONY: top-r1_3
@@ -176,7 +177,7 @@ $(TOP_R13)/final.def: $(TOP_R13)/finish.key
 	openroad -exit -no_init -no_splash -threads 1 $(TOP_FLOW_DIR)/extract.tcl \
 	    > $(TOP_R13)/reports/5_finish.spef.log 2>&1 || { tail -20 $(TOP_R13)/reports/5_finish.spef.log; exit 1; }
 	$(TOP_R13_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/port_hold.tcl RUN_LOG_NAME_STEM=5_6_port_hold \
-	    PORT_HOLD_SPEF=$(CURDIR)/$(TOP_R13)/5_finish.spef PORT_HOLD_TARGET=$(PORT_HOLD_TARGET) \
+	    PORT_HOLD_SPEF=$(CURDIR)/$(TOP_R13)/5_finish.spef \
 	    PORT_SETUP_WATCH=$(PORT_SETUP_WATCH) > $(TOP_R13)/5_port_hold.log 2>&1 \
 	    || { tail -40 $(TOP_R13)/5_port_hold.log; exit 1; }
 	grep -h "^port hold\|DRT-0199" $(TOP_R13)/5_port_hold.log | tail -20
