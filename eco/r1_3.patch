@@ -213,7 +213,7 @@ diff -ruN base/rtl/top/revision_id.sv work/rtl/top/revision_id.sv
  );
 diff -ruN base/tb/risnjak_agg_tb.sv work/tb/risnjak_agg_tb.sv
 --- a/tb/risnjak_agg_tb.sv	2026-12-24 20:04:13.347600151 +0000
-+++ b/tb/risnjak_agg_tb.sv	2026-12-24 20:45:27.187068807 +0000
++++ b/tb/risnjak_agg_tb.sv	2026-12-24 21:49:57.884639917 +0000
 @@ -59,6 +59,8 @@
    localparam int OP_SEED = 20;
    localparam int OP_PAIR = 21;
@@ -252,13 +252,16 @@ diff -ruN base/tb/risnjak_agg_tb.sv work/tb/risnjak_agg_tb.sv
        read_drive = 1'b1;
        if (checks_on && !lite_window && s_axil_rvalid && read_state != 2) begin
          fail("rvalid without an accepted read");
-@@ -1158,6 +1162,461 @@
+@@ -1158,6 +1162,466 @@
      end
    endtask
  
-+  // Register path runs, axil_fair and reset_edge, built with REG_PATH_TESTS as a bench of their own:
-+  // reset_edge reaches into dut to find the edge it models
++  // Register path runs: axil_fair, built with AXIL_FAIR_TEST, and reset_edge, which reaches into dut
++  // to find the edge it models, built with REG_PATH_TESTS, which builds axil_fair too
 +`ifdef REG_PATH_TESTS
++ `define AXIL_FAIR_TEST
++`endif
++`ifdef AXIL_FAIR_TEST
 +  // Direct drive of the AXI4-Lite pins, for runs that need more than one access of a channel
 +  // queued or a reset pin placed against one edge. Samples are taken half a pre_edge step before
 +  // each clk edge, so that a pin moved at pre_edge has settled.
@@ -429,6 +432,8 @@ diff -ruN base/tb/risnjak_agg_tb.sv work/tb/risnjak_agg_tb.sv
 +    lite_direct = 1'b0;
 +  endtask
 +
++`endif
++`ifdef REG_PATH_TESTS
 +  // Reset edge runs. The core reset pin falls against one clk edge E, and one flop's wire from
 +  // core_rst_n is 30 ps longer than the others'. An RTL run has no wire delay, so three passes
 +  // from a full reset replay the same accesses: pass 0 finds E, pass 1 drops the pin 20 ps after
@@ -714,14 +719,16 @@ diff -ruN base/tb/risnjak_agg_tb.sv work/tb/risnjak_agg_tb.sv
    // Script
    task automatic run_script();
      logic [127:0] op;
-@@ -1325,6 +1784,19 @@
+@@ -1325,6 +1789,21 @@
            emb_rand = b ^ 32'hC2B2_AE35;
            axi_rand = b ^ 32'h27D4_EB2F;
          end
-+`ifdef REG_PATH_TESTS
++`ifdef AXIL_FAIR_TEST
 +        OP_FAIR: begin
 +          fair_run(op);
 +        end
++`endif
++`ifdef REG_PATH_TESTS
 +        OP_RESET_EDGE: begin
 +          if (int'(script_mem[pc][7:0]) != OP_EXPECT) begin
 +            fail($sformatf("reset edge run at script line %0d has no expectation line", pc - 1));
@@ -734,7 +741,7 @@ diff -ruN base/tb/risnjak_agg_tb.sv work/tb/risnjak_agg_tb.sv
          OP_PAIR: begin
            post_read(a[7:0], 1'b1);
            post_write(a[15:8], b, a[19:16], 1'b1);
-@@ -1389,8 +1861,8 @@
+@@ -1389,8 +1868,8 @@
      end
      high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
      low_ns = period_ns - high_ns;
@@ -745,7 +752,7 @@ diff -ruN base/tb/risnjak_agg_tb.sv work/tb/risnjak_agg_tb.sv
      $readmemh("tests/cases/image.hex", image_mem);
      $readmemh({case_dir, "/load.hex"}, load_mem);
      $readmemh({case_dir, "/desc.hex"}, desc_mem);
-@@ -1494,6 +1966,7 @@
+@@ -1494,6 +1973,7 @@
      r_delay = 0;
      read_waited = 0;
      read_drive = 1'b0;

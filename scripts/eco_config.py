@@ -184,10 +184,10 @@ def release_r1_3(args):
         lines += ["", "# The bench with the clock-gate check, on every run of the bench", "[[extra_bench]]",
                   'top = "risnjak_agg_tb"', "files = %s" % toml_list([path % R13 for path in R12_GATE_BENCH]),
                   'defines = ["GATE_CHECK"]', "plusargs = %s" % toml_list(plusargs)]
-        lines += ["", "# The register path runs: reset_edge reaches into dut to place the reset pin against the edge",
-                  "# that it models, which the bench proper may not do", "[[extra_bench]]",
+        lines += ["", "# The arbitration run of the register path (reset_edge, which reaches into dut, runs as an own",
+                  "# check: make check-reg-path-r1_3)", "[[extra_bench]]",
                   'top = "risnjak_agg_tb"', "files = %s" % toml_list([path % R13 for path in R13_REG_BENCH]),
-                  'defines = ["REG_PATH_TESTS"]', 'plusargs = ["+test=axil_fair", "+test=reset_edge"]']
+                  'defines = ["AXIL_FAIR_TEST"]', 'plusargs = ["+test=axil_fair"]']
         for fault in R13_FAULTS:
             lines += ["", "[[fault]]"] + ['%s = "%s"' % (key, value) for key, value in fault]
         for view in VIEWS["risnjak_agg"]:
