@@ -240,3 +240,12 @@ r1_3-abstracts: r1_3-views
 	    cp $(BUILD)/$${level}_$(R13)/views/$$level.lef $(BUILD)/$${level}_$(R13)/views/$${level}_*.lib \
 	        $(ECO_ABSTRACTS)/$${level}_$(R13)/; \
 	done
+
+# The routed 1.3 top's picture for the README (doc/images/risnjak_agg_r1_3.png is a copy of it)
+.PHONY: top-r1_3-picture
+top-r1_3-picture: $(TOP_R13)/final.def
+	LAYOUT_DEF=$(CURDIR)/$(TOP_R13)/6_final.def PICTURE_PNG=$(CURDIR)/$(TOP_R13)/6_final.png \
+	PICTURE_LEFS='$(TOP_R13_LEFS)' QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash $(TOP_FLOW_DIR)/picture.tcl > $(TOP_R13)/reports/6_final.png.log 2>&1 \
+	    || { tail -20 $(TOP_R13)/reports/6_final.png.log; exit 1; }
+	@echo "wrote $(TOP_R13)/6_final.png"
