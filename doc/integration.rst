@@ -11,30 +11,29 @@ engine does at its ports is defined in the interface specification, and the
 derivation of its sizes in the design plan. This guide gives what the chip
 needs to place, clock, reset, supply, test and feed the block.
 
-The block as delivered is release 1.2: the top of release 1.2, a metal-only
-change of the 1.1 top, holding eight copies of the 1.1 slice. ``make signoff``
-signs off that pair: ``agg_slice_r1_1`` ends SIGNOFF PASS, and
-``risnjak_agg_r1_2`` ends SIGNOFF OPEN with only two 'tool:' items open (see
-Releases, revision and spare cells, and What was not checked). Release 1.0 was
-signed off at both levels on a clean checkout of commit 2d2c59a (run record
-*risnjak_agg fourth whole sign-off*) and passed the release runs (run record
-*release1*); 1.1 and 1.2 keep its pins, outline, clock tree and, in 1.2, every
-cell's place, so the places, budgets and clock arrivals below hold for all
-three. Figures below are those of the 1.0 layout unless a row or paragraph
-names another release; the README gives the 1.2 figures with their runs.
+The block as delivered is release 1.3: a new layout of the top, from its
+patched RTL, holding eight copies of the 1.1 slice. ``make signoff`` signs off
+that pair, ``agg_slice_r1_3`` (the 1.1 slice layout with views that time
+``scan_en``) and ``risnjak_agg_r1_3``. Release 1.3 keeps the outline, the
+pins and their places, the supply grid and the slices' places of 1.0, so the
+chip's floorplan and pin plan hold for every release; its clock tree and cell
+places are its own (section Releases, revision and spare cells). Figures below
+are those of the 1.0 layout unless a row or paragraph names another release;
+the README gives the 1.3 figures with their runs.
 
 Deliverables
 ------------
 
-The hand-off views are written by ``make views``: for release 1.2 into
-``build/risnjak_agg_r1_2/views`` for the top and ``build/agg_slice_r1_1/views``
-for the slice (1.0's and 1.1's into ``build/risnjak_agg/views``,
-``build/agg_slice/views`` and ``build/risnjak_agg_r1_1/views``), with a manifest
-of their digests and commit in ``build/views_manifest.txt``. The LEF and the
-Liberty at SS, TT and FF of both 1.1 levels and of the 1.2 top are committed in
-``abstracts/``, each with a first line that names the make target and the
-digest of the layout it was written from, and the sign-off command's
-``rebuilt`` check holds them to the views of the build it judges. GDS,
+The hand-off views are written by ``make views``: for release 1.3 into
+``build/risnjak_agg_r1_3/views`` for the top and ``build/agg_slice_r1_3/views``
+for the slice (those of 1.0, 1.1 and 1.2 beside them), with a manifest of
+their digests and commit in ``build/views_manifest.txt``. The LEF and the
+Liberty at SS, TT and FF of both 1.3 levels, of both 1.1 levels and of the 1.2
+top are committed in ``abstracts/``, each with a first line that names the
+make target and the digest of the layout it was written from, and the
+sign-off command's ``rebuilt`` check holds them to the views of the build it
+judges. The 1.3 Liberty of both levels carries setup and hold arcs at
+``scan_en``, since it is written with ``scan_en`` free. GDS,
 netlist, SPEF and SDC are not committed; ``make views`` writes them from the
 committed sources, and the final DEFs of a clean build have the release
 digests (README, section Status).
@@ -161,12 +160,18 @@ capturing register must need no hold beyond it.
      - west, M4
      - 709
      - 5,000
-   * - ``scan_en``, ``scan_in[15:0]``
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - west, M4
+     - held at 0
+     - 5,000 (minimum 0)
+   * - ``scan_in[15:0]``
      - in
      - ``clk``
      - west, M4
      - 355, ``scan_en`` held at 0
-     - 5,000, ``scan_en`` held at 1
+     - 5,000
    * - ``scan_out[15:0]``
      - out
      - ``clk``
@@ -305,17 +310,22 @@ together (the testbench holds them for eight ``s_axil_aclk`` cycles).
        ``load_done``
      - the contents of the macros, which need a new load before a tile runs
      - The stream readies and ``m_axis_emb_tvalid`` are low. An AXI4-Lite
-       access already taken is answered with SLVERR and read data 0 within
-       eight ``s_axil_aclk`` cycles. After the rise, a waiting access is taken
-       on the fifth ``s_axil_aclk`` edge and a waiting load beat on the fifth
-       ``clk`` edge, and descriptor beats are dropped up to the next tile
-       header.
+       access whose handshake came less than three ``clk`` cycles before the
+       pin's fall has no effect and is answered with SLVERR and read data 0
+       within eight ``s_axil_aclk`` cycles. One taken earlier is answered
+       normally, with the value read before the reset. After the rise, a
+       waiting access is taken on the fifth ``s_axil_aclk`` edge and a waiting
+       load beat on the fifth ``clk`` edge, and descriptor beats are dropped
+       up to the next tile header.
    * - ``s_axil_aresetn`` (AXI4-Lite)
-     - the AXI4-Lite port and the request and response registers of the
-       register file
-     - configuration, status, a running tile and the streams
+     - the AXI4-Lite port, ``irq``, and the request and response registers of
+       the register file
+     - configuration (``CTRL`` included), status, a running tile and the
+       streams
      - The access in flight gets no response, and a write in flight may or may
-       not take effect. After the rise, a waiting access is taken on the fourth
+       not take effect. ``irq`` is low from the first ``s_axil_aclk`` edge
+       after the fall until the third after the rise, and then follows the
+       status again. After the rise, a waiting access is taken on the fourth
        ``s_axil_aclk`` edge.
 
 Because a lite reset alone drops the access in flight without a response, the
@@ -551,8 +561,12 @@ In the functional mode ``scan_in`` reaches only scan inputs, which a low
 ``scan_en`` deselects, so the functional SDC bounds it only loosely (5 ns
 from the pin, without clock latency), and the shift mode times it.
 
-In shift, ``scan_en`` is 1 and both clock pins carry the tester's clock at
-10 ns, in phase. Both trees stay balanced, so a chain passes between the
+In shift both clock pins carry the tester's clock at 10 ns, in phase.
+``scan_en`` is timed in the shift mode as any core input, with its budget in
+section Ports and budgets: it may change from the mean clock arrival to 5 ns
+after it, so the tester raises it for shift and lowers it for capture at that
+rate. Inside the top it runs as a balanced buffer tree from the west pin to
+the top's scan flip-flops, its clock gates and the eight slices' pins. Both trees stay balanced, so a chain passes between the
 domains without a lockup latch. Every port then has half the shift period
 (5 ns) on the clock of its domain, and the reset pins 10 ns. A full load of the
 longest chain takes 5,544 cycles, or 55.44 us. Capture runs at the functional
@@ -580,7 +594,8 @@ macros at once, through the AXI4-Lite registers.
      - read ``STATUS`` (0x08)
      - wait until ``tile_running`` (bit 0) and ``bist_running`` (bit 2) are
        0 and the load stream is between packets, since a start is ignored
-       otherwise
+       otherwise (a packet being dropped after a load error ends only at its
+       ``tlast``)
    * - 2
      - write ``BIST_INJECT`` (0x28)
      - 0 for a plain test, or bit 31 with a macro number in bits 5:0 to invert
@@ -627,7 +642,9 @@ format). The rules that matter for the chip are these.
 - A tile header is taken only after its load has ended, while no tile and no
   BIST runs. It waits while a load packet is half sent, and once taken it closes
   the load stream until the tile's last result has been taken and
-  ``tile_done`` is set. The next tile's load can be offered early, and it waits.
+  ``tile_done`` is set. A load packet offered before the tile has started may
+  be taken first, and the tile then runs on what it wrote, so the next tile's
+  load must be offered only once this tile's header has been taken.
 - A weight word takes four beats and is written into all eight slices at once.
 - The descriptor stream takes at most one beat every other cycle.
 - Work items are issued in stream order and results leave in the order of the
@@ -635,8 +652,9 @@ format). The rules that matter for the chip are these.
   node as a consumer, and a node's pending count must equal the number of those
   items. A consumer list must not hold a node twice.
 - For full rate, a layer-2 item should stand at least ``S_MIN`` = 4 layer-1
-  items after its last input, and the running excess of the degrees over the
-  dense period of 64 cycles should stay at or below 244 cycles. Closer or more
+  items after its last input, and from a full vector queue the running excess
+  of the degrees over the dense period of 64 cycles should stay at or below 244
+  cycles. The fill at a tile's start is not bound by that rule. Closer or more
   spread items are legal and only slower.
 - Tile nodes, halo and two-hop rows together use at most the 512 rows, and a
   tile has at most 128 tile nodes. A degree over 4,096 is an error.
@@ -730,6 +748,21 @@ A later change in the manner of 1.2 takes the following, as 1.2 did.
   with its other value on a layout; at SS only bits 1, 6, 7 and 8 of 1.2 meet
   setup that way, and every other bit needs a fix like 1.2's spare buffer in
   the same change, found from its path report (``make eco-r1_2-paths``).
+
+Release 1.3 is a new layout of the top (run record *release1_3*), with the
+1.1 slice unchanged inside it. It repairs the AXI4-Lite port: of a read and a
+write that wait together the port takes the channel not taken last, and the
+core reset's asynchronous edge reaches the register handshake through one
+flip-flop (interface specification, sections Registers and Resets).
+``REVISION`` reads 0x0103. The outline, pins, pin places, supply grid and the
+slices' places are those of 1.0; the top's cells, its clock tree and its
+spare groups are placed anew, so a chip built for 1.2 takes 1.3 by a new set
+of the top's masks. ``scan_en`` runs as a buffer tree in the top and is timed
+in the shift mode (section Scan), and both levels' Liberty carry its arcs.
+The REVISION ties and their opposite ties, and the spare groups, are as in
+1.1: ``make eco-checks-r1_3`` measures them on the 1.3 layout. The 1.2
+metal-only stage (``make top-eco-r1_2`` and its scripts) stays in the tree for
+the 1.2 layout alone; 1.3 does not use it.
 
 Antennas
 --------

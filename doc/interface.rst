@@ -70,7 +70,7 @@ Ports
    * - ``irq``
      - out
      - ``s_axil_aclk``
-     - level interrupt, high while an enabled status bit is set
+     - level interrupt (section Interrupt)
    * - ``s_axis_load_tvalid``, ``s_axis_load_tready``, ``s_axis_load_tdata[511:0]``, ``s_axis_load_tlast``
      - in, out, in, in
      - ``clk``
@@ -110,29 +110,39 @@ macros keep their contents, but a tile must be loaded again before it runs
 - ``s_axis_load_tready``, ``s_axis_desc_tready`` and ``m_axis_emb_tvalid`` are
   low. A result beat that was offered and not taken is lost.
 - The AXI4-Lite port holds ``awready``, ``wready`` and ``arready`` low from the
-  pin's falling edge. An access that the port had already accepted is answered
-  with SLVERR (``2'b10``) and read data 0, and it has no effect or an unknown
-  one on the registers, which are reset anyway. The port answers such an access
-  at the latest eight ``s_axil_aclk`` cycles after the pin falls. A response
+  pin's falling edge. An access that the port has already taken is performed
+  only if the pin is still high at the ``clk`` edge before the edge that
+  performs it (section Registers). So if the pin falls less than three ``clk``
+  cycles after the handshake edge, the access has no effect and is answered
+  with SLVERR (``2'b10``) and read data 0, at the latest eight ``s_axil_aclk``
+  cycles after the pin falls. If it falls later, the access is answered
+  normally, with OKAY and the value read before the reset, and a write takes
+  effect before the reset clears the registers. For example, a read whose
+  handshake is followed by the pin's fall 1 or 2 ``clk`` cycles later gets
+  SLVERR and 0, and 3 or more cycles later OKAY and the old value. A response
   that is already on the bus when the pin falls keeps its value.
 - An access offered at any time after the pin rises, the first
-  ``s_axil_aclk`` cycle included, completes normally. The port takes it once the
-  engine has left reset, at the latest on the fifth ``s_axil_aclk`` edge after
-  the pin rises.
+  ``s_axil_aclk`` cycle included, completes normally.
 - After a core reset, the descriptor stream is resynchronized. It accepts beats
   again once a header could be accepted (Tile protocol, step 2), and drops them
   up to the next beat with ``tuser[0] = 1`` (a tile header).
 
 After each reset the first transfer is taken on a fixed edge. An AXI4-Lite
 access that waits when the pin rises is taken on the fourth ``s_axil_aclk``
-edge after a lite reset and on the fifth after a core reset, and a load beat
-that waits is taken on the fifth ``clk`` edge after a core reset.
+edge after a lite reset and on the fifth after a core reset. An access offered
+at or after the fifth ``s_axil_aclk`` edge after a core reset's rise is taken
+as at any other time. With both pins low together, a waiting access is taken
+on the later of the fourth ``s_axil_aclk`` edge after the lite pin rises and
+the fifth after the core pin rises. A load beat that waits is taken on the
+fifth ``clk`` edge after a core reset.
 
 A lite reset alone (``s_axil_aresetn``) drops the access in flight, which gets
 no response. A write in flight may or may not have taken effect. The lite reset
-clears the port's own state and the request and response flip-flops of the
-register file, and nothing else: the configuration registers, the status and a
-running tile are unaffected, and the streams keep flowing. An access in the
+clears the port's own state, ``irq`` and the request and response flip-flops of
+the register file. ``irq`` is low from the first ``s_axil_aclk`` edge after the
+pin falls until the third edge after it rises, and then follows the status
+again. The status, ``CTRL`` and the other configuration registers are kept, a
+running tile is unaffected, and the streams keep flowing. An access in the
 first cycle after the lite reset ends completes normally.
 
 Tile protocol
@@ -140,17 +150,23 @@ Tile protocol
 
 A tile runs in three steps:
 
-1. **Load.** While no tile is running and no BIST is running, the load stream
-   is open. Software sends any number of load packets. The beat with
+1. **Load.** Software sends any number of load packets. The beat with
    ``tlast = 1`` ends the tile's load. Once that beat has been written into every
-   slice, ``STATUS.load_done`` is set.
+   slice, ``STATUS.load_done`` is set. The load stream is open while no tile and
+   no BIST runs, except while a descriptor beat is offered after ``load_done``
+   is set. Such a beat is taken as a header would be (step 2), whether it is a
+   header or a beat being dropped after an error, after a core reset or between
+   tiles. A load packet offered meanwhile waits until those beats stop, or until
+   the next tile has been taken, run and ended.
 2. **Descriptors.** The descriptor stream accepts a tile header only while
    ``load_done`` is set, no tile is running and no BIST is running. Accepting a
    header clears ``load_done``, starts the tile and closes the load stream. A
-   load packet that has begun is finished first: the header waits until the load
-   stream is between packets. When a new load packet and a header are
-   offered together after ``load_done`` is set, which one is taken first is
-   free.
+   load packet that has begun is finished first, and the header waits until the
+   load stream is between packets. A load packet offered before the tile has
+   started may be taken first, also beside a header held after
+   ``header_in_tile``, and the tile then runs on the rows and words that it
+   wrote. Software therefore offers the next tile's load only once this
+   tile's header has been taken.
 3. **Run.** The engine parses the descriptors, computes and sends results. The
    tile ends when the beat with ``tlast`` has been parsed, the last result beat
    has been taken, every layer-1 result has been written and every consumer
@@ -201,11 +217,13 @@ to 7, beat 2 the high 128 bits for slices 0 to 3, and beat 3 the high 128 bits
 for slices 4 to 7.
 
 Load errors are a kind other than 1 or 2, ``first + count`` past 512 rows or
-128 words, and ``tlast`` before the packet's last data beat. On a load error
-``STATUS.load_error`` is set, the beats up to and including the next ``tlast``
-are dropped, and ``load_done`` is not set by that ``tlast``. Rows and words
-written before the error stay written, and the row or word that holds the
-faulty beat is undefined.
+128 words, and ``tlast`` before the packet's last data beat. A weight packet
+with count 0 and first 128 is legal. On a load error ``STATUS.load_error`` is
+set and the beats up to and including the next ``tlast`` are dropped, which
+may be the faulty beat's own. That ``tlast`` does not set ``load_done``. Rows
+and words written before the error stay written, and the row or word that
+holds the faulty beat is undefined. A load packet or a load error after
+``load_done`` is set leaves it set.
 
 Descriptor stream format
 ------------------------
@@ -214,7 +232,10 @@ The descriptor stream takes at most one beat every other cycle, so
 ``s_axis_desc_tready`` is never high in two cycles running. Every descriptor
 beat carries its type in ``tdata[127:124]``. A tile is a
 header, its count beats, and then work items, the last beat having
-``tlast = 1``. Only the header's first beat has ``tuser[0] = 1``.
+``tlast = 1``. A tile may have no items, and its last count beat then carries
+``tlast``. Only the header's first beat has ``tuser[0] = 1``. Between tiles, a
+beat without ``tuser[0]`` where a header is due is dropped without an error,
+once a header could be accepted (Tile protocol, step 2).
 
 .. list-table:: Descriptor beats
    :header-rows: 1
@@ -254,7 +275,8 @@ A layer-1 item for row ``r`` sums the input features of its ``d`` neighbor rows,
 applies the layer-1 dense update and writes the result as row ``r`` of the
 first-layer embedding. Its consumers are the tile nodes whose layer-2 items read
 row ``r``. A layer-2 item for tile node ``t`` sums the first-layer embeddings of
-its neighbor rows, applies the layer-2 dense update and sends the result.
+its neighbor rows, applies the layer-2 dense update and sends the result. A
+tile node may have several layer-2 items, and each gives a result.
 
 Ordering rules:
 
@@ -273,10 +295,13 @@ Ordering rules:
   derives it). A closer item is legal and only slower.
 - A node of degree 0 gives a zero sum. A node takes ``max(d, 4)`` cycles of
   issue, because the last beats of two nodes are at least 4 cycles apart.
-- The dense array runs at one node every ``P`` cycles while the running excess
-  ``e_k = max(0, e_(k-1) + max(d_k, 4) - P)`` over the items in stream order
-  (with ``e_0 = 0``) stays at or below ``4P - 12``, which is 244 cycles at
-  ``L`` = 32. A larger spread is legal and only slower.
+- From a full vector queue, the dense array runs at one node every ``P``
+  cycles while the running excess ``e_k = max(0, e_(k-1) + max(d_k, 4) - P)``
+  over the items in stream order (with ``e_0 = 0`` at the full queue) stays at
+  or below ``4P - 12``, which is 244 cycles at ``L`` = 32. A larger spread is
+  legal and only slower. The queue is empty at the start of a tile, and the
+  fill there is not bound by this rule (degrees 4 and then ``2P`` give ``2P``
+  cycles between the two results, not ``P``).
 
 Errors
 ------
@@ -286,16 +311,21 @@ finish and layer-2 results already issued are still sent, and
 ``STATUS.tile_error`` and ``ERROR.code`` are set. ``tile_done`` is set as well
 once the issued items have finished, and the load stream then opens again. The
 remaining beats of the tile are dropped up to the next tile header
-(``tuser[0] = 1``). They are accepted only while a header could be accepted
-(Tile protocol, step 2), so the next tile's load comes first. Beats that were
+(``tuser[0] = 1``). They are taken only as a header would be, so the next
+tile's load comes first, and once it has set ``load_done`` they close the load
+stream while they are offered (Tile protocol, step 1). Beats that were
 accepted before the fault was found, up to four, are dropped too. An item whose
 neighbor list is cut short by a descriptor error is abandoned without a last
 beat, and its consumers are not decremented.
 
-Errors found in the descriptors themselves (codes 1, 5 and 6) take effect in
-stream order: every item before the faulty one is issued and completes. Errors
-found while running (codes 2, 3 and 4) take effect when they are found, and
-which later items were issued by then is free. Every result that is sent is
+A header beat with a fault (a type other than 1, ``n_tile`` of 0 or over 128,
+or ``tlast``) still starts a tile. That tile ends at once with ``format`` at
+item 0 and counts in ``TILES``.
+
+Errors found in the descriptors themselves (codes 1, 5 and 6) take effect once
+every item before the faulty beat has been issued, and those items complete.
+Errors found while running (codes 2, 3 and 4) take effect when they are found,
+and which later items were issued by then is free. Every result that is sent is
 correct, except the result of a layer-2 item that read a row that was not done,
 whose features are undefined. That item is still issued to its end and sent.
 
@@ -335,9 +365,10 @@ first if the released item reads a row that is not done. After an error no
 further decrement is applied. An item that waits only for room in the result
 packer is not stuck.
 
-Only the first error of a tile is reported. When errors are found in the same
-cycle, ``not_done`` wins over ``underflow``, ``underflow`` over ``stuck``, and
-``stuck`` over the descriptor errors. Within one beat the descriptor checks are
+Only the first error of a tile to take effect is reported, so a stuck layer-2
+item before a faulty beat is reported as ``stuck``. When errors are found in
+the same cycle, ``not_done`` wins over ``underflow``, ``underflow`` over
+``stuck``, and ``stuck`` over the descriptor errors. Within one beat the descriptor checks are
 made in the order ``header_in_tile``, then the beat type, then ``degree``, then
 the other ``format`` checks.
 
@@ -383,9 +414,22 @@ Registers
 Addresses are byte offsets, and address bits 1:0 are ignored. Accesses are 32
 bits wide, and ``wstrb`` selects the bytes written. An address that is not in
 the table reads 0 and writes nothing, with response OKAY. Bits outside the
-listed fields read 0. A write to a read-only field has no effect. When a read and
-a write are both waiting, the read is taken first. A status bit that is set in
-the same cycle as a write of 1 to clear it stays set.
+listed fields read 0. A write to a read-only field has no effect. A status bit
+that is set in the same cycle as a write of 1 to clear it stays set.
+
+The port takes one access at a time. The register file performs it on the
+second ``s_axil_aclk`` edge after its handshake, and ``bvalid`` or ``rvalid``
+rises on the third, so the response completes on the fourth edge at the
+earliest. A write thus takes effect before its response is sent. When a read
+and a write both wait, the port takes the one whose channel was not taken
+last, and the read after either reset. A waiting write is therefore taken
+after at most one read, and a waiting read after at most one write. A read
+that waits beside a write of the same register returns the value before the
+write if the read is taken first (the last access taken was a write, or none
+was taken since the last reset), and the written value otherwise.
+
+A write of ``AGG_Qn`` or ``DENSE_Qn`` while a tile runs leaves the data of that
+tile's results sent after the write undefined.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +449,8 @@ the same cycle as a write of 1 to clear it stays set.
      - ``CMD``
      - W
      - ``[0]`` start memory BIST; ignored unless the engine is idle (no tile, no
-       BIST, load stream holding no partly written packet). Reads 0.
+       BIST, load stream holding no partly written packet and no packet being
+       dropped after a load error up to its ``tlast``). Reads 0.
    * - 0x08
      - ``STATUS``
      - RO, W1C
@@ -437,7 +482,8 @@ the same cycle as a write of 1 to clear it stays set.
      - ``BIST_INJECT``
      - RW
      - ``[5:0]`` macro, ``[31]`` enable: during BIST, bit 0 of every word written
-       into that macro is inverted, so BIST must report it
+       into that macro is inverted, so BIST must report it. A macro number
+       above 47 injects nothing.
    * - 0x2C
      - ``TILES``
      - RO
@@ -453,8 +499,7 @@ the same cycle as a write of 1 to clear it stays set.
    * - 0x38
      - ``REVISION``
      - RO
-     - ``[7:0]`` minor, ``[15:8]`` major release number; 0x0101 from release
-       1.1 on
+     - ``[7:0]`` minor, ``[15:8]`` major release number, 0x0103 in release 1.3
 
 ``REVISION`` is fixed in the design, so it reads the same value after either
 reset and while a tile or BIST runs. In release 1.0 offset 0x38 is unmapped and
@@ -478,5 +523,7 @@ loaded again, and BIST clears ``load_done``.
 Interrupt
 ---------
 
-``irq`` is high while any of ``tile_done``, ``tile_error``, ``bist_done`` and
-``load_error`` is set with its enable in ``CTRL``.
+``irq`` is high when any of ``tile_done``, ``tile_error``, ``bist_done`` and
+``load_error`` is set with its enable in ``CTRL``, and it follows the status
+bits and ``CTRL`` two or three ``clk`` cycles late. It belongs to the
+AXI4-Lite domain, and a lite reset holds it low (section Resets).

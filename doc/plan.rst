@@ -473,8 +473,9 @@ Top
      - Job
    * - ``axil_front``
      - ``s_axil_aclk``
-     - AXI4-Lite slave, protocol state only, passes each access to
-       ``ctrl_regs`` by a request toggle
+     - AXI4-Lite slave, protocol state only, takes a read and a write that
+       wait together in turn and passes each access to ``ctrl_regs`` by a
+       request toggle
    * - ``ctrl_regs``
      - ``clk``
      - control, status, error and configuration registers, counters, BIST
@@ -704,9 +705,9 @@ to a full queue. The rule that verification can apply is a running excess
 
 where a node of degree below ``AGG_SPACING`` = 4 counts as d = 4, because the
 last beats of two nodes must be 4 cycles apart. No cycle is lost while ``e`` stays at
-or below W. When it passes W, the dense array idles for the overshoot and ``e``
-is then taken as W. A bubble at issue (see below) adds one to the degree of
-the node it delays.
+or below W. When it passes W, the dense array idles for at most the overshoot
+and ``e`` is then taken as W. A bubble at issue (see below) adds one to the
+degree of the node it delays.
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +720,7 @@ the node it delays.
      - full rate
    * - a steady run of 64, then four nodes of 128
      - 256
-     - 9 cycles lost on the fourth
+     - at most 12 cycles lost, on the fourth
    * - exponential, mean 64
      - unbounded
      - cycles lost, rate measured by ``+test=spread``
@@ -836,7 +837,7 @@ the interface specification, section Resets. Here we describe how it is built.
      - the whole engine, the slices' control registers, queues, status,
        counters, configuration and ``load_done``
      - ``axil_front``, which holds its address and write readies low and
-       answers an access it had accepted with SLVERR
+       answers with SLVERR an access that ``ctrl_regs`` has not performed
    * - ``s_axil_aresetn`` (lite)
      - ``rst_sync`` on ``s_axil_aclk`` gives ``lite_rst_n``
      - ``sync_2ff`` on ``clk`` gives ``lite_rst_seen_n`` in ``ctrl_regs``
@@ -864,11 +865,24 @@ with a single flip-flop. Each reset passes into the other domain through a
 two-stage synchronizer (``sync_2ff``), which takes two edges of that domain's
 clock. The pin must therefore be held low for at least four ``s_axil_aclk``
 cycles (eight ``clk`` cycles), so that the copy in the other domain is low for
-at least two of its clock edges. ``axil_front`` learns of a core reset from
-``core_rst_seen_n`` and answers any access that it had accepted before it with
-SLVERR and read data 0, within the eight ``s_axil_aclk`` cycles that the
-interface specification allows. After a core reset ``desc_ingest`` drops
+at least two of its clock edges. After a core reset ``desc_ingest`` drops
 descriptor beats until the next tile header (``tuser[0] = 1``).
+
+The AXI4-Lite readies fall with the core reset pin at any time, so a handshake
+near the pin's fall must be decided by one flip-flop alone. ``axil_front``
+catches each handshake in one register (``read_hs``, ``write_hs``) and hands
+the access over by flipping ``req_toggle`` one ``s_axil_aclk`` cycle later.
+``ctrl_regs`` performs the access on the second ``s_axil_aclk`` edge after the
+handshake. Its toggle flip-flops and its access enable take the core reset
+only through the unit's registered copy ``rst_n``, so the access is performed
+on that edge only if the pin was still high at the ``clk`` edge before it,
+three ``clk`` cycles after the handshake edge. Otherwise ``ctrl_regs`` holds
+the toggles, and ``axil_front``, which learns of the reset from
+``core_rst_seen_n``, answers the access with SLVERR and read data 0 and turns
+``req_toggle`` back, so that the access does not run after the reset. That
+answer comes on the third ``s_axil_aclk`` edge after the pin's fall, well
+within the eight cycles that the interface specification allows. An access
+performed before the reset is answered normally.
 
 Power grid and IR drop
 ----------------------
