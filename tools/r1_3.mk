@@ -119,12 +119,15 @@ $(TOP_R13)/base.key: FORCE $(TOP_R13_NETLIST)/synth.v $(SLICE_R13_VIEWS)/agg_sli
 	mkdir -p $(@D)
 	if ! cmp -s $(TOP_R13_BASE)/final.key $@; then cp $(TOP_R13_BASE)/final.key $@; fi
 
-# Each REVISION bit's tie cell in the base layout, as calls for the finishing stage
+# Each REVISION bit's tie cell in the base layout, as calls for the finishing stage, and the pins on each bit's
+# net in the synthesized netlist
 $(TOP_R13)/revision_ties.tcl: $(TOP_R13)/base.key $(TOP_FLOW_DIR)/revision_tie_list.py
+	python3 $(TOP_FLOW_DIR)/revision_tie_list.py $(TOP_R13_SYNTH)/synth.v --value $(R13_REVISION) \
+	    --out $(TOP_R13)/revision_ties_synth.tcl --loads $(TOP_R13)/revision_loads.txt
 	python3 $(TOP_FLOW_DIR)/revision_tie_list.py $(TOP_R13_BASE)/6_final.v --value $(R13_REVISION) --out $@
 
 # Finishing stages on the routed base: scan_en rebuilt as a balanced tree and sized in shift mode, with delay
-# cells on the scan outputs short of hold in that mode; then a tie of
+# cells on the scan outputs short of hold in that mode; each REVISION bit back on one tie; then a tie of
 # the other value beside each REVISION bit's tie, spare groups in free sites, delay-cell swaps and a repair
 # round, by the 1.1 stage's script with no cones to copy; then delay cells on the port paths short of hold on
 # that stage's extraction; then the flow's finish with the slice's GDS
@@ -151,6 +154,7 @@ top-r1_3: $(TOP_R13)/final.def
 
 $(eval $(call content_key,$(TOP_R13)/finish.key,$(TOP_R13)/base.key $(TOP_R13)/revision_ties.tcl \
     flow/common/eco_spares.tcl $(TOP_FLOW_DIR)/eco_r1_1.tcl $(TOP_FLOW_DIR)/scan_en_tree.tcl \
+    $(TOP_FLOW_DIR)/revision_join.tcl \
     $(TOP_FLOW_DIR)/port_hold.tcl constraints/risnjak_agg_shift.sdc,$(SPARE_PITCH_UM) $(SPARE_REACH_UM) \
     $(ECO_SETUP_WATCH) $(ECO_HOLD_FLOOR) $(ECO_CONE_MARGIN) $(SCAN_EN_LEAF_FANOUT) $(SCAN_EN_BRANCH_FANOUT) \
     $(SCAN_EN_HOLD_MARGIN) $(PORT_HOLD_TARGET) $(PORT_SETUP_WATCH)))
@@ -165,6 +169,11 @@ $(TOP_R13)/final.def: $(TOP_R13)/finish.key
 	    > $(TOP_R13)/5_scan_en_tree.log 2>&1 || { tail -40 $(TOP_R13)/5_scan_en_tree.log; exit 1; }
 	grep -h "^scan_en tree\|DRT-0199" $(TOP_R13)/5_scan_en_tree.log | tail -12
 	grep -q "^scan_en tree: done" $(TOP_R13)/5_scan_en_tree.log
+	$(TOP_R13_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/revision_join.tcl RUN_LOG_NAME_STEM=5_3_revision_join \
+	    REVISION_LOADS=$(CURDIR)/$(TOP_R13)/revision_loads.txt > $(TOP_R13)/5_revision_join.log 2>&1 \
+	    || { tail -40 $(TOP_R13)/5_revision_join.log; exit 1; }
+	grep -h "^revision join: [0-9]\|DRT-0199" $(TOP_R13)/5_revision_join.log | tail -3
+	grep -q "^revision join: done" $(TOP_R13)/5_revision_join.log
 	$(TOP_R13_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco_r1_1.tcl RUN_LOG_NAME_STEM=5_4_finish \
 	    > $(TOP_R13)/5_finish.log 2>&1 || { tail -40 $(TOP_R13)/5_finish.log; exit 1; }
 	grep -h "^eco r1_1\|^eco cones\|^spares\|DRT-0199" $(TOP_R13)/5_finish.log | tail -12
