@@ -94,8 +94,9 @@ target says open.
        AXI4-Lite master waiting. A lite reset alone left the request toggle out
        of step and caused a phantom write.
      - serious
-     - ``axil_front`` holds its readies low during a core reset and answers an
-       access it had passed on with SLVERR (see R5 for how it sees the reset).
+     - ``axil_front`` holds its readies low during a core reset and answers
+       with SLVERR an access that ``ctrl_regs`` has not performed (see R5 for
+       how it sees the reset).
        The lite reset also clears the request and response flip-flops of
        ``ctrl_regs``.
      - ``+test=core_reset`` and ``+test=lite_reset``, each in mid-access, with
@@ -227,7 +228,11 @@ target says open.
      - Each reset passes into the other domain through a two-stage
        synchronizer, and the pin must be held low for at least four
        ``s_axil_aclk`` cycles. An access accepted before a core reset is
-       answered with SLVERR.
+       answered with SLVERR unless the register file performed it before the
+       reset reached its handshake registers, and then normally. The reset
+       pin's asynchronous fall reaches those registers through one flip-flop,
+       and each AXI4-Lite handshake is caught in one register
+       (``+test=reset_edge``, ``make check-reg-path-r1_3``).
      - ``+test=core_reset`` and ``+test=lite_reset`` pass. The sign-off
        crossing check has not been run on the top's final netlist yet
    * - R6

@@ -496,6 +496,32 @@ that opens too often under traffic, and no run clears ``CTRL.virus``, so that
 part of the bench's tracking has not run. The check has not been run on the
 gate-level netlists.
 
+Release 1.3 changes the AXI4-Lite order and the register handshake, and its
+patch (eco/r1_3.patch) adds two runs that the twelve above do not hold.
+``axil_fair`` drives the AXI4-Lite pins itself: a write waits while reads are
+kept three deep, so ``arvalid`` never falls, and then writes run back to back
+while a read waits; each waiting access must be taken after at most one access
+of the other channel, within 4,000 cycles, and every answer must be right.
+``reset_edge`` places ``rst_n``'s fall 10 ps before the clk edge on which the
+register file performs a read of ``CTRL`` and gives one flip-flop 30 ps more
+wire from ``core_rst_n``: ``resp_toggle`` in one case, the front's
+``req_toggle`` in the other. An RTL run has no wire delays, so the run replays
+the same accesses three times from a full reset: the first finds the edge, the
+second drops the pin 20 ps after it and records the flip-flop, the third drops
+it 10 ps before and deposits the recorded value. The read must be answered
+with SLVERR and 0 or with ``CTRL``'s value, a read taken again after the reset
+with its value, and every access that the register file performs must be one
+that the master made. Both runs fail on the 1.2 front and register file and
+pass on 1.3 (record ``release1_3``). ``reset_edge`` reads and forces
+signals inside ``dut``, which the sign-off command's bench may not do and its
+mutant runs, on the flattened design, cannot build, so the two runs are built
+with ``REG_PATH_TESTS`` as a check of our own (``make check-reg-path``, in CI);
+``axil_fair`` alone, built with ``AXIL_FAIR_TEST``, is also a bench of the 1.3
+sign-off configuration. The replay names the flip-flops it models, so it shows
+the effect of a skew on those two alone. The ``degrees`` case now checks the
+new order both ways: a read and a write offered together after a read, where
+the write is taken first, and after a write, where the read is.
+
 For the two ``mac_array`` registers, a probe outside the bench pulsed ``rst_n``
 in the ``sustained`` run at each of the last eight steps of a layer-2 node. A
 pulse of the specified length never showed them. A pulse between two ``clk``
