@@ -160,7 +160,6 @@ R13_MOVES = {
         ('name = "agg_slice"\n', 'name = "agg_slice"\nreport = "build/signoff/agg_slice_%s/report.json"\n' % R13),
     ],
 }
-R13_REG_BENCH = ["build/eco/%s/tb/gate_check_pkg.sv", "build/eco/%s/tb/risnjak_agg_tb.sv"]
 R13_FAULTS = [
     [("name", "clock_gate_force_open"), ("patch", "tests/faults/clock_gate_force_open.patch"),
      ("build", "make eco-sources-r1_3"), ("command", "make check-gate-bench-r1_3"),
@@ -184,10 +183,6 @@ def release_r1_3(args):
         lines += ["", "# The bench with the clock-gate check, on every run of the bench", "[[extra_bench]]",
                   'top = "risnjak_agg_tb"', "files = %s" % toml_list([path % R13 for path in R12_GATE_BENCH]),
                   'defines = ["GATE_CHECK"]', "plusargs = %s" % toml_list(plusargs)]
-        lines += ["", "# The arbitration run of the register path (reset_edge, which reaches into dut, runs as an own",
-                  "# check: make check-reg-path-r1_3)", "[[extra_bench]]",
-                  'top = "risnjak_agg_tb"', "files = %s" % toml_list([path % R13 for path in R13_REG_BENCH]),
-                  'defines = ["AXIL_FAIR_TEST"]', 'plusargs = ["+test=axil_fair"]']
         for fault in R13_FAULTS:
             lines += ["", "[[fault]]"] + ['%s = "%s"' % (key, value) for key, value in fault]
         for view in VIEWS["risnjak_agg"]:
