@@ -231,12 +231,10 @@ eco-pictures: $(SLICE_ECO)/final.def $(TOP_ECO)/final.def $(TOP_R12)/final.def
 	    --nets $(TOP_R12)/reports/nets.txt --lefs $(ECO_PICTURE_LEFS) $(SLICE_ECO_VIEWS)/agg_slice.lef \
 	    --out $(TOP_R12)/eco_picture_r1_2.png --width 1800
 
+# The hand-off views of the newest release, both levels, with a manifest of their digests
 .PHONY: views
-views: slice-views $(if $(wildcard tools/risnjak_agg.mk),top-views) eco-views top-eco-r1_2-views r1_3-views
-	python3 scripts/views_manifest.py --level agg_slice $(BUILD)/agg_slice/views \
-	    $(if $(wildcard tools/risnjak_agg.mk),--level risnjak_agg $(BUILD)/risnjak_agg/views) \
-	    --level agg_slice $(SLICE_ECO_VIEWS) --level risnjak_agg $(TOP_ECO_VIEWS) \
-	    --level risnjak_agg $(TOP_R12_VIEWS) --level agg_slice $(SLICE_R13_VIEWS) --level risnjak_agg $(TOP_R13_VIEWS) \
+views: r1_3-views
+	python3 scripts/views_manifest.py --level agg_slice $(SLICE_R13_VIEWS) --level risnjak_agg $(TOP_R13_VIEWS) \
 	    --out $(BUILD)/views_manifest.txt
 
 .PHONY: clean

@@ -26,8 +26,9 @@ Deliverables
 
 The hand-off views are written by ``make views``: for release 1.3 into
 ``build/risnjak_agg_r1_3/views`` for the top and ``build/agg_slice_r1_3/views``
-for the slice (those of 1.0, 1.1 and 1.2 beside them), with a manifest of
-their digests and commit in ``build/views_manifest.txt``. The LEF and the
+for the slice, with a manifest of their digests and commit in
+``build/views_manifest.txt`` (the earlier releases' views have targets of
+their own, such as ``make top-eco-r1_2-views``). The LEF and the
 Liberty at SS, TT and FF of both 1.3 levels, of both 1.1 levels and of the 1.2
 top are committed in ``abstracts/``, each with a first line that names the
 make target and the digest of the layout it was written from, and the

@@ -515,9 +515,13 @@ that the master made. Both runs fail on the 1.2 front and register file and
 pass on 1.3 (record ``release1_3``). ``reset_edge`` reads and forces
 signals inside ``dut``, which the sign-off command's bench may not do and its
 mutant runs, on the flattened design, cannot build, so the two runs are built
-with ``REG_PATH_TESTS`` as a check of our own (``make check-reg-path``, in CI);
-``axil_fair`` alone, built with ``AXIL_FAIR_TEST``, is also a bench of the 1.3
-sign-off configuration. The replay names the flip-flops it models, so it shows
+with ``REG_PATH_TESTS`` as a check of our own (``make check-reg-path``, in CI),
+in our simulator. ``axil_fair`` alone builds with ``AXIL_FAIR_TEST`` and reads
+nothing inside ``dut``, but the sign-off command's coverage build of a bench
+holding it stopped in the compiler in one of three runs on the same sources
+(the simulator's C++ for one long function declares a class member outside
+the class), so it is not a bench of the sign-off configuration either, and
+the sign-off's coverage and mutants do not count it. The replay names the flip-flops it models, so it shows
 the effect of a skew on those two alone. The ``degrees`` case now checks the
 new order both ways: a read and a write offered together after a read, where
 the write is taken first, and after a write, where the read is.
