@@ -696,10 +696,10 @@ inverter, a 2:1 mux) and two SDFHx1 scan flip-flops, all regular Vt, named
      - 36
      - 468
      - 16.8 um
-   * - ``risnjak_agg``, the top's own
-     - 98
-     - 1,274
-     - 15.7 um
+   * - ``risnjak_agg``, the top's own (1.3)
+     - 96
+     - 1,248
+     - 15.5 um
 
 Every input of a group, the flip-flops' clock, scan and data pins too, is on
 the group's TIELOx1 (net ``spare_gNNN_tie_low``), and every output is open. The
@@ -803,38 +803,31 @@ What was not checked
 --------------------
 
 - The sign-off command's DRC deck runs on 541 of the top's 2,701 windows a
-  run, which the command draws. On the 1.2 layout five draws ran (the whole
-  sign-off's and seeds 11 to 14, run record *release1_2*), each with 0
-  judged markers. The command does not write which windows a draw took, and
-  the windows' shapes do not place all of them, so the union of the draws is
-  not known and the whole die is not claimed: windows that no draw reached
-  may hold violations. The slice's deck and the top's LVS trace ran whole.
+  run, which the command draws, and does not write which windows a draw
+  took. On the 1.3 layout one draw ran (the whole sign-off's); on the 1.2
+  layout five ran (record *release1_2*). The whole die is not claimed:
+  windows that no draw reached may hold violations. The slice's deck and the
+  top's LVS trace ran whole.
 - The GDS, netlist, SPEF and SDC are written by ``make views`` in a build of
   the released inputs, with a manifest, and are not committed; the LEF and
-  Liberty of the 1.1 levels and the 1.2 top are committed in ``abstracts/``
-  and held to the views by the sign-off's ``rebuilt`` check.
-- Two items of the 1.2 top's sign-off stay open as 'tool:' rows in
-  ``signoff/pending``: ``goals:cells_added`` and ``goals:cells_removed``
-  (2 each against 0). The command's frozen check counts the two open ties
-  that 1.2 connects as added and the two it leaves open as removed; our cell
-  check (``make check-frozen-cells-r1_2``) finds the same 251,773 cells in
-  1.1 and 1.2, none added, removed, resized or moved. So 1.2 is SIGNOFF OPEN,
-  and has no release run.
-- The clock-gate check of 1.2 (a checker bound to all 325 clock gates) runs
-  as a second bench, since the sign-off command's design check refuses a
-  ``bind`` in the bench; it does not count at a release, runs on the RTL
-  only (not on the gate-level netlists), never checks the virus run, and
-  mostly checks each run's last 200 cycles, once the engine is idle.
+  Liberty of the 1.1 and 1.3 levels and the 1.2 top are committed in
+  ``abstracts/`` and held to the views by the sign-off's ``rebuilt`` check.
+- The register path runs (``axil_fair``, ``reset_edge``) run in our simulator
+  on the RTL only, outside the sign-off command's bench, coverage and mutants
+  (the verification notes say why); ``reset_edge`` models a skew on two named
+  flip-flops by replay, not a skew anywhere on the reset net. The stream
+  ports' handshakes under a skewed core reset were read in the RTL, not
+  simulated.
+- The port paths of the descriptor inputs hold hold and setup to a few ps at
+  the top alone and in the flat reading of their budgets (flat hold +2.0 ps
+  at FF; the thinnest setup at the top +2.2 ps at SS in the sign-off), since
+  those budgets are counted from the registers' mean clock arrival, which
+  sits about 16 ps earlier at FF when the slices' registers are counted.
+- The clock-gate check (a checker bound to all 325 clock gates) runs as a
+  second bench, since the sign-off command's design check refuses a ``bind``
+  in the bench; it does not count at a release, runs on the RTL only, never
+  checks the virus run, and mostly checks each run's last 200 cycles.
 - No antenna check ran (section Antennas).
 - No test patterns or fault coverage exist.
 - The offset between the ``clk`` and ``s_axil_aclk`` pins that the block
   tolerates has not been measured.
-- IR drop is static only, at the virus power. No dynamic drop was analysed, and
-  the top's run sees each slice only as one entry line.
-- Power is an estimate, the SRAMs are the kit's models with empty layouts and
-  typical-only timing and power, and the virus activity of the final netlists
-  of both levels together has not been simulated.
-- Global routing of the top ends with 5,392 tracks over its adjusted capacity
-  on 5,147 edges, none short of tracks, while detailed routing ends with 0
-  violations (run record *risnjak_agg_closure4*).
-- The reset check from an unknown start runs on the RTL only.

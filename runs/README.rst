@@ -232,6 +232,16 @@ area without macros, fill, taps or decap.
      - 0
      - SIGNOFF OPEN: two 'tool:' goal items (cells_added, cells_removed), every
        other check passed; 0 cells changed, 6 nets rerouted
+   * - ``release1_3``
+     - release 1.3, a new layout of the top on the 1.1 slice: the AXI4-Lite
+       repairs, ``scan_en`` as a tree and timed
+     - +2.2 (top)
+     - 0
+     - +10.2 (top, FF, both modes)
+     -
+     - 0
+     - SIGNOFF PASS at both levels (30 and 31 checks); 81,370 cells in the
+       top, 1,171 in the ``scan_en`` tree
    * - ``release1_2_clean``
      - ``make signoff`` of release 1.2 from an empty build folder
      - +12.4 (top), +23.5 (slice)
