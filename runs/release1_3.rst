@@ -252,5 +252,15 @@ Not done
 --------
 
 No clean ``make signoff`` of 1.3 from an empty build folder was run, so the
-final DEF's digest of a clean build is not recorded. The release runs
-(``--release``) are in the next section if they ended in this session.
+final DEF's digest of a clean build is not recorded.
+
+Release runs
+------------
+
+After the recorded runs, on the same build: ``signoff run
+signoff/agg_slice_r1_3.toml -j 8 --release`` ended SIGNOFF PASS, 31 checks
+(``lock`` and ``record`` among them; not applicable: antenna, levels,
+faults), and ``signoff run signoff/risnjak_agg_r1_3.toml -j 8 --release``
+ended SIGNOFF PASS, 32 checks (``lock``, ``record``, ``levels`` and ``faults``
+among them; not applicable: frozen, antenna), each in a folder of its own
+(``build/signoff/*_r1_3.release``).
